@@ -1,0 +1,272 @@
+Renderer interface
+==================
+
+The renderer takes aerial-image pixels on a valid/ready input stream and gives
+edge margins and status beats on a valid/ready output stream. Both streams are
+timed by ``core_clk``. A transfer happens at a rising edge of ``core_clk`` where
+valid and ready are both high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - south, at the southwest corner
+     - Core clock, 1.0 GHz
+   * - ``scan_clk``
+     - in
+     - 1
+     - south, at the southwest corner
+     - Test clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - Reset, active low, synchronous to ``core_clk``
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1 each
+     - west
+     - Input handshake
+   * - ``in_data``
+     - in
+     - 48
+     - west
+     - Four pixels, or a configuration write
+   * - ``in_tag``
+     - in
+     - 2
+     - west
+     - Beat kind
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1 each
+     - east
+     - Output handshake
+   * - ``out_data``
+     - out
+     - 32
+     - east
+     - Four margins, or a status word
+   * - ``out_tag``
+     - out
+     - 2
+     - east
+     - Beat kind
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - south
+     - Scan shift enable and test clock select, both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - south
+     - Scan chains
+
+Every input is registered and every output comes from a register. In
+functional mode each data port has 450 ps of input delay or 500 ps of output
+delay against ``core_clk``.
+
+Input stream
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``in_tag``
+     - Beat
+     - ``in_data``
+   * - 0
+     - Pixel beat
+     - Pixels ``4k`` to ``4k+3`` of a line, pixel ``4k+i`` in bits
+       ``[12i+11:12i]``
+   * - 1
+     - First beat of a line
+     - As tag 0, with ``k = 0``
+   * - 2
+     - Last beat of a swath
+     - As tag 0, with ``k = 127`` of the swath's last line
+   * - 3
+     - Configuration beat
+     - Register address in ``[47:40]``, last beat of the packet in ``[39]``,
+       value in ``[31:0]``; bits ``[38:32]`` are ignored
+
+A line is exactly 128 beats. A swath starts with the first pixel beat after
+reset, after a swath end, or after a configuration packet, and ends with the
+tag-2 beat. The block counts beats itself: a line always ends after 128 pixel
+beats, whatever the tags say, and a wrong tag is reported in the next status
+word (see Malformed input).
+
+A configuration packet is a run of tag-3 beats between swaths. Each beat writes
+one register as soon as it is accepted. The beat with bit 39 set ends the
+packet, and the block answers it with exactly one status beat.
+
+Output stream
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``out_tag``
+     - Beat
+     - ``out_data``
+   * - 0
+     - Margin beat
+     - Signed margins of pixels ``4k`` to ``4k+3``, pixel ``4k+i`` in bits
+       ``[8i+7:8i]``
+   * - 1
+     - First margin beat of a line
+     - As tag 0, with ``k = 0``
+   * - 2
+     - Last margin beat of a swath
+     - As tag 0, with ``k = 127`` of the last line
+   * - 3
+     - Status beat
+     - Status word
+
+``out_tag`` and ``out_data`` read 0 whenever ``out_valid`` is low. The output
+holds one margin line for every input line, in order. A status beat always
+follows the last margin beat of the swath before its packet.
+
+Throughput and drain
+--------------------
+
+Within a swath the block takes one beat (four pixels) per cycle while
+``out_ready`` stays high. After the tag-2 beat, ``in_ready`` stays low while the
+block drains the swath: it runs 35 more line times (4,480 cycles and the
+pipeline depth, with ``out_ready`` high) until the swath's last margin beat has
+entered the output buffer. A configuration packet or the next swath is then
+taken. For a swath of ``L`` lines the average rate is ``4L / (L + 35)`` pixels
+a cycle, 3.74 at 512 lines. Swaths are expected to be thousands of lines long.
+
+A pixel of input line ``y`` leaves the block 35 line times and a few cycles
+after it entered, so margin line ``y`` starts about 4,480 cycles after input
+line ``y``. The comparator aligns the margin image by this fixed offset.
+
+Configuration registers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Fields
+     - Reset value
+   * - 0x00
+     - ``ACROSS_KERNEL``
+     - ``k0`` [7:0], ``k1`` [15:8], ``k2`` [23:16], ``k3`` [31:24]
+     - 0x010E3E66 (102, 62, 14, 1)
+   * - 0x01
+     - ``ALONG_KERNEL``
+     - ``m0`` [7:0], ``m1`` [15:8], ``m2`` [23:16], ``m3`` [31:24]
+     - 0x010E3E66
+   * - 0x02
+     - ``PRINT_THRESHOLD``
+     - [15:0]
+     - 0x00008000
+   * - 0x03
+     - ``MARGIN_THRESHOLD``
+     - [15:0]
+     - 0x00008000
+   * - 0x04
+     - ``LEVEL1_KERNEL``
+     - ``w0`` [3:0], ``w1`` [7:4], ``w2`` [11:8]
+     - 0x00000146 (6, 4, 1)
+   * - 0x05
+     - ``LEVEL2_KERNEL``
+     - as ``LEVEL1_KERNEL``
+     - 0x00000146
+   * - 0x06
+     - ``LEVEL3_KERNEL``
+     - as ``LEVEL1_KERNEL``
+     - 0x00000146
+   * - 0x07
+     - ``LOADING_WEIGHTS``
+     - signed ``a1`` [7:0], ``a2`` [15:8], ``a3`` [23:16]
+     - 0x00F8F0E8 (-24, -16, -8)
+
+Bits outside the fields are ignored. The registers cannot be read back. A write
+to any other address changes nothing and is reported in the status word.
+
+Status word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - [15:0]
+     - Packets answered since reset, this one included (wraps at 65,536)
+   * - [16]
+     - This packet wrote an unknown address
+   * - [17]
+     - A tag-1 beat arrived at a beat other than the first of a line (short line)
+   * - [18]
+     - The first beat of a line arrived without tag 1 (long line or missing marker)
+   * - [19]
+     - A tag-2 beat arrived at a beat other than the last of a line
+   * - [20]
+     - A configuration beat arrived inside a swath and was discarded
+   * - [21]
+     - A packet was cut off by a pixel beat before its last beat
+   * - [30:22]
+     - 0
+   * - [31]
+     - Reserved for the saturation flag of respin B0; 0 in A0
+
+Bits 17 to 21 collect events since the previous status beat and are cleared
+when a status beat reports them.
+
+Malformed input
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Outcome
+   * - Short line (tag 1 before beat 127 of a line has come)
+     - The beat is taken as the next beat of the current line. Bit 17 is set.
+   * - Long line (a tag-0 beat where a line should start)
+     - The beat is taken as beat 0 of the next line. Bit 18 is set.
+   * - Swath end in mid-line (tag 2 at a beat other than 127)
+     - The beat is taken as a pixel beat and the swath goes on. Bit 19 is set.
+   * - Configuration beat inside a swath
+     - The beat is accepted and discarded; it writes nothing and counts as no
+       pixel beat. Bit 20 is set.
+   * - Unknown register address
+     - Nothing is written. Bit 16 of the packet's status beat is set.
+   * - Packet without a last beat, followed by a pixel beat
+     - The packet ends unanswered; its writes stand. The pixel beat starts a
+       swath. Bit 21 is set.
+   * - Reset in mid-packet
+     - The registers return to their reset values and the count to 0. Tag-3
+       beats after the reset form a new packet.
+
+Reset
+-----
+
+Reset starts at the first rising edge of ``core_clk`` that samples ``rst_n``
+low. A beat offered in that cycle is taken from the handshake and discarded,
+and a margin or status beat that the output transfers at that edge is gone.
+The same edge clears ``in_ready`` and ``out_valid``. ``rst_n`` must stay low for
+at least four edges of ``core_clk``. ``in_ready`` rises again no earlier than the
+third edge after the first edge that samples ``rst_n`` high, and ``out_valid``
+stays low until a new beat is ready. Reset clears the configuration registers
+to their reset values, the packet count and the error bits, and abandons any
+swath in progress, including its margins still in the output buffer.
+
+``scan_clk``, ``scan_en`` and ``test_mode`` take no part in reset. In
+functional use ``scan_en`` and ``test_mode`` are held low.
