@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan added cases R2-1 and R2-2. Each row gives the failing case,
+its severity, the fix now in the design (or the reason for none), and the test
+or run that covers it. Bench runs are named by their ``+test`` argument (see
+``tb/renderer_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``in_ready`` was the stall register, so after a swath end it stayed high
+       through the drain. A packet in the next cycle rewrote the kernels under
+       the last 35 lines and its status beat overtook their margins.
+     - high
+     - ``in_ready`` has its own register, low during the drain and in reset,
+       fed from the same credit-compare net as the stall replicas.
+     - Bench ``config``: a packet, and separately the next swath, offered in
+       the cycle after tag 2, with and without back-pressure.
+   * - DR-2
+     - A stall in the cycle after a bank read let the kit model drive
+       ``rd_out`` to X, so bank taps and the second beat of a delay-store word
+       were lost. The kit model ORs writes.
+     - high
+     - Each wrapper holds the word read before a stall; own models with
+       whole-word writes; the delay store alternates by live-beat parity and
+       makes no access while stalled.
+     - Bench ``backpressure`` (stalls of 1 to 3 cycles at each phase), on RTL
+       and both netlists (gate simulation).
+   * - DR-3
+     - A 4-entry buffer with a zero-credit stall that lags one cycle took a
+       fifth push. A 3-entry buffer halves B0's throughput.
+     - high
+     - Credits allow for the lag; the buffer holds at least four beats.
+     - Occupancy assertion in ``stream_output``; bench ``backpressure``
+       (``out_ready`` low for 20 cycles, toggling 1010).
+   * - DR-4
+     - A clock tap in the eastern half put the line banks 370 ps from the pin.
+     - high
+     - Tree rooted at the southwest corner, west branch and east trunk;
+       delay-store macros flipped; SRAM clock pins on the register tree.
+     - Own insertion and skew script on the final layout (open).
+   * - DR-5
+     - The delay-store row did not fit the eastern half, and the line-bank
+       column left 13 um.
+     - medium
+     - Floorplan redrawn with real macro widths.
+     - Floorplan check in CI and the placed picture.
+   * - DR-6
+     - One feed point per bump gave about 2.4% static drop.
+     - high
+     - Bumps modelled as 16 um pads on every M9 strap under them; denser
+       straps over the line banks.
+     - Sign-off ``ir`` on the placed and routed databases.
+   * - DR-7
+     - A constant status bit gave no clip-to-status path in A0, and late clip
+       nets fired on invalid beats.
+     - high
+     - Saturation is its own stage; kept clip nets from a register,
+       qualified by valid; kept tie-driven status bit at the buffer's
+       write-data input.
+     - A0 timing report on the kept nets; bench ``saturation`` (bit 31 reads 0).
+   * - DR-8
+     - At 2 lanes the single enable accepted a beat every cycle.
+     - medium
+     - 4 lanes planned; 2 lanes only with a half-rate input phase.
+     - Trial synthesis record with the cell count.
+   * - DR-9
+     - Registers behind a closed clock gate missed their reset; the beat in
+       the first reset cycle had no outcome.
+     - medium
+     - Gates open during reset; that cycle's beat is discarded.
+     - Bench ``resets`` at the minimum length; gate simulation from random
+       and all-ones starts.
+   * - DR-10
+     - Each swath end drains for 35 line times.
+     - low
+     - Kept; stated in the interface specification.
+     - Bench ``workload``: ``FIGURE pixels_per_lane_cycle``.
+   * - DR-11
+     - Exact 5- and 7-bit sums of levels 2 and 3 did not fit one bank.
+     - medium
+     - Two banks for those histories.
+     - Specification's pyramid bank table; bench ``swaths`` and
+       ``workload`` reach the deepest rows.
+   * - DR-12
+     - Hold repair on the SRAM inputs may add thousands of buffers.
+     - medium
+     - Macros clocked no later than their drivers; hold buffers counted apart.
+     - Hold at the fast corner in sign-off; cell counts by stage in runs/.
+   * - DR-13
+     - ``out_tag`` came from unreset buffer entries and was X after reset.
+     - low
+     - ``out_tag`` and ``out_data`` read 0 while ``out_valid`` is low.
+     - Checked every cycle in every bench run; four-state simulation after
+       reset.
+   * - DR-14
+     - In ``shift``, ports timed by ``core_clk`` reached ``scan_clk``
+       registers.
+     - low
+     - Every port timed against ``scan_clk`` in ``shift``.
+     - Sign-off ``constrained`` in both modes; ``--early`` in CI.
+   * - R2-1
+     - A line bank read in cycle 0 and cycle 1 with a stall in cycle 2: a
+       capture register loaded whatever the stall loses word A.
+     - high
+     - The consumer loads only on ``advance``, from ``rd_out`` in the cycle
+       after a read and from the wrapper's hold register otherwise, and reads
+       are issued only in enabled cycles.
+     - Bench ``backpressure`` (stalls started one and two cycles after ring
+       reads and at each delay-store parity).
+   * - R2-2
+     - The pyramid's top edge could be read as a replicated image line or as
+       the level's own first row, and the model and RTL could differ.
+     - medium
+     - Every level replicates its own edge rows and columns, at all four
+       edges; a level with an odd row count counts its last row twice in the
+       next level.
+     - Bench ``swaths`` (first line printing, next seven not; lengths that
+       are not a multiple of 8).
