@@ -103,7 +103,9 @@ Input stream
 
 A line is exactly 128 beats. A swath starts with the first pixel beat after
 reset, after a swath end, or after a configuration packet, and ends with the
-tag-2 beat. The block counts beats itself: a line always ends after 128 pixel
+tag-2 beat on the last beat of a line. A swath holds at most 65,535 lines; the
+margins of a longer swath are not defined, and the block is whole again after
+its swath end. The block counts beats itself: a line always ends after 128 pixel
 beats, whatever the tags say, and a wrong tag is reported in the next status
 word (see Malformed input).
 
@@ -226,8 +228,12 @@ Status word
    * - [31]
      - Reserved for the saturation flag of respin B0; 0 in A0
 
-Bits 17 to 21 collect events since the previous status beat and are cleared
-when a status beat reports them.
+Bit 16 belongs to one packet. Bits 17 to 21 collect the events of the beats
+accepted since the previous status beat, up to and including the last beat of
+this packet, and are cleared when a status beat reports them. An event of a
+later beat goes into the next status beat. A packet cut off by a pixel beat
+reports nothing itself: its unknown addresses are not carried over, only bit
+21.
 
 Malformed input
 ---------------
@@ -242,10 +248,17 @@ Malformed input
    * - Long line (a tag-0 beat where a line should start)
      - The beat is taken as beat 0 of the next line. Bit 18 is set.
    * - Swath end in mid-line (tag 2 at a beat other than 127)
-     - The beat is taken as a pixel beat and the swath goes on. Bit 19 is set.
+     - The beat is taken as a pixel beat and the swath goes on. Bit 19 is set,
+       and at beat 0 bit 18 too.
+   * - Tag 1 or tag 0 on beat 127
+     - The line ends there as counted. A tag-1 beat there sets bit 17.
+   * - Tag 2 on beat 127 of a line that the sender meant as a middle line
+     - The swath ends there. Later pixel beats start a new swath, with no
+       error bit.
    * - Configuration beat inside a swath
-     - The beat is accepted and discarded; it writes nothing and counts as no
-       pixel beat. Bit 20 is set.
+     - The beat is accepted and discarded; it writes nothing, counts as no
+       pixel beat, and gets no status beat even with bit 39 set. Bit 20 is
+       set.
    * - Unknown register address
      - Nothing is written. Bit 16 of the packet's status beat is set.
    * - Packet without a last beat, followed by a pixel beat

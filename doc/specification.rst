@@ -19,6 +19,7 @@ Arithmetic
 Every value below is an unsigned integer unless it is marked signed. Division
 by a power of two is a floor (an arithmetic shift for signed values). The
 reference model in ``model/renderer_model.py`` follows this section to the bit.
+``PRINT_THRESHOLD`` and ``MARGIN_THRESHOLD`` are unsigned 16-bit values.
 
 Indices
 ~~~~~~~
@@ -103,9 +104,9 @@ Pixel centres are aligned between levels. For level ``k`` and output pixel
 The three signed 8-bit loading weights ``a1``, ``a2``, ``a3`` (register
 ``LOADING_WEIGHTS``) give the loading term and the margin::
 
-    Lsum    = 16*a1*U_1 + 4*a2*U_2 + a3*U_3          (signed, 29 bits)
+    Lsum    = 16*a1*U_1 + 4*a2*U_2 + a3*U_3          (signed, 26 bits)
     loading = Lsum >> 10                             (signed, floor)
-    m       = r[y][x] + loading - MARGIN_THRESHOLD   (signed, 21 bits)
+    m       = r[y][x] + loading - MARGIN_THRESHOLD   (signed, 18 bits)
     v       = (m + 32) >> 6                          (signed, floor)
     margin  = min(max(v, -128), 127)                 (signed, 8 bits)
 
@@ -314,19 +315,197 @@ stalled, and no access is made for a line outside the swath.
 Pyramid banks
 ~~~~~~~~~~~~~
 
-The pyramid's word layout and its schedule of accesses per cycle are given
-below by the pyramid engine's design.
+The pyramid keeps the exact density counts of each level as a short history of
+rows and blurs a level's row only just before the lanes need it, because
+blurred rows take 8 bits a value and would not fit for the whole delay. All of
+its work is tied to positions, a position being one live pass token (pass
+``n``, beat ``b``). Bubbles and stalls therefore only stretch the schedule, and
+each bank access below happens in the enabled cycle in which its token has
+reached the engine's work stage, three enabled cycles after the pass token.
 
-.. TODO-PYRAMID: filled in with the pyramid engine.
+``density_decimator`` registers the token once and adds two results: the two
+pair counts of the beat, ``d[c][4b] + d[c][4b+1]`` and ``d[c][4b+2] +
+d[c][4b+3]`` (0 outside the swath). The vertical half of each 2x2 count needs
+the row above, which only the banks hold, so ``pyramid_engine`` forms ``D_1``,
+``D_2`` and ``D_3`` itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal (``density_decimator`` to ``pyramid_engine``)
+     - Meaning
+   * - ``density_live``, ``density_line[16:0]``, ``density_beat[6:0]``
+     - The pass token, one enabled cycle later
+   * - ``density_valid``, ``density_margin_valid``
+     - ``resist_valid`` and ``margin_valid`` of a live token
+   * - ``density_pairs[3:0]``
+     - Pair count of level-1 column ``2b`` in bits ``[1:0]``, of ``2b+1`` in
+       ``[3:2]``
+
+Widths and word layouts
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A history row of level ``k`` lives in slot ``Y mod 18``, ``Y mod 10`` or
+``Y mod 6`` (``k`` = 1, 2, 3). Even slots are in the even bank of the level and
+odd slots in the odd one, at address ``13 * (slot / 2) + w`` (level 3 adds 65).
+A blurred row ``R`` of level ``k`` lives in slot ``R mod 3``. Unused bits and
+the count fields past the last column are written as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Contents
+     - Word ``w``
+     - Words used
+   * - ``u_bank_density1_even``, ``u_bank_density1_odd``
+     - ``D_1``, 9 rows each, 13 words a row
+     - 20 counts of 3 bits, column ``20w + i`` in bits ``[3i+2:3i]``
+     - 0 to 116
+   * - ``u_bank_density23_even``, ``u_bank_density23_odd``
+     - ``D_2``, 5 rows each, at 0 to 64; ``D_3``, 3 rows each, at 65 to 103
+     - ``D_2``: 10 counts of 5 bits, column ``10w + i`` in ``[5i+4:5i]``;
+       ``D_3``: 5 counts of 7 bits, column ``5w + i`` in ``[7i+6:7i]``
+     - 0 to 103
+   * - ``u_bank_blur1``
+     - ``B_1``, 3 rows of 32 words at ``32 * slot``
+     - 8 values of 8 bits, column ``8w + i`` in ``[8i+7:8i]``
+     - 0 to 95
+   * - ``u_bank_blur23``
+     - ``B_2``, 3 rows of 16 words at ``16 * slot``; ``B_3``, 3 rows of 8 words
+       at ``48 + 8 * slot``
+     - As ``u_bank_blur1``
+     - 0 to 71
+
+One word of each history level covers the same ten beats, beats ``10w`` to
+``10w + 9`` (a frame, the last one being beats 120 to 127). Inside the engine
+the sums are wider: across rows ``V`` fits in ``c + 6`` bits and the blur sum
+in ``c + 12`` bits, with ``c`` = 3 at level 1 and 7 at levels 2 and 3. The
+engine sums across rows first and along the row second, which with exact
+integer arithmetic gives ``S_k`` itself.
+
+Histories and blur jobs
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Resist line ``c`` arrives in pass ``c + 3``. An even line writes its pair
+counts into a new level-1 row as a partial row, and the odd line below adds
+its own and completes the row. A line with ``c mod 4 = 3`` then also completes
+a level-2 row from two level-1 rows, and a line with ``c mod 8 = 7`` a level-3
+row. The last line of the swath completes every level at once, and a level
+whose last row has no partner doubles its own row. All of this happens in the
+same pass, frame by frame, a few positions after each frame (see the schedule).
+
+Each blurred row is computed by a job that streams the five clamped history
+rows one column a position through a 5-tap blur and writes the results eight
+columns a word. Level 1 has its own blur. Levels 2 and 3 share one, which runs
+every other position for level 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Last density row needed is complete
+     - Job for blurred row ``R``
+     - Row first read
+     - Slots needed
+   * - 1
+     - pass ``2R + 8``
+     - passes ``2R + 32`` and ``2R + 33``, last word in ``2R + 34``
+     - pass ``2R + 34``
+     - 18 density, 3 blurred
+   * - 2
+     - pass ``4R + 14``
+     - pass ``4R + 32``, last word in ``4R + 33``
+     - pass ``4R + 33``
+     - 10 density, 3 blurred
+   * - 3
+     - pass ``8R + 26``
+     - pass ``8R + 30``, last word in ``8R + 31``
+     - pass ``8R + 31``
+     - 6 density, 3 blurred
+
+A job runs only for ``R <= N_k - 1``, and a row index outside ``0 .. N_k - 1``
+is clamped before its slot is looked up, so no row outside the swath is read.
+Level 3 is the deepest: from the pass that completes its last density row to
+the pass that first reads the blurred row, the engine takes five passes, which
+is what the 32-line delay store leaves after the 27 lines of lookahead. The
+windows of margin line ``y`` leave the engine in pass ``y + 35``, four enabled
+cycles after the pass token: one register in ``density_decimator``, a plan
+stage that registers the bank requests, the work stage, and the output
+register.
+
+Access schedule
+^^^^^^^^^^^^^^^
+
+Each bank makes at most one access a position. The blur jobs count positions
+``u``: for level 1, ``u = (128 * (n mod 2) + b - 2) mod 256``, starting at beat
+2 of the job's first pass; for levels 2 and 3, ``u = b - 5`` in the job's pass
+and ``u = b + 123`` in the next. Row ``j`` (``R - 2 + j``, clamped) of a job is
+read at ``u = 20w + j`` (level 1) or ``u = 10w + j`` (levels 2 and 3), for its
+words ``w`` = 0 to 12. The windows read the next word of the bottom row ``R1``
+and then of the top row ``R0`` before the current word is used up. At the end
+of a line they read the first word of the next line instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Beats ``b``
+     - Access
+   * - Level-1 history, bank of row ``c / 2``
+     - ``b mod 10 = 9`` and ``b = 127``, odd ``c``
+     - Read of the partial row, word of the frame just ended
+   * - Level-1 history, the other bank
+     - ``b mod 10 = 0``, when the frame completes a level-2 row from two rows
+     - Read of the row above, word of the frame before
+   * - Level-1 history, bank of row ``c / 2``
+     - ``b mod 10 = 1``
+     - Write of the level-1 word of the frame before
+   * - Level-1 history, bank of the row read
+     - ``b mod 20`` in 2 to 6 (``n`` even), 14 to 18 (``n`` odd)
+     - Level-1 blur job reads
+   * - Level-2/3 history, bank of row ``c / 4``
+     - ``b mod 10 = 2``
+     - Write of the level-2 word
+   * - Level-2/3 history, the other bank
+     - ``b mod 10 = 2``, when the frame completes a level-3 row from two rows
+     - Read of the level-2 row above
+   * - Level-2/3 history, bank of row ``c / 8``
+     - ``b mod 10 = 4``
+     - Write of the level-3 word
+   * - Level-2/3 history, bank of the row read
+     - ``b mod 10`` in 5 to 9, and beats 0 and 1 of the pass after the job
+     - Level-2 or level-3 blur job reads
+   * - ``u_bank_blur1``
+     - ``b mod 4 = 1``, ``b mod 4 = 2``
+     - Window reads of ``R1`` and ``R0``
+   * - ``u_bank_blur1``
+     - ``b mod 8 = 4``
+     - Write of a blurred level-1 word
+   * - ``u_bank_blur23``
+     - ``b mod 8 = 5``, ``b mod 8 = 6``
+     - Level-2 window reads of ``R1`` and ``R0``
+   * - ``u_bank_blur23``
+     - ``b mod 16 = 9``, ``b mod 16 = 10``
+     - Level-3 window reads of ``R1`` and ``R0``
+   * - ``u_bank_blur23``
+     - ``b mod 8 = 7`` (level 2), ``b mod 16 = 8`` (level 3)
+     - Write of a blurred word
+
+The steps of the last frame of a line (beats 120 to 127) fall in beats 0 to 4
+of the next pass. The top window row of levels 1 and 2 takes the first column
+of its next word straight from the bank in the last beat of the word, so no
+other read of that bank may come between. This is why those reads sit two beats
+before the end of the word.
 
 Latency
 -------
 
 Input line ``n`` enters the along-scan filter as its newest line, so resist
 line ``c = n - 3`` is centred three lines behind. Margin line ``y`` needs
-level-``k`` rows up to ``R1 + 2``, which need image lines up to
-``y + 4s - 1 - ceil((s-1)/2)``: 6 lines at level 1, 13 at level 2 and 27 at
-level 3. The delay store holds 32 lines, which leaves 5 line times at level 3
+level-``k`` rows up to ``R1 + 2``, which need resist lines up to
+``y + 4s - 1 - ceil((s-1)/2)``: 6 lines ahead at level 1, 13 at level 2 and
+27 at level 3. Resist line ``y + 27`` needs input line ``y + 30``. The delay store holds 32 lines, which leaves 5 line times at level 3
 for the pyramid to finish the blurred row. A pixel of input line ``y`` at beat
 ``b`` is therefore emitted in pass ``y + 35``, at the same beat, plus the
 pipeline depth ``P`` of a few cycles:
