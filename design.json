@@ -7,10 +7,16 @@
     "rtl/clock_mux.v",
     "rtl/stream_input.v",
     "rtl/config_registers.v",
+    "rtl/diffusion_lane.v",
     "rtl/diffusion_across.v",
     "rtl/line_bank_ring.v",
     "rtl/diffusion_along.v",
     "rtl/density_decimator.v",
+    "rtl/pyramid_cascade.v",
+    "rtl/pyramid_fine_rows.v",
+    "rtl/pyramid_coarse_rows.v",
+    "rtl/pyramid_blur.v",
+    "rtl/pyramid_window.v",
     "rtl/pyramid_engine.v",
     "rtl/delay_store.v",
     "rtl/lane_evaluator.v",
@@ -20,23 +26,55 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "renderer_tb",
-    "files": ["tb/renderer_tb.sv"],
+    "files": [
+      "tb/renderer_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/renderer_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/renderer_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_lane_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/renderer_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

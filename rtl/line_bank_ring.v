@@ -64,6 +64,7 @@ module line_bank_ring (
     reg  [67:0]  side3;
 
     integer tap;
+    integer gather_tap;
     integer bank;
     integer lane;
 
@@ -174,10 +175,10 @@ module line_bank_ring (
 
     // Tap gather, one-hot per tap
     always @(*) begin
-        for (tap = 0; tap < 7; tap = tap + 1) begin
-            gathered[64*tap +: 64] = {64{stage_select[8*tap+7]}} & stage_data;
+        for (gather_tap = 0; gather_tap < 7; gather_tap = gather_tap + 1) begin
+            gathered[64*gather_tap +: 64] = {64{stage_select[8*gather_tap+7]}} & stage_data;
             for (bank = 0; bank < 7; bank = bank + 1) begin
-                gathered[64*tap +: 64] = gathered[64*tap +: 64] | ({64{stage_select[8*tap+bank]}} & bank_data[64*bank +: 64]);
+                gathered[64*gather_tap +: 64] = gathered[64*gather_tap +: 64] | ({64{stage_select[8*gather_tap+bank]}} & bank_data[64*bank +: 64]);
             end
         end
     end

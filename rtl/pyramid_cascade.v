@@ -39,6 +39,9 @@ module pyramid_cascade (
     reg [5:0]  own_pair2;
     reg [5:0]  other_pair2;
     integer    i;
+    integer    column;
+    integer    pair_index;
+    integer    quad_index;
 
     // Pair counts by beat
     always @(posedge clk) begin
@@ -53,28 +56,28 @@ module pyramid_cascade (
 
     // Level 1; the last frame has only 16 columns, and the rest are kept at zero
     always @(*) begin
-        for (i = 0; i < 20; i = i + 1) begin
-            pair = (last_frame && i >= 16) ? 2'd0 : frame_pairs[2*i +: 2];
-            above = add_partial ? partial_word[3*i +: 3] : 3'd0;
-            level1_next[3*i +: 3] = above + (double1 ? {pair, 1'b0} : {1'b0, pair});
+        for (column = 0; column < 20; column = column + 1) begin
+            pair = (last_frame && column >= 16) ? 2'd0 : frame_pairs[2*column +: 2];
+            above = add_partial ? partial_word[3*column +: 3] : 3'd0;
+            level1_next[3*column +: 3] = above + (double1 ? {pair, 1'b0} : {1'b0, pair});
         end
     end
 
     // Level 2
     always @(*) begin
-        for (i = 0; i < 10; i = i + 1) begin
-            own_pair1 = {1'b0, level1_counts[6*i +: 3]} + {1'b0, level1_counts[6*i+3 +: 3]};
-            other_pair1 = {1'b0, partner1_word[6*i +: 3]} + {1'b0, partner1_word[6*i+3 +: 3]};
-            level2_next[5*i +: 5] = double2 ? {own_pair1, 1'b0} : {1'b0, own_pair1} + {1'b0, other_pair1};
+        for (pair_index = 0; pair_index < 10; pair_index = pair_index + 1) begin
+            own_pair1 = {1'b0, level1_counts[6*pair_index +: 3]} + {1'b0, level1_counts[6*pair_index+3 +: 3]};
+            other_pair1 = {1'b0, partner1_word[6*pair_index +: 3]} + {1'b0, partner1_word[6*pair_index+3 +: 3]};
+            level2_next[5*pair_index +: 5] = double2 ? {own_pair1, 1'b0} : {1'b0, own_pair1} + {1'b0, other_pair1};
         end
     end
 
     // Level 3
     always @(*) begin
-        for (i = 0; i < 5; i = i + 1) begin
-            own_pair2 = {1'b0, level2_counts[10*i +: 5]} + {1'b0, level2_counts[10*i+5 +: 5]};
-            other_pair2 = {1'b0, partner2_word[10*i +: 5]} + {1'b0, partner2_word[10*i+5 +: 5]};
-            level3_next[7*i +: 7] = double3 ? {own_pair2, 1'b0} : {1'b0, own_pair2} + {1'b0, other_pair2};
+        for (quad_index = 0; quad_index < 5; quad_index = quad_index + 1) begin
+            own_pair2 = {1'b0, level2_counts[10*quad_index +: 5]} + {1'b0, level2_counts[10*quad_index+5 +: 5]};
+            other_pair2 = {1'b0, partner2_word[10*quad_index +: 5]} + {1'b0, partner2_word[10*quad_index+5 +: 5]};
+            level3_next[7*quad_index +: 7] = double3 ? {own_pair2, 1'b0} : {1'b0, own_pair2} + {1'b0, other_pair2};
         end
     end
 

@@ -16,6 +16,7 @@ module pyramid_coarse_rows (
     reg [13:0] row2_delay;
     reg [6:0]  row3_delay;
     integer    j;
+    integer    position;
 
     // Level-2 words hold ten 5-bit counts, level-3 words five 7-bit counts
     always @(posedge clk) begin
@@ -33,8 +34,8 @@ module pyramid_coarse_rows (
     end
 
     always @(*) begin
-        for (j = 0; j < 5; j = j + 1) begin
-            head[j] = level3 ? row[j][6:0] : {2'd0, row[j][4:0]};
+        for (position = 0; position < 5; position = position + 1) begin
+            head[position] = level3 ? row[position][6:0] : {2'd0, row[position][4:0]};
         end
     end
 

@@ -33,7 +33,7 @@ module pyramid_engine (
 
     // History slot moved by -2 to +2 rows. A slot is {index, bank}, so rows
     // alternate between the even and odd bank of a level.
-    function [4:0] moved_slot;
+    function automatic [4:0] moved_slot;
         input [3:0] index;
         input       bank;
         input [2:0] offset;
@@ -54,7 +54,7 @@ module pyramid_engine (
     endfunction
 
     // Thirteen words a history row
-    function [6:0] row_base;
+    function automatic [6:0] row_base;
         input [3:0] index;
         begin
             row_base = {index, 3'd0} + {1'b0, index, 2'd0} + {3'd0, index};
@@ -62,7 +62,7 @@ module pyramid_engine (
     endfunction
 
     // Offsets of the five blur rows, clamped to the rows of the level
-    function [14:0] row_offsets;
+    function automatic [14:0] row_offsets;
         input first_row;
         input second_row;
         input last_row;
@@ -77,7 +77,7 @@ module pyramid_engine (
     endfunction
 
     // Index of the slot one row back
-    function [3:0] earlier_index;
+    function automatic [3:0] earlier_index;
         input [3:0] index;
         input       bank;
         input [3:0] limit;
@@ -90,14 +90,14 @@ module pyramid_engine (
         end
     endfunction
 
-    function [1:0] next_third;
+    function automatic [1:0] next_third;
         input [1:0] slot;
         begin
             next_third = (slot == 2'd2) ? 2'd0 : slot + 2'd1;
         end
     endfunction
 
-    function [1:0] previous_third;
+    function automatic [1:0] previous_third;
         input [1:0] slot;
         begin
             previous_third = (slot == 2'd0) ? 2'd2 : slot - 2'd1;
