@@ -40,7 +40,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
      - A 4-entry buffer with a zero-credit stall that lags one cycle took a
        fifth push. A 3-entry buffer halves B0's throughput.
      - high
-     - Credits allow for the lag; the buffer holds at least four beats.
+     - Credits allow for the lag. The buffer holds eight beats; with the
+       credit count as built, five is the least that keeps B0 at full rate.
      - Occupancy assertion in ``stream_output``; bench ``backpressure``
        (``out_ready`` low for 20 cycles, toggling 1010).
    * - DR-4

@@ -73,9 +73,14 @@ Ports
      - south
      - Scan chains
 
-Every input is registered and every output comes from a register. In
-functional mode each data port has 450 ps of input delay or 500 ps of output
-delay against ``core_clk``.
+Every output comes straight from a register. Every input reaches registers
+next to its pin through at most a few gates. ``out_ready`` steers the east port
+registers, the read pointer of the output buffer and the unload register of
+the credit count. ``in_valid`` and ``in_tag`` also feed the ``in_ready``
+register, and ``rst_n`` also clears ``in_ready`` and the east port registers
+directly. In functional mode each data port has 450 ps of input delay or
+500 ps of output delay against ``core_clk``, counted from the mean clock
+arrival at the registers (see Renderer integration notes).
 
 Input stream
 ------------
@@ -99,15 +104,21 @@ Input stream
    * - 3
      - Configuration beat
      - Register address in ``[47:40]``, last beat of the packet in ``[39]``,
-       value in ``[31:0]``; bits ``[38:32]`` are ignored
+       value in ``[31:0]``. Bits ``[38:32]`` are ignored.
 
 A line is exactly 128 beats. A swath starts with the first pixel beat after
 reset, after a swath end, or after a configuration packet, and ends with the
-tag-2 beat on the last beat of a line. A swath holds at most 65,535 lines; the
-margins of a longer swath are not defined, and the block is whole again after
-its swath end. The block counts beats itself: a line always ends after 128 pixel
-beats, whatever the tags say, and a wrong tag is reported in the next status
-word (see Malformed input).
+tag-2 beat on the last beat of a line. The block counts beats itself, so a line
+always ends after 128 pixel beats whatever the tags say, and a wrong tag is
+reported in the next status word (see Malformed input).
+
+A swath holds at most 65,535 lines. The margins of a longer swath are not
+defined, but its drain still ends with a tag-2 margin beat, and the block is
+whole again after it.
+
+``in_ready`` drops at the edge that takes any tag-2 beat, before the block has
+seen whether the beat ends the swath. If it does not, ``in_ready`` rises again
+at the next edge, so a tag-2 beat in mid-line costs one cycle.
 
 A configuration packet is a run of tag-3 beats between swaths. Each beat writes
 one register as soon as it is accepted. The beat with bit 39 set ends the
@@ -144,16 +155,29 @@ Throughput and drain
 --------------------
 
 Within a swath the block takes one beat (four pixels) per cycle while
-``out_ready`` stays high. After the tag-2 beat, ``in_ready`` stays low while the
-block drains the swath: it runs 35 more line times (4,480 cycles and the
-pipeline depth, with ``out_ready`` high) until the swath's last margin beat has
-entered the output buffer. A configuration packet or the next swath is then
-taken. For a swath of ``L`` lines the average rate is ``4L / (L + 35)`` pixels
-a cycle, 3.74 at 512 lines. Swaths are expected to be thousands of lines long.
+``out_ready`` stays high. The output buffer holds eight beats. When it runs
+short of credits (A0: none left, respin B0: fewer than two), the whole
+pipeline stalls, and ``in_ready`` falls at the same edge as the stall registers
+rise, so no beat is taken while the pipeline is stalled. With ``out_ready``
+high five credits remain, so neither revision stalls.
 
-A pixel of input line ``y`` leaves the block 35 line times and a few cycles
-after it entered, so margin line ``y`` starts about 4,480 cycles after input
-line ``y``. The comparator aligns the margin image by this fixed offset.
+After the tag-2 beat that ends a swath, ``in_ready`` stays low while the block
+drains the swath, until the swath's last margin beat has entered the output
+buffer. With ``out_ready`` high, ``in_ready`` is low at the 4,502 edges that
+follow the one that took the tag-2 beat, and the next beat can be taken at the
+4,503rd, the same edge at which the swath's last margin beat is taken. A
+configuration packet or the next swath follows. A swath of ``L`` lines thus
+takes ``128 L + 4,502`` cycles from its first beat to the next swath's first
+beat, which is ``4L / (L + 35.2)`` pixels a cycle, or 3.74 at 512 lines. Swaths
+are expected to be thousands of lines long.
+
+The margin of a pixel of input line ``y`` is emitted 35 lines later, at the
+same beat of the line. With a continuous input stream and ``out_ready`` high,
+each margin beat is taken exactly 4,503 cycles (35 line times and 23 cycles)
+after its input beat was accepted. The output holds one margin line for every
+input line, in order, and margin line ``y`` belongs to input line ``y``, so the
+comparator aligns the margin image to the database image by this fixed
+offset. Bubbles on the input and back-pressure on the output lengthen it.
 
 Configuration registers
 -----------------------
@@ -200,6 +224,10 @@ Configuration registers
 
 Bits outside the fields are ignored. The registers cannot be read back. A write
 to any other address changes nothing and is reported in the status word.
+Writes take effect in the order of their beats, so of two writes to one
+register the later one stands. Every value written applies to the whole of the
+next swath, because no beat is taken until the margins of the swath before
+have been computed.
 
 Status word
 -----------
@@ -226,7 +254,8 @@ Status word
    * - [30:22]
      - 0
    * - [31]
-     - Reserved for the saturation flag of respin B0; 0 in A0
+     - A0: 0. Respin B0: a margin of a valid beat has clipped since the
+       previous configuration packet (saturation flag)
 
 Bit 16 belongs to one packet. Bits 17 to 21 collect the events of the beats
 accepted since the previous status beat, up to and including the last beat of
@@ -249,14 +278,14 @@ Malformed input
      - The beat is taken as beat 0 of the next line. Bit 18 is set.
    * - Swath end in mid-line (tag 2 at a beat other than 127)
      - The beat is taken as a pixel beat and the swath goes on. Bit 19 is set,
-       and at beat 0 bit 18 too.
+       and at beat 0 bit 18 too. ``in_ready`` is low for one cycle after it.
    * - Tag 1 or tag 0 on beat 127
      - The line ends there as counted. A tag-1 beat there sets bit 17.
    * - Tag 2 on beat 127 of a line that the sender meant as a middle line
      - The swath ends there. Later pixel beats start a new swath, with no
        error bit.
    * - Configuration beat inside a swath
-     - The beat is accepted and discarded; it writes nothing, counts as no
+     - The beat is accepted and discarded. It writes nothing, counts as no
        pixel beat, and gets no status beat even with bit 39 set. Bit 20 is
        set.
    * - Unknown register address
@@ -275,7 +304,7 @@ Reset starts at the first rising edge of ``core_clk`` that samples ``rst_n``
 low. A beat offered in that cycle is taken from the handshake and discarded,
 and a margin or status beat that the output transfers at that edge is gone.
 The same edge clears ``in_ready`` and ``out_valid``. ``rst_n`` must stay low for
-at least four edges of ``core_clk``. ``in_ready`` rises again no earlier than the
+at least four edges of ``core_clk``. ``in_ready`` rises again exactly at the
 third edge after the first edge that samples ``rst_n`` high, and ``out_valid``
 stays low until a new beat is ready. Reset clears the configuration registers
 to their reset values, the packet count and the error bits, and abandons any

@@ -5,13 +5,14 @@ The renderer turns a stream of aerial-image pixels into an 8-bit signed edge
 margin for every pixel. A separable diffusion filter gives the resist signal,
 a density map of a provisional print gives the etch loading, and each output
 pixel is the resist signal plus the loading term, minus the print threshold.
-One renderer serves one sensor swath segment. The block is hardened flat at
-1.0 GHz in ASAP7 and has 21 SRAM macros.
+One renderer serves one sensor swath segment, and the inspector's ASIC holds
+eight copies. The block is hardened flat at 1.0 GHz in ASAP7 and has 21 SRAM
+macros.
 
 The ports, the stream format, the configuration registers and the outcome of
-malformed input are given in the interface specification (``interface.rst``).
-This document gives the arithmetic, the pipeline, the memories and their
-schedules, the latency, and the physical plan.
+malformed input are given in the interface specification (Renderer
+interface). The pins, clocks, power and hand-off views of the hard macro are
+in the integration notes (Renderer integration notes).
 
 Arithmetic
 ----------
@@ -124,16 +125,29 @@ line ``n`` into the across-line filter, resist line ``c = n - 3`` out of the
 along-scan filter, and margin line ``y = n - 35`` out of the lanes. A swath of
 ``L`` lines takes passes 0 to ``L + 34``. Passes 0 to ``L - 1`` are driven by
 accepted input beats. At the swath end (tag 2 accepted on the last beat of a
-line) the input unit stops taking beats and generates drain beats, one per
-enabled cycle, until the margin beat that carries tag 2 has entered the output
-buffer. Drain beats carry no pixels. Tokens left behind the last margin beat
-carry nothing valid and are discarded by the next swath.
+line) the input unit stops taking beats and makes drain beats, one per enabled
+cycle, until ``swath_done`` reports that the margin beat carrying tag 2 has
+entered the output buffer. Drain beats carry no pixels.
 
 Every pipeline register advances on the global enable ``advance``, the inverse
 of the registered stall. A cycle with ``advance`` high and no beat is a bubble,
-which travels down the pipeline as a beat with its live bit low. Positions
-(line and beat counts, bank pointers, delay-store parity) count live beats
-only.
+which travels down the pipeline as a token with its live bit low. Positions
+(line and beat counts, bank pointers, delay-store parity) count live tokens
+only. In a continuous stream the pass token of pass ``n``, beat ``b`` is in the
+pass-token register 10 enabled cycles after the input token register held that
+beat, and the margin beat follows 9 enabled cycles after the pass token (see
+Latency).
+
+The pass count is 17 bits wide. After pass 131,071 it goes back to 65,536, not
+to 0, and its low 16 bits keep counting. An overlong swath therefore never
+looks like a new one to the later units, and its drain still ends.
+
+The drain beats made after the one that carries pass ``L + 34``, beat 127 hold
+nothing valid. The across-line filter keeps every token until the next live
+one arrives, so the last of these waits in ``diffusion_across`` until the first
+beat of the next swath. Every later unit thus sees one live pass token with a
+large ``pass_line`` and no valid flag just before the token with
+``pass_line = 0``, and must let it pass without effect.
 
 Units
 ~~~~~
@@ -142,71 +156,111 @@ Units
    :header-rows: 1
 
    * - Unit
-     - Module
-     - Work per live beat
+     - Modules
+     - Work per live token
    * - Input and configuration
      - ``stream_input``, ``config_registers``
-     - Registers the beat, checks framing, decodes configuration writes,
-       generates drain beats and status requests
+     - Registers the beat next to the west pins, counts beats into lines,
+       checks framing and decodes configuration writes. Makes drain beats
+       and status requests, and drives ``in_ready``.
    * - Across-line diffusion
-     - ``diffusion_across``
-     - 7-tap filter over a 12-pixel window, four outputs ``h``; output lags
-       the input by one live beat
+     - ``diffusion_across``, four ``diffusion_lane``
+     - 7-tap filter over a ten-pixel window, four outputs ``h``. The output
+       lags the input by one live token.
    * - Line banks
      - ``line_bank_ring``
-     - Writes ``h`` of the newest line into one of seven banks, reads the
-       other six
+     - Writes ``h`` of the newest line into one of seven banks and reads the
+       other six. Clamps the taps to the swath from its own line and drain
+       counts, and forms the three symmetric pre-adds of the along-scan kernel.
    * - Along-scan diffusion
-     - ``diffusion_along``
-     - Four lane adder trees over six bank reads and the current line
-   * - Threshold and density
+     - ``diffusion_along``, four ``diffusion_lane``
+     - Products, sums and rounding of the along-scan kernel, giving ``r`` and
+       the pass token
+   * - Threshold and pair counts
      - ``density_decimator``
-     - Provisional threshold, 2x2 counts, level 1 to 3 counts
+     - Provisional print of the four pixels and their two horizontal pair
+       counts
    * - Pyramid engine
-     - ``pyramid_engine``
-     - Density histories, 5-tap blur per level, blurred rows, the
-       interpolation windows of each output beat
+     - ``pyramid_engine`` with ``pyramid_cascade``, ``pyramid_fine_rows``,
+       ``pyramid_coarse_rows``, two ``pyramid_blur`` and three
+       ``pyramid_window``
+     - Forms ``D_1`` to ``D_3`` with the rows above from its banks, keeps the
+       histories, blurs each level's rows and gives the interpolation windows
    * - Delay store
      - ``delay_store``
-     - Writes resist line ``c``, reads resist line ``c - 32``
+     - Writes resist line ``c`` and reads resist line ``c - 32``
    * - Lanes
-     - ``lane_evaluator`` (one per lane)
-     - Bilinear upsampling of three levels, loading term, threshold,
-       saturation
+     - ``lane_evaluator`` (one per lane), ``lane_control``
+     - Bilinear upsampling of three levels, loading term, threshold and
+       saturation. ``lane_control`` carries the valid bit and the tags beside
+       the lanes.
    * - Output
      - ``stream_output``
-     - Output buffer, credit count, stall, status beat
+     - Output buffer, credit count, stall compare, east port registers and
+       ``swath_done``
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
-Every unit takes ``clk`` (the gated or free core clock), ``reset`` (active high,
-synchronous, from the unit's own reset replica) and ``advance`` (from the
-unit's own stall replica). Every interface below is a registered output.
+Every unit takes ``clk`` (the free core clock or its own gated clock),
+``reset`` (active high, synchronous, from its region's reset replica) and
+``advance`` (the inverse of its region's stall replica). Every interface below
+comes straight from a register, except the kept nets ``credit_low`` and
+``lane_clip``, which are formed by a few gates from a register output.
 
 **Input token** (``stream_input`` to ``diffusion_across``): ``beat_live``,
 ``beat_drain`` (a drain beat), ``beat_line[16:0]`` (pass ``n``),
-``beat_index[6:0]`` (``b``), ``beat_pixels[47:0]``. Sideband, constant from the
-swath end until the next swath starts: ``swath_last_line[15:0]`` (``L - 1``) and
-``swath_last_known``.
+``beat_index[6:0]`` (``b``) and ``beat_pixels[47:0]``.
 
-**Pass token** (``diffusion_along`` to ``density_decimator``, ``pyramid_engine``
-and ``delay_store``), one per live beat in pass order: ``pass_live``,
-``pass_line[16:0]`` (``n``), ``pass_beat[6:0]`` (``b``), ``resist_valid``
-(``0 <= n - 3 <= L - 1``), ``resist_data[63:0]`` (``r`` of pixels ``4b`` to
-``4b+3`` of line ``n - 3``, pixel ``4b+i`` in bits ``[16i+15:16i]``),
-``margin_valid`` (``0 <= n - 35 <= L - 1``). ``pass_line`` is 0 at the first
-beat of a swath, which is how every later unit recognises a new swath.
+**Filtered token** (``diffusion_across`` to ``line_bank_ring``):
+``filtered_live``, ``filtered_drain``, ``filtered_line_start`` (``b = 0``),
+``filtered_swath_start`` (``n = 0`` and ``b = 0``), ``filtered_line[16:0]``,
+``filtered_beat[6:0]`` and ``filtered_data[63:0]`` (``h`` of pixels ``4b`` to
+``4b+3`` of line ``n``, pixel ``4b+i`` in bits ``[16i+15:16i]``).
+
+**Pair token** (``line_bank_ring`` to ``diffusion_along``): ``pair_live``,
+``pair_line[16:0]``, ``pair_beat[6:0]``, ``pair_resist_valid``,
+``pair_margin_valid``, ``pair_center[63:0]`` (``h`` of line ``c``) and the
+pre-added taps ``pair_side1`` to ``pair_side3`` (68 bits each). Lane ``i`` of
+``pair_sidej`` is ``h[cy(c-j)][4b+i] + h[cy(c+j)][4b+i]`` in bits
+``[17i+16:17i]``. The flags are set on a live token with ``0 <= n - 3 <= L - 1``
+and ``0 <= n - 35 <= L - 1``. The ring finds the bottom boundary by counting
+the drain passes since the swath's last line, so it compares its line only
+with the constants 3 and 35 and never reads the swath sideband.
+
+**Pass token** (``diffusion_along`` to ``density_decimator`` and
+``delay_store``), one per live token in pass order: ``pass_live``,
+``pass_line[16:0]`` (``n``), ``pass_beat[6:0]`` (``b``), ``resist_valid``,
+``resist_data[63:0]`` (``r`` of pixels ``4b`` to ``4b+3`` of line ``n - 3``,
+pixel ``4b+i`` in bits ``[16i+15:16i]``) and ``margin_valid``. The two flags
+are those of the pair token and are 0 on bubbles. ``pass_line`` is 0 at the
+first beat of a swath, which is how every later unit recognises a new swath.
+
+**Density token** (``density_decimator`` to ``pyramid_engine``): see Pyramid
+banks.
+
+**Swath sideband** (``stream_input`` to ``pyramid_engine`` and
+``delay_store``): ``swath_last_line[15:0]`` (the low 16 bits of ``L - 1``) and
+``swath_last_known``. Both are set when the stage behind the beat register
+sees the tag-2 beat end the swath, and ``swath_last_known`` is cleared by the
+first pixel beat of the next swath, while the tail token of the swath before
+is still in flight. No unit may therefore use the sideband to decide whether
+a token is valid, which only ``resist_valid`` and ``margin_valid`` tell. The
+pyramid engine reads the sideband for the last-row rules of its levels, and
+the delay store for ``eval_last_line``, which the lanes qualify with the valid
+bit.
 
 **Evaluation inputs** (``delay_store`` and ``pyramid_engine`` to the lanes).
 Both present beat ``b`` of margin line ``y`` in the same cycle, exactly four
 enabled cycles after the pass token of pass ``y + 35`` and beat ``b`` left
 ``diffusion_along``. ``delay_store`` gives ``eval_live``, ``eval_valid``
 (``margin_valid`` delayed), ``eval_line[15:0]`` (``y``), ``eval_beat[6:0]``,
-``eval_last_line`` (``y = L - 1``) and ``eval_resist[63:0]`` (``r`` of line
-``y``). ``pyramid_engine`` gives, for each level, the vertical phase ``fy`` and
-two rows of blurred values, ``top`` from row ``R0`` and ``bottom`` from row
-``R1``, over a window of columns that covers the four pixels of the beat:
+``eval_last_line`` and ``eval_resist[63:0]`` (``r`` of line ``y``).
+``eval_last_line`` is ``swath_last_known`` and ``y = swath_last_line``, not
+qualified by ``eval_valid``. ``pyramid_engine`` gives, for each level, the
+vertical phase ``fy`` and two rows of blurred values, ``top`` from row ``R0``
+and ``bottom`` from row ``R1``, over a window of columns that covers the four
+pixels of the beat. Outside the margin lines it holds all of them at 0.
 
 .. list-table::
    :header-rows: 1
@@ -233,27 +287,76 @@ Window entry ``i`` is in bits ``[8i+7:8i]``. Lane ``j`` takes pixel
 ``X0 - first`` and ``X0 + 1 - first``, where ``first`` is the unclamped first
 column of the window.
 
-**Margin beat** (lanes to ``stream_output``): ``margin_live``,
+**Margin beat** (``lane_control`` and the lanes to ``stream_output``):
 ``margin_push`` (a valid margin beat), ``margin_data[31:0]`` (margin of pixel
 ``4b+j`` in bits ``[8j+7:8j]``), ``margin_tag[1:0]`` (1 at ``b = 0``, 2 at
-``b = 127`` of line ``L - 1``, else 0, with 1 taking precedence only when
-``b = 0``), and the kept clip nets ``lane_clip[3:0]``.
+``b = 127`` of line ``L - 1``, else 0) and the kept clip nets
+``lane_clip[3:0]``. There is no live bit. ``margin_push`` is a register that
+holds its value through a stall, so the consumer qualifies it with
+``advance``. ``lane_clip[j]`` is high when lane ``j`` clips a valid beat, one
+enabled cycle ahead of ``margin_push`` for the same beat.
 
 **Status request** (``stream_input`` to ``stream_output``): ``status_push`` and
-``status_word[30:0]``, one cycle after the last beat of a packet is accepted.
-Bit 31 of the status beat is the reserved saturation bit, which
-``stream_output`` takes from a kept tie net (see Respin B0 provisions).
+``status_word[30:0]``, one enabled cycle after the last beat of a packet is in
+the beat register. Bit 31 of the status beat is the reserved saturation bit,
+which ``stream_output`` takes from a kept tie net (see Respin B0 provisions).
+
+**Swath done** (``stream_output`` to ``stream_input``): ``swath_done``, high
+for one cycle after the margin beat that carries tag 2 has entered the output
+buffer.
 
 Stall and credits
 ~~~~~~~~~~~~~~~~~
 
-``stream_output`` holds an output buffer of at least four beats and counts
-credits, the free entries less the pushes that can still arrive before a
-stall takes effect. One net, ``credit_low`` (A0: no credit remains), feeds both
-the stall replicas and the ``in_ready`` register. The stall takes effect one
-cycle after the compare, and the credit count allows for that cycle, so the
-buffer never overflows. The testbench asserts that the occupancy never exceeds
-the depth.
+``stream_output`` holds an output buffer of eight beats. Margin beats and
+status beats share its one write port, and a beat enters it in every cycle in
+which ``advance`` is high and ``margin_push`` or ``status_push`` is high. The
+two never meet, because a status request only follows a packet, which is
+taken only between swaths. The head of the buffer moves into the east port
+registers whenever they are empty or their beat is taken. Only these
+registers, the read pointer and the register ``unloaded`` see ``out_ready``.
+
+The credit count ``credits`` (4 bits, two's complement) holds the free entries
+less one. It starts at 7, falls with each push, and rises with each unload one
+cycle late, when ``unloaded`` shows it. The stall compare is one kept net::
+
+    credit_low = credits[3] | (credits[2:0] == 0)        A0: no credit left
+
+It feeds the stall replicas and the ``in_ready`` register, so the pipeline
+stops one cycle after the compare rises. The push in that cycle is what the
+"less one" allows for, so the count can reach -1 and the buffer never holds
+more than eight beats. Assertions in ``stream_output`` check that
+``credits + occupancy + unloaded`` is always 7 and that no push meets a full
+buffer.
+
+With ``out_ready`` high, a beat pushed in one cycle is unloaded in the next
+and counted back one cycle after that. One entry is then occupied and one
+unload is pending, so the count settles at depth - 3, which is 5. Respin B0
+stalls at fewer than two credits, so full throughput with ``out_ready`` high
+needs depth - 3 >= 2. The smallest depth that serves both revisions is
+therefore 5, and the buffer has 8.
+
+The stall register is replicated by region. Each copy is a bare kept register
+on ``credit_low``, with no reset and no logic in front, so that all copies and
+``in_ready`` stay equal and B0 changes them all through the one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replica
+     - Enables
+   * - ``stall_front``
+     - ``stream_input``, ``diffusion_across``
+   * - ``stall_along``
+     - ``line_bank_ring``, ``diffusion_along``
+   * - ``stall_pyramid``
+     - ``density_decimator``, ``pyramid_engine`` and its clock gate
+   * - ``stall_delay``
+     - ``delay_store`` and its clock gate
+   * - ``stall_lane[j]``
+     - ``lane_evaluator`` of lane ``j``
+   * - ``stall_output``
+     - ``lane_control``, ``stream_output``
 
 Memories
 --------
@@ -301,16 +404,34 @@ written and all seven are read. The along-scan filter takes tap line
 ``cy(c + j)`` from bank ``cy(c + j) mod 7``, or from the current line when that
 line is ``n`` itself, so rows outside the swath are never read.
 
+The ring keeps its own position: the bank of the newest line (one-hot), the
+number of lines held above it (up to 6) and the number of drain passes since
+the swath's last line (up to 63). Tap ``t``, line ``n - 6 + t`` clamped to the
+swath, lies ``min(max(6 - t - p, 0), h)`` lines back from the newest line,
+where ``p`` is the drain count and ``h`` the lines held. A read stage registers
+the tap selection while the banks are read, and the pair register behind it
+takes the wrappers' read data, gathers the seven taps and adds the three pairs
+about the centre tap.
+
 Delay store
 ~~~~~~~~~~~
 
 Resist line ``c`` has slot ``c mod 32``, in bank ``(c mod 32) / 4`` at address
 ``64*(c mod 4) + b/2``. Beats ``b`` and ``b+1`` (``b`` even) share a word,
 beat ``b`` in bits ``[63:0]``. On the live beat with ``b`` even, the bank reads
-the word of line ``c - 32``; on the live beat with ``b`` odd, it writes the
+the word of line ``c - 32``, and on the live beat with ``b`` odd it writes the
 word of line ``c``. Both lines have the same slot, so the read always comes
-one live beat before the write to the same address. No access is made while
-stalled, and no access is made for a line outside the swath.
+one live beat before the write to the same address, and the odd beat finds its
+half of the word in the wrapper's hold register. No access is made for a line
+outside the swath.
+
+The store has four stages on the pass token: capture, bank access, half
+select and the evaluation outputs. Its control registers run on
+``control_clk``, the output of the delay-store clock gate, which ticks only
+while ``advance`` or ``reset`` is high, so they need no enable of their own.
+The data registers run on the free clock and load on ``advance``. The banks
+are enabled by ``advance`` and not ``reset``, so no access is made while
+stalled or in reset. ``eval_last_line`` is formed in the half-select stage.
 
 Pyramid banks
 ~~~~~~~~~~~~~
@@ -438,8 +559,8 @@ Access schedule
 ^^^^^^^^^^^^^^^
 
 Each bank makes at most one access a position. The blur jobs count positions
-``u``: for level 1, ``u = (128 * (n mod 2) + b - 2) mod 256``, starting at beat
-2 of the job's first pass; for levels 2 and 3, ``u = b - 5`` in the job's pass
+``u``. For level 1, ``u = (128 * (n mod 2) + b - 2) mod 256``, starting at beat
+2 of the job's first pass. For levels 2 and 3, ``u = b - 5`` in the job's pass
 and ``u = b + 123`` in the next. Row ``j`` (``R - 2 + j``, clamped) of a job is
 read at ``u = 20w + j`` (level 1) or ``u = 10w + j`` (levels 2 and 3), for its
 words ``w`` = 0 to 12. The windows read the next word of the bottom row ``R1``
@@ -504,42 +625,158 @@ Latency
 Input line ``n`` enters the along-scan filter as its newest line, so resist
 line ``c = n - 3`` is centred three lines behind. Margin line ``y`` needs
 level-``k`` rows up to ``R1 + 2``, which need resist lines up to
-``y + 4s - 1 - ceil((s-1)/2)``: 6 lines ahead at level 1, 13 at level 2 and
-27 at level 3. Resist line ``y + 27`` needs input line ``y + 30``. The delay store holds 32 lines, which leaves 5 line times at level 3
-for the pyramid to finish the blurred row. A pixel of input line ``y`` at beat
-``b`` is therefore emitted in pass ``y + 35``, at the same beat, plus the
-pipeline depth ``P`` of a few cycles:
-``latency = 35 * 128 + P`` cycles, under 36 line times (4,608 cycles) while
-``P < 128``, without back-pressure and with a continuous input stream.
+``y + 4s - 1 - ceil((s-1)/2)``. That is 6 lines ahead at level 1, 13 at level 2
+and 27 at level 3. Resist line ``y + 27`` needs input line ``y + 30``. The delay
+store holds 32 lines, which leaves 5 line times at level 3 for the pyramid to
+finish the blurred row. A pixel of input line ``y`` at beat ``b`` is therefore
+emitted in pass ``y + 35``, at the same beat, and the latency is
+``35 * 128 + P`` cycles, with ``P`` the depth of the pipeline.
+
+The table follows one beat through the pipeline in a continuous stream with
+``out_ready`` high. Edge 0 is the edge that accepts the beat, and each
+register is loaded with the beat at the edge given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Edge
+   * - West port registers
+     - ``stream_input``
+     - 0
+   * - Input token
+     - ``stream_input``
+     - 1
+   * - Held beat
+     - ``diffusion_across``
+     - 2
+   * - Pre-adds (waits for the next live token)
+     - ``diffusion_across``
+     - 3
+   * - Half products, sums, filtered token
+     - ``diffusion_lane``
+     - 4 to 6
+   * - Read stage
+     - ``line_bank_ring``
+     - 7
+   * - Pair token (gather and pre-adds)
+     - ``line_bank_ring``
+     - 8
+   * - Half products, sums, pass token
+     - ``diffusion_lane``, ``diffusion_along``
+     - 9 to 11
+   * - Density token, plan, work, window outputs
+     - ``density_decimator``, ``pyramid_engine``
+     - 12 to 15
+   * - Capture, bank access, half select, evaluation outputs
+     - ``delay_store``
+     - 12 to 15
+   * - Horizontal, vertical, loading products, sum, margin
+     - ``lane_evaluator``, ``lane_control``
+     - 16 to 20
+   * - Output buffer entry
+     - ``stream_output``
+     - 21
+   * - East port registers
+     - ``stream_output``
+     - 22
+
+The margin beat is taken at edge 23, so ``P = 23`` and the latency is
+4,480 + 23 = 4,503 cycles, or 35.18 line times, within the 36 line times
+(4,608 cycles) allowed. A bubble or a stall adds its cycles. Because the
+across-line filter waits for the next live token, a bubble right after beat
+``b`` delays beat ``b`` as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Derived
+     - Measured (testbench, workload run)
+   * - Latency
+     - 36 line times
+     - 4,503 cycles
+     - ``FIGURE latency_line_times 35.1797`` (4,503 cycles)
+   * - Throughput within a swath
+     - 1 pixel per lane per cycle
+     - 1
+     - ``FIGURE pixels_per_lane_cycle 1.0000``
 
 Clocks, resets and test
 -----------------------
 
 ``core_clk`` and ``scan_clk`` meet in one clock mux (``clock_mux``), selected by
-``test_mode``. Clock gates (``clock_gate``, the kit's ICG cell, test enable on
-``scan_en``) stand on the pyramid engine, on the delay-store control and on the
-configuration registers. Every gate is open while reset is active.
+``test_mode``. Three clock gates (``clock_gate``, the kit's ICG cell, test enable
+on ``scan_en``) give the gated clocks. Every gate is also open while the reset
+replica of its region is high, so that the synchronous resets behind it act.
 
-``rst_n`` is sampled by a port register, which drives one reset replica per
-region; the replicas drive the synchronous resets. The ``in_ready`` and
-``out_valid`` registers also take ``rst_n`` directly, so that they clear at the
-first edge that samples it low. Only control state is reset. Data registers
-are qualified by reset valid bits.
+.. list-table::
+   :header-rows: 1
 
-Every flop is a scan flop (SDFHx1) in 16 chains stitched by location.
+   * - Clock
+     - Enable
+     - Registers
+   * - ``pyramid_clk``
+     - ``~stall_pyramid``
+     - ``density_decimator``, ``pyramid_engine`` and its banks
+   * - ``control_clk``
+     - ``~stall_delay``
+     - Control registers of ``delay_store``
+   * - ``config_clk``
+     - a configuration write
+     - ``config_registers``
+
+``rst_n`` is sampled by ``reset_sample``, which drives five kept reset
+replicas. The ``in_ready`` register and the east port registers also take
+``rst_n`` directly, so that they clear at the first edge that samples it low.
+With ``rst_n`` low for ``N`` edges, every replica is high for ``N`` cycles,
+starting one edge after the first low sample. The interface specification
+asks for at least four edges. After the release, ``ready_enable`` holds
+``in_ready`` low for one cycle more than the replicas, so ``in_ready`` rises
+exactly at the third edge after the first edge that samples ``rst_n`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replica
+     - Resets
+   * - ``reset_front``
+     - ``stream_input``, ``diffusion_across``, ``line_bank_ring``,
+       ``diffusion_along``
+   * - ``reset_pyramid``
+     - ``density_decimator``, ``pyramid_engine``
+   * - ``reset_delay``
+     - ``delay_store``, ``lane_evaluator``, ``lane_control``
+   * - ``reset_output``
+     - ``stream_output``
+   * - ``reset_config``
+     - ``config_registers``
+
+Only control state is reset. Data registers are qualified by live and valid
+bits that are reset.
+
+Every flop is a scan flop (SDFHx1) in 16 chains stitched by location after
+global placement.
 
 Respin B0 provisions
 --------------------
 
-* ``credit_low`` is one net, computed in ``stream_output`` and kept, that feeds
-  the stall replicas and the ``in_ready`` register. B0 changes it from no
-  credit to fewer than two credits.
+* ``credit_low`` is one kept net, formed in ``stream_output`` from the credit
+  register, that feeds the stall replicas and the ``in_ready`` register. B0
+  changes it from no credit to fewer than two credits,
+  ``credits[3] | (credits[2:1] == 0)``.
 * Saturation is a pipeline stage of its own in each lane. Its clip net
-  (``lane_clip[j]``) is computed from a register output early in the cycle and
-  kept, qualified by the beat's valid bit.
-* Bit 31 of the status word enters the output buffer's shared write-data input
-  from a kept net driven by a tie cell. B0 drives it from a sticky flag that is
-  set when any lane clips on a valid beat and is cleared by the next
-  configuration packet, whose status beat carries it.
-* The credit-compare net and the clip nets keep at least 150 ps of setup slack
-  in A0, and a spare group lies within 30 um of each.
+  (``lane_clip[j]``, the kept net ``clip`` in ``lane_evaluator``) is formed by a
+  few gates from the sum register and qualified by that stage's valid bit. It
+  has no load in A0.
+* Bit 31 of the status word enters the output buffer's shared write-data
+  input from a kept net driven by a tie cell (``saturation_flag``). B0 drives it
+  from a sticky flag that is set when any ``lane_clip`` is high and cleared by
+  the next configuration packet, whose status beat carries it. The flag is
+  written into the buffer with its status beat, so a later clear cannot change
+  a beat already queued. B0's spare flop has no reset pin, so its clear and
+  reset go into its D logic.
+* The credit-compare net and the clip nets must keep at least 150 ps of setup
+  slack in A0, and a spare group must lie within 30 um of each.

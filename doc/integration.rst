@@ -1,0 +1,341 @@
+Renderer integration notes
+==========================
+
+The renderer is delivered as one hard macro, and the inspector's
+image-computing ASIC places eight copies of it, one for each sensor swath
+segment. Each copy takes aerial-image pixels from the upstream aerial-image
+engine on its west edge and sends edge margins to the defect comparator on its
+east edge. Both clocks, the reset and the test pins come in on the south edge,
+and the clocks enter at the southwest corner, where the ASIC's clock spine
+ends. The function is described in the specification (Renderer specification)
+and the port protocol in the interface specification (Renderer interface).
+
+The RTL is written and passes its testbench in simulation, and the layout
+scripts reach placement. The clock tree, routing, sign-off and the hand-off
+views are not built yet. Every physical figure below is therefore a target or
+an estimate, unless a measured value is given together with the run that
+shows it.
+
+Outline and layers
+------------------
+
+The macro is a rectangle of 1.6:1, wider than tall, sized for 54% starting
+utilization. With about 7,000 um2 of cells and 15,930 um2 of macros, the first
+estimate is a core of about 262 x 164 um. The die adds eight rows
+(2.16 um) on every side of the core. The outline is fixed at RTL freeze from
+the frozen netlist, and from then on the LEF gives its exact size. It is not
+fixed yet.
+
+The block is designed to be placed unrotated, with its west edge toward the
+aerial-image engine and its southwest corner at the end of the clock spine.
+Another orientation would move the clock pins away from the spine, and is not
+planned.
+
+Signals use M1 to M7. Pins are on M5 along the south edge and on M6 along the
+west and east edges. M8 and M9 carry the block's power grid, and the M9 straps
+are its supply pins. Routing of the chip over the block is not planned.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Timed by (functional mode)
+   * - ``core_clk``
+     - in
+     - 1
+     - south, 2 to 8 um from the west end of the core, in the order
+       ``core_clk``, ``scan_clk``, ``rst_n``
+     - clock, 1.0 GHz
+   * - ``scan_clk``
+     - in
+     - 1
+     - south, with ``core_clk``
+     - clock, 100 MHz, shift only
+   * - ``rst_n``
+     - in
+     - 1
+     - south, with ``core_clk``
+     - ``core_clk``
+   * - ``in_valid``, ``in_data``, ``in_tag``
+     - in
+     - 1, 48, 2
+     - west
+     - ``core_clk``
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - ``core_clk``
+   * - ``out_valid``, ``out_data``, ``out_tag``
+     - out
+     - 1, 32, 2
+     - east, below the delay-store macros
+     - ``core_clk``
+   * - ``out_ready``
+     - in
+     - 1
+     - east, below the delay-store macros
+     - ``core_clk``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - south, from 10 um east of the west end
+     - held low
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - south, from 10 um east of the west end
+     - ``core_clk`` (idle)
+
+Every output comes straight from a register. Every input reaches registers
+next to its pin through at most a few gates.
+The ports are timed with a BUFx4_ASAP7_75t_R cell driving every input and a
+load of 5 fF on every output. A weaker driver or a larger load on the chip must
+be checked at the chip level.
+
+Port timing budgets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - Functional (``func``)
+     - ``core_clk``, 1.000 ns
+     - 450 ps, 0
+     - 500 ps, 0
+   * - Scan shift (``shift``)
+     - ``scan_clk``, 10.0 ns
+     - 4.0 ns, 0
+     - 4.0 ns, 0
+
+Both budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The chip side may take up to 450 ps from
+that edge to an input pin, and up to 500 ps from an output pin to the next
+edge. With the minimum of 0, the block must hold for an input that changes at
+the edge itself. The constraints add a setup uncertainty of 30 ps, a hold
+uncertainty of 8 ps and 5% on-chip variation (10% on the SRAM macros, which
+have a typical view only). No port timing has been measured on a routed layout
+yet.
+
+Clocks
+------
+
+``core_clk`` is the only functional clock. ``scan_clk`` runs scan shift at
+100 MHz and is asynchronous to ``core_clk``. Both pins sit at the southwest
+corner and meet in one clock mux inside the block, selected by ``test_mode``.
+The tree is planned with its root at that corner, one branch up the west
+side to the line banks, and one trunk east on M6 and M7 to an H-tree over the
+eastern half.
+Three clock gates inside the block are opened by ``scan_en`` during shift.
+
+The insertion delay from the clock pin to every register and macro clock pin
+must be at most 350 ps, with a skew of at most 80 ps, at every corner and in
+both modes. The chip balances its neighbours to the block's insertion delay.
+Until the tree is built, 350 ps is the figure to plan with. The measured
+insertion delay and skew of each corner and mode will be taken on the final
+layout by the block's own clock-tree check.
+
+The clock mux is an AO22 gate, not a glitch-free mux. ``test_mode`` must
+therefore change only while both clocks are stopped, and the block must be
+reset before functional use after any test.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``core_clk``, and it is timed like a
+data input (450 ps). The block has no reset synchronizer, so the chip must
+deliver ``rst_n`` synchronous to ``core_clk`` at both edges of the pulse. It must
+stay low for at least four edges of ``core_clk``.
+
+Reset starts at the first edge that samples ``rst_n`` low. A beat offered at
+that edge is taken from the handshake and discarded, and a beat that the
+output hands over at that edge is lost. ``in_ready`` and ``out_valid`` are low
+from that edge on. ``in_ready`` rises exactly at the third edge after the first
+edge that samples ``rst_n`` high, so no transfer is accepted while any logic is
+in reset. Reset returns the configuration registers to their defaults, clears
+the packet count and error bits, and drops the swath in progress with its
+buffered margins. ``scan_clk``, ``scan_en`` and ``test_mode`` take no part in
+reset.
+
+The testbench's resets run applies 31 resets in mid-traffic, the shortest of
+four edges, and passes.
+
+Test
+----
+
+Every flop is a scan flop (SDFHx1), stitched after global placement into 16
+chains by location. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and
+the chains are given to the ports in west-to-east order. The chains differ in
+length by at most one flop, and each one starts and ends at the south edge.
+SDFHx1 has only an inverted output, so every stage inverts while shifting. The
+flow writes the order of every chain to ``scan_chains.txt`` beside the placed
+layout. The spare flops of respin B0 will be stitched into the chains with the
+others. The 21 SRAM macros
+are not in the chains and have no built-in self-test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - ``test_mode``
+     - ``scan_en``
+     - Clock
+   * - Functional
+     - 0
+     - 0
+     - ``core_clk``
+   * - Scan shift
+     - 1
+     - 1 (flops take their scan input, every clock gate is open)
+     - ``scan_clk``, 100 MHz
+   * - Scan capture
+     - 1
+     - 0
+     - ``scan_clk``
+
+Only the functional and shift modes are timed. Capture runs the functional
+paths on ``scan_clk`` at a tenth of the core frequency and is not timed as a
+mode of its own. The block's flow produces no test patterns. A simulation that
+shifts through every chain of the final netlist is planned and has not run.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, with no power gating. Its grid
+has rails on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um, and straps on
+M7, M8 and M9 at 10.8 um. M9 has extra straps between the regular ones over the
+line-bank column at the west edge, which draws the most current per area. The
+macros' M4 supply stripes join the M5 straps. The M9 straps, 1.6 um wide, are
+the block's supply pins.
+
+The chip's bumps land on the block's M9 straps, with no chip grid in between,
+so the whole static IR-drop budget of 2% per rail belongs to the block. The
+drop is analysed with each rail's bumps as 16 um pads on a 50 um grid, each pad
+modelled as feed points on every M9 strap under it. The chip's bump map must be
+at least this dense for the figure to hold. The analysis assumes 3 mW for each
+256x128 macro and 1.5 mW for each 128x64 macro, 43.5 mW for the 21 macros,
+with the cells at the activity of the testbench's workload run.
+
+This bump model is not yet in the sign-off configuration, which still feeds
+each rail over all of its M9 pins, so the drop it would report is too
+optimistic. No IR drop has been measured.
+
+Output latency and the comparator offset
+----------------------------------------
+
+The margin of input line ``y`` is emitted 35 lines later at the same beat of
+the line, and margin line ``y`` belongs to input line ``y``. With a continuous
+input stream and ``out_ready`` high, every margin beat is taken exactly 4,503
+cycles after its input beat was accepted, which is 35 line times and 23 cycles.
+The comparator aligns the margin image to the database image by this fixed
+offset. Bubbles on the input and back-pressure on the output lengthen it, but
+the order of lines and beats never changes, and ``out_tag`` marks every line
+start and the swath end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured (testbench, workload run)
+   * - Latency
+     - 36 line times (4,608 cycles)
+     - 35.18 line times (4,503 cycles)
+   * - Throughput within a swath
+     - 1 pixel per lane per cycle
+     - 1.0000 pixel per lane per cycle
+
+Swath-end drain
+---------------
+
+After the tag-2 beat that ends a swath, the block takes no input while it
+computes the swath's last 35 margin lines from the bottom boundary. With
+``out_ready`` high, ``in_ready`` stays low at the 4,502 edges that follow the
+edge that took the tag-2 beat. The next swath or configuration packet can then
+start at the same edge at which the last margin beat leaves. A swath of ``L``
+lines thus takes ``128 L + 4,502`` cycles, which is 94% of full rate at 512
+lines and better than 99% above 4,000 lines.
+
+Every tag-2 beat, even one in mid-line, also holds ``in_ready`` low for one
+cycle, and back-pressure on the output stalls the whole block, input included.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - State
+   * - GDS
+     - Layout of A0 and of B0, merged with the kit's cells and macros
+     - Not built. The flow stops at placement.
+   * - LEF
+     - Outline, pins and obstructions of the macro
+     - Not built
+   * - Liberty
+     - Timing of the ports at the slow and fast corners
+     - Not built
+   * - Netlist
+     - Verilog of the final, scanned layout
+     - Not built. ``make synth`` builds the synthesized netlist, which has
+       no scan chains.
+   * - SPEF
+     - Parasitics of the final layout
+     - Not built
+   * - SDC
+     - Constraints of the functional and shift modes
+     - Written (``constraints/renderer_func.sdc``,
+       ``constraints/renderer_shift.sdc``)
+   * - Scan chain order
+     - ``scan_chains.txt``
+     - Written by global placement
+   * - Spare-cell map
+     - Position and contents of every spare group
+     - Not built. It is written by the spare-cell check on the final layout.
+
+The Makefile does not build GDS, LEF, Liberty, SPEF or the final netlist yet.
+
+Respin B0
+---------
+
+Respin B0 is a metal-only change, made by a script on the routed A0 database
+with spare cells only. No instance is added, removed, moved or remastered, and
+the clock tree and the power grid stay as they are. A layer-by-layer XOR
+against A0 must show no change below M1. The outline, the pins, the LEF, the
+clock insertion and the power grid of B0 are therefore those of A0, and the
+chip can take either revision. Both are delivered. B0 is not built yet.
+
+Two changes are visible at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - A0
+     - B0
+   * - ``in_ready``
+     - Drops when no output credit remains
+     - Drops when fewer than two credits remain
+   * - ``out_data[31]`` of a status beat
+     - 0
+     - Saturation flag: a margin of a valid beat has clipped since the
+       previous configuration packet
+
+B0's comparator registers its ready, so it needs the two spare entries that
+the earlier stall leaves in the output buffer. With ``out_ready`` high, five
+credits remain in both revisions and throughput does not change. The flag is
+cleared by the next configuration packet and written into the output buffer
+with that packet's status beat. B0 is signed off against the same targets as
+A0, with its own netlist, parasitics and timing views.
