@@ -53,7 +53,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=stalls",
+      "+test=config",
+      "+test=malformed",
+      "+test=lengths",
+      "+test=resets",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",
