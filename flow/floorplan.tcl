@@ -1,0 +1,153 @@
+# Macros, rows and pins of the renderer
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [$db getTech]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+# Macros of one unit, in bank order
+proc unit_macros { unit master_name count } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == $master_name && [string match "${unit}.*" [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != $count } {
+    utl::error FLW 802 "Found [llength $found] $master_name macros in $unit, expected $count."
+  }
+  set names [lsort -dictionary [lmap inst $found {$inst getName}]]
+  return [lmap name $names {[ord::get_db_block] findInst $name}]
+}
+
+# Place a macro on the site and row grid, at or east of x, at or beyond y
+# in the direction of step (1 up, -1 down), and move it on by whole rows
+# until its M4 pins sit on M4 tracks.
+proc place_on_grid { inst x y orient step } {
+  global site_width row_height core_bottom tech block
+  set dbu_x [expr {int(ceil([ord::microns_to_dbu $x] / double($site_width))) * $site_width}]
+  set origin_y [ord::microns_to_dbu $core_bottom]
+  set rows [expr {([ord::microns_to_dbu $y] - $origin_y) / double($row_height)}]
+  set rows [expr {$step > 0 ? ceil($rows) : floor($rows)}]
+  set dbu_y [expr {$origin_y + int($rows) * $row_height}]
+  $inst setOrient $orient
+  $inst setLocation $dbu_x $dbu_y
+
+  set tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+  set track_origin [lindex $tracks 0]
+  set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+      break
+    }
+  }
+  for { set tries 0 } { $tries < 16 } { incr tries } {
+    set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    if { ($pin_y - $track_origin) % $track_pitch == 0 } {
+      break
+    }
+    set dbu_y [expr {$dbu_y + $step * $row_height}]
+    $inst setLocation $dbu_x $dbu_y
+  }
+  if { $tries == 16 } {
+    utl::error FLW 803 "No track-aligned row position for [$inst getName]."
+  }
+  $inst setPlacementStatus FIRM
+}
+
+set line_banks [unit_macros u_line_bank_ring fakeram7_128x64 7]
+set pyramid_banks [unit_macros u_pyramid_engine fakeram7_128x64 6]
+set delay_banks [unit_macros u_delay_store fakeram_256x128 8]
+
+set small [[lindex $line_banks 0] getMaster]
+set small_width [ord::dbu_to_microns [$small getWidth]]
+set small_height [ord::dbu_to_microns [$small getHeight]]
+set large [[lindex $delay_banks 0] getMaster]
+set large_width [ord::dbu_to_microns [$large getWidth]]
+set large_height [ord::dbu_to_microns [$large getHeight]]
+
+# Pin channels between macro pairs. Two facing pin edges share a channel,
+# and their wires leave it on M3, M5 and M7.
+set channel 8.0
+
+# Line banks
+# A column against the west edge, stacked down from the north edge, pins
+# facing east toward the diffusion datapath.
+if { 7 * $small_height > $core_top - $core_bottom } {
+  utl::error FLW 804 "The core is too low for the line-bank column."
+}
+set y $core_top
+foreach bank $line_banks {
+  set y [expr {$y - $small_height}]
+  place_on_grid $bank $core_left $y MY -1
+  set y [ord::dbu_to_microns [[$bank getBBox] yMin]]
+}
+
+# Delay store
+# Four back-to-back pairs against the north and east edges, with a pin
+# channel on each side of every pair. Flipped about x, so that clock and
+# control pins face the middle of the core.
+set delay_width [expr {8 * $large_width + 5 * $channel}]
+set delay_left [expr {$core_right - $delay_width}]
+set y [expr {$core_top - $large_height}]
+set x $delay_left
+set index 0
+foreach bank $delay_banks {
+  if { $index % 2 == 0 } {
+    place_on_grid $bank [expr {$x + $channel}] $y MX -1
+  } else {
+    place_on_grid $bank $x $y R180 -1
+  }
+  set x [ord::dbu_to_microns [[$bank getBBox] xMax]]
+  incr index
+}
+
+# Pyramid banks
+# Three back-to-back pairs against the south edge, centred under the delay
+# store, control pins at the top facing the pyramid logic.
+set pyramid_width [expr {6 * $small_width + 4 * $channel}]
+set pyramid_left [expr {$delay_left + ($delay_width - $pyramid_width) / 2}]
+set x $pyramid_left
+set index 0
+foreach bank $pyramid_banks {
+  if { $index % 2 == 0 } {
+    place_on_grid $bank [expr {$x + $channel}] $core_bottom R0 1
+  } else {
+    place_on_grid $bank $x $core_bottom MY 1
+  }
+  set x [ord::dbu_to_microns [[$bank getBBox] xMax]]
+  incr index
+}
+
+# Rows
+# Rows stop a halo short of every macro. Pieces narrower than 14 um, as in
+# the pin channels, get no taps and are removed.
+cut_rows -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
+
+# Pins
+# Clocks and reset at the southwest corner, where the clock spine ends. The
+# input bus crosses the line banks on M6.
+set delay_bottom [ord::dbu_to_microns [[[lindex $delay_banks 0] getBBox] yMin]]
+set scan_right [expr {$pyramid_left - 2 * $channel}]
+set_io_pin_constraint -pin_names {core_clk scan_clk rst_n} -group -order \
+  -region bottom:[expr {$core_left + 2}]-[expr {$core_left + 8}]
+set_io_pin_constraint -pin_names {test_mode scan_en scan_in* scan_out*} \
+  -region bottom:[expr {$core_left + 10}]-$scan_right
+set_io_pin_constraint -pin_names {in_*} -region left:*
+set_io_pin_constraint -pin_names {out_*} -region right:$core_bottom-$delay_bottom
+place_pins -hor_layers M6 -ver_layers M5
+
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}

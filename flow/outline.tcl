@@ -1,0 +1,57 @@
+# Outline from the netlist being placed, until it is fixed at RTL freeze
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if { $site != "NULL" } {
+    break
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# Cell and macro area
+# Every flop becomes a scan flop after the floorplan, so it is counted at
+# the size of its scan twin here. Utilization then reads 54% after the swap.
+set scan_master [$db findMaster SDFHx1_ASAP7_75t_R]
+set scan_area [expr {[ord::dbu_to_microns [$scan_master getWidth]] * [ord::dbu_to_microns [$scan_master getHeight]]}]
+set flops [dict create]
+foreach register [all_registers -edge_triggered -cells] {
+  dict set flops [sta::sta_to_db_inst $register] 1
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if { [$master isBlock] } {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif { [dict exists $flops $inst] } {
+    set cell_area [expr {$cell_area + $scan_area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core of 1.6:1 at 54%
+# A height in whole rows gives a width in whole sites, since 1.6 rows are
+# exactly 8 sites.
+set utilization 0.54
+set aspect 1.6
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$aspect * $core_height}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+
+# The margin is a whole number of M4 tracks and rows, so that macros on the
+# row grid can have their pins on tracks.
+set margin [expr {8 * $row_height}]
+set ::env(DIE_AREA) [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+set ::env(CORE_AREA) [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+
+utl::report [format "Outline: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

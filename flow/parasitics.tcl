@@ -1,0 +1,8 @@
+# Layer values of the platform, and of M8 and M9, which carry only the grid
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the power grid
+# analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,29 @@
+# Picture of a placed layout: macros, cells and pins, without the grid
+
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef_dir/fakeram7_128x64.lef
+read_lef $lef_dir/fakeram_256x128.lef
+read_def $::env(PICTURE_DEF)
+
+# Cells show by their M1 shapes, pins by M5 and M6.
+gui::show [format {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Layers/M1" visible true
+  gui::set_display_controls "Layers/M5" visible true
+  gui::set_display_controls "Layers/M6" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -width 640 %s
+} $::env(PICTURE_PNG)] false
