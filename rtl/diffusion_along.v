@@ -2,7 +2,7 @@
 // the resist signal r of line n-3 and the pass token of pass n.
 //
 // The line banks hand over the taps already paired about the centre line.
-// Each of the four lanes takes three stages for its products, sums and
+// Each of the four lanes takes four stages for its products, sums, join and
 // rounding, and the token and its valid flags travel beside them.
 module diffusion_along (
     input  wire         clk,
@@ -37,6 +37,11 @@ module diffusion_along (
     reg        sum_margin_valid;
     reg [16:0] sum_line;
     reg [6:0]  sum_beat;
+    reg        join_live;
+    reg        join_resist_valid;
+    reg        join_margin_valid;
+    reg [16:0] join_line;
+    reg [6:0]  join_beat;
 
     // Kernel lanes
     genvar index;
@@ -44,7 +49,8 @@ module diffusion_along (
         for (index = 0; index < 4; index = index + 1) begin : g_lane
             diffusion_lane #(
                 .SAMPLE_WIDTH (16),
-                .SHIFT        (8)
+                .SHIFT        (8),
+                .JOIN_STAGE   (1)
             ) u_lane (
                 .clk     (clk),
                 .advance (advance),
@@ -67,6 +73,9 @@ module diffusion_along (
             sum_live             <= 1'b0;
             sum_resist_valid     <= 1'b0;
             sum_margin_valid     <= 1'b0;
+            join_live            <= 1'b0;
+            join_resist_valid    <= 1'b0;
+            join_margin_valid    <= 1'b0;
             pass_live            <= 1'b0;
             resist_valid         <= 1'b0;
             margin_valid         <= 1'b0;
@@ -77,9 +86,12 @@ module diffusion_along (
             sum_live             <= product_live;
             sum_resist_valid     <= product_resist_valid;
             sum_margin_valid     <= product_margin_valid;
-            pass_live            <= sum_live;
-            resist_valid         <= sum_resist_valid;
-            margin_valid         <= sum_margin_valid;
+            join_live            <= sum_live;
+            join_resist_valid    <= sum_resist_valid;
+            join_margin_valid    <= sum_margin_valid;
+            pass_live            <= join_live;
+            resist_valid         <= join_resist_valid;
+            margin_valid         <= join_margin_valid;
         end
     end
 
@@ -89,8 +101,10 @@ module diffusion_along (
             product_beat <= pair_beat;
             sum_line     <= product_line;
             sum_beat     <= product_beat;
-            pass_line    <= sum_line;
-            pass_beat    <= sum_beat;
+            join_line    <= sum_line;
+            join_beat    <= sum_beat;
+            pass_line    <= join_line;
+            pass_beat    <= join_beat;
         end
     end
 

@@ -5,10 +5,12 @@
 // product stage is a short multiply. The low and high halves are summed
 // apart and joined with the rounding constant in the last stage, which gives
 // min(65535, (sum + 2^(SHIFT-1)) >> SHIFT) three enabled cycles after the
-// inputs. SHIFT must be 4 or more.
+// inputs, or four with JOIN_STAGE set, which registers the joined sum ahead
+// of the saturation for the wider along-scan lanes. SHIFT must be 4 or more.
 module diffusion_lane #(
     parameter SAMPLE_WIDTH = 12,
-    parameter SHIFT        = 4
+    parameter SHIFT        = 4,
+    parameter JOIN_STAGE   = 0
 ) (
     input  wire                    clk,
     input  wire                    advance,
@@ -30,6 +32,8 @@ module diffusion_lane #(
     // The rounding constant goes into the low half, before its shift by 4
     localparam [SUM_WIDTH-1:0] ROUNDING = 1 << (SHIFT - 1);
 
+    reg [31:0]             taps;
+
     reg [CENTER_WIDTH-1:0] center_low;
     reg [CENTER_WIDTH-1:0] center_high;
     reg [SIDE_WIDTH-1:0]   side1_low;
@@ -45,17 +49,26 @@ module diffusion_lane #(
     wire [SUM_WIDTH-1:0]    total;
     wire [SCALED_WIDTH-1:0] scaled;
 
+    // Kernel copy
+    // It loads in every cycle. The kernel is written only between swaths, when
+    // no beat that will still be used is in the filter, and the first beat of
+    // the next swath reaches the products at least two cycles after the copy
+    // has followed, so no beat sees it change.
+    always @(posedge clk) begin
+        taps <= kernel;
+    end
+
     // Half products
     always @(posedge clk) begin
         if (advance) begin
-            center_low  <= center * kernel[3:0];
-            center_high <= center * kernel[7:4];
-            side1_low   <= side1 * kernel[11:8];
-            side1_high  <= side1 * kernel[15:12];
-            side2_low   <= side2 * kernel[19:16];
-            side2_high  <= side2 * kernel[23:20];
-            side3_low   <= side3 * kernel[27:24];
-            side3_high  <= side3 * kernel[31:28];
+            center_low  <= center * taps[3:0];
+            center_high <= center * taps[7:4];
+            side1_low   <= side1 * taps[11:8];
+            side1_high  <= side1 * taps[15:12];
+            side2_low   <= side2 * taps[19:16];
+            side2_high  <= side2 * taps[23:20];
+            side3_low   <= side3 * taps[27:24];
+            side3_high  <= side3 * taps[31:28];
         end
     end
 
@@ -68,7 +81,22 @@ module diffusion_lane #(
     end
 
     // Join, scale and saturate
-    assign total  = high_sum + (low_sum >> 4);
+    generate
+        if (JOIN_STAGE) begin : g_join
+            reg [SUM_WIDTH-1:0] joined;
+
+            always @(posedge clk) begin
+                if (advance) begin
+                    joined <= high_sum + (low_sum >> 4);
+                end
+            end
+
+            assign total = joined;
+        end else begin : g_direct
+            assign total = high_sum + (low_sum >> 4);
+        end
+    endgenerate
+
     assign scaled = total[SUM_WIDTH-1:SHIFT-4];
 
     // The bits below the scaled result only feed its carries

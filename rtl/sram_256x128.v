@@ -9,7 +9,7 @@ module sram_256x128 (
 );
 
     wire [127:0] macro_data;
-    reg         read_fresh;
+    reg  [7:0]   read_fresh;
     reg  [127:0] read_hold;
 
     fakeram_256x128 u_sram (
@@ -22,17 +22,23 @@ module sram_256x128 (
     );
 
     // The macro's output is only defined in the cycle after a read, so the
-    // word is held here until the next read, whatever the stall.
+    // word is held here until the next read, whatever the stall. The read
+    // flag is kept in one copy per 16 bits to keep its fanout short.
     always @(posedge clk) begin
-        read_fresh <= read;
+        read_fresh <= {8{read}};
     end
 
-    always @(posedge clk) begin
-        if (read_fresh) begin
-            read_hold <= macro_data;
+    genvar group;
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : g_group
+            always @(posedge clk) begin
+                if (read_fresh[group]) begin
+                    read_hold[16*group +: 16] <= macro_data[16*group +: 16];
+                end
+            end
+
+            assign read_data[16*group +: 16] = read_fresh[group] ? macro_data[16*group +: 16] : read_hold[16*group +: 16];
         end
-    end
-
-    assign read_data = read_fresh ? macro_data : read_hold;
+    endgenerate
 
 endmodule
