@@ -1,0 +1,25 @@
+# Checks of every landing: the function checks of the sign-off command, the
+# flow through global placement, equivalence of its netlist, the early
+# sign-off and the floorplan check. Each step is counted, and the last line
+# reads "N passed, N failed".
+
+CI_DIR ?= $(CURDIR)/build/ci
+CI_FLOW = FLOW_WORK=$(CI_DIR)/flow SYNTH_DIR=$(CI_DIR)/synth FLOW_NETLIST=$(CI_DIR)/synth/renderer.v
+CI_LAYOUT = $(CI_DIR)/flow/results/asap7/renderer/base
+CI_SIGNOFF = signoff run signoff/renderer.toml -j 4
+
+.PHONY: ci ci-placed-netlist
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@sh scripts/count_steps.sh $(CI_DIR)/steps.log \
+	  "reference model self-check" "python3 model/check_model.py" \
+	  "sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff" \
+	  "flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow $(CI_FLOW)" \
+	  "floorplan check fails on a bad floorplan" "$(MAKE) --no-print-directory check-floorplan-fails $(CI_FLOW)" \
+	  "equivalence of the placed netlist with the RTL" "$(MAKE) --no-print-directory ci-placed-netlist eqcheck $(CI_FLOW) EQ_NETLIST=$(CI_LAYOUT)/3_3_place_gp.v EQ_DIR=$(CI_DIR)/eqcheck" \
+	  "early sign-off on the placed layout" "$(CI_SIGNOFF) --early $(CI_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early"
+
+ci-placed-netlist: $(FLOW_WORK)/stamps/global_place.done
+	ODB_FILE=$(LAYOUT)/3_3_place_gp.odb VERILOG_FILE=$(LAYOUT)/3_3_place_gp.v \
+	  $(call flow_run,flow/write_netlist.tcl,3_3_place_gp_netlist)
