@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, against the
+1,000 ps period, unless the record says otherwise. Each run has a record
+beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - ``synth-01``
+     - d708a79
+     - synthesis
+     - -85.5 (ideal clocks)
+     - -8,549
+     - not run
+     - n/a
+     - n/a
+     - 51,709
+     - 7,013
+   * - ``place-01``
+     - d708a79
+     - detailed placement
+     - -139.7
+     - -3,410
+     - not run
+     - not routed
+     - not routed
+     - 51,709 before scan and repair
+     - not read
