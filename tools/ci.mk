@@ -13,6 +13,7 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@sh scripts/count_steps.sh $(CI_DIR)/steps.log \
+	  "tools installed" "for tool in signoff gatesyn laypnr eqcheck openroad verilator; do command -v \$$tool || exit 1; done" \
 	  "reference model self-check" "python3 model/check_model.py" \
 	  "sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff" \
 	  "flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow $(CI_FLOW)" \
