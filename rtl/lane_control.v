@@ -16,7 +16,7 @@ module lane_control (
 );
 
     // As deep as lane_evaluator, from the evaluation inputs to its margin register
-    localparam DEPTH = 5;
+    localparam DEPTH = 6;
 
     reg  [DEPTH-1:0] beat_valid;
     reg  [DEPTH-1:0] line_first;

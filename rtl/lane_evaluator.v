@@ -47,7 +47,10 @@ module lane_evaluator #(
     localparam [11:0] LEVEL3_RIGHT_ODD = 2 * LANE + 1;
     localparam [11:0] LEVEL3_LEFT_ODD = 12'd16 - LEVEL3_RIGHT_ODD;
 
-    reg  [3:0]  stage_valid;
+    reg  [4:0]  stage_valid;
+
+    reg  [23:0] weights;
+    reg  [15:0] threshold;
 
     reg  [9:0]  level1_upper;
     reg  [9:0]  level1_lower;
@@ -62,6 +65,14 @@ module lane_evaluator #(
     reg  [4:0]  level3_upper_weight;
     reg  [3:0]  level3_lower_weight;
     reg  [15:0] resist_horizontal;
+
+    reg  [11:0] level1_upper_part;
+    reg  [11:0] level1_lower_part;
+    reg  [13:0] level2_upper_part;
+    reg  [13:0] level2_lower_part;
+    reg  [15:0] level3_upper_part;
+    reg  [15:0] level3_lower_part;
+    reg  [15:0] resist_vertical;
 
     reg  [11:0] level1_value;
     reg  [13:0] level2_value;
@@ -78,10 +89,19 @@ module lane_evaluator #(
     // Valid bits beside the data
     always @(posedge clk) begin
         if (reset) begin
-            stage_valid <= 4'd0;
+            stage_valid <= 5'd0;
         end else if (advance) begin
-            stage_valid <= {stage_valid[2:0], eval_live & eval_valid};
+            stage_valid <= {stage_valid[3:0], eval_live & eval_valid};
         end
+    end
+
+    // Configuration copies
+    // They load in every cycle. Configuration is written only between swaths,
+    // after the last margin beat has left the lanes and long before the first
+    // beat of the next swath arrives, so no beat sees a copy change.
+    always @(posedge clk) begin
+        weights <= loading_weights;
+        threshold <= margin_threshold;
     end
 
     // Window entries
@@ -126,27 +146,33 @@ module lane_evaluator #(
         end
     end
 
-    // Vertical interpolation
-    wire [11:0] level1_upper_product = {9'd0, level1_upper_weight} * {2'b00, level1_upper};
-    wire [11:0] level1_lower_product = {10'd0, level1_lower_weight} * {2'b00, level1_lower};
-    wire [13:0] level2_upper_product = {10'd0, level2_upper_weight} * {3'b000, level2_upper};
-    wire [13:0] level2_lower_product = {11'd0, level2_lower_weight} * {3'b000, level2_lower};
-    wire [15:0] level3_upper_product = {11'd0, level3_upper_weight} * {4'h0, level3_upper};
-    wire [15:0] level3_lower_product = {12'd0, level3_lower_weight} * {4'h0, level3_lower};
-
+    // Vertical interpolation, products
     always @(posedge clk) begin
         if (advance) begin
-            level1_value <= level1_upper_product + level1_lower_product;
-            level2_value <= level2_upper_product + level2_lower_product;
-            level3_value <= level3_upper_product + level3_lower_product;
-            offset_vertical <= {2'b00, resist_horizontal} - {2'b00, margin_threshold} + 18'd32;
+            level1_upper_part <= {9'd0, level1_upper_weight} * {2'b00, level1_upper};
+            level1_lower_part <= {10'd0, level1_lower_weight} * {2'b00, level1_lower};
+            level2_upper_part <= {10'd0, level2_upper_weight} * {3'b000, level2_upper};
+            level2_lower_part <= {11'd0, level2_lower_weight} * {3'b000, level2_lower};
+            level3_upper_part <= {11'd0, level3_upper_weight} * {4'h0, level3_upper};
+            level3_lower_part <= {12'd0, level3_lower_weight} * {4'h0, level3_lower};
+            resist_vertical <= resist_horizontal;
+        end
+    end
+
+    // Vertical interpolation, sums
+    always @(posedge clk) begin
+        if (advance) begin
+            level1_value <= level1_upper_part + level1_lower_part;
+            level2_value <= level2_upper_part + level2_lower_part;
+            level3_value <= level3_upper_part + level3_lower_part;
+            offset_vertical <= {2'b00, resist_vertical} - {2'b00, threshold} + 18'd32;
         end
     end
 
     // Loading products
-    wire signed [19:0] level1_weight = {{12{loading_weights[7]}}, loading_weights[7:0]};
-    wire signed [21:0] level2_weight = {{14{loading_weights[15]}}, loading_weights[15:8]};
-    wire signed [23:0] level3_weight = {{16{loading_weights[23]}}, loading_weights[23:16]};
+    wire signed [19:0] level1_weight = {{12{weights[7]}}, weights[7:0]};
+    wire signed [21:0] level2_weight = {{14{weights[15]}}, weights[15:8]};
+    wire signed [23:0] level3_weight = {{16{weights[23]}}, weights[23:16]};
 
     always @(posedge clk) begin
         if (advance) begin
@@ -178,7 +204,7 @@ module lane_evaluator #(
     wire over = ~margin_wide[11] & (|margin_wide[10:7]);
     wire under = margin_wide[11] & ~(&margin_wide[10:7]);
 
-    (* keep *) wire clip = stage_valid[3] & (|margin_wide[11:7]) & ~(&margin_wide[11:7]);
+    (* keep *) wire clip = stage_valid[4] & (|margin_wide[11:7]) & ~(&margin_wide[11:7]);
 
     assign saturated = clip;
 

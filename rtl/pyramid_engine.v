@@ -631,12 +631,17 @@ module pyramid_engine (
     wire       level3_write = plan_live & (plan_field == 4'd4) & frame_active & frame_level3;
     wire       fine_read = plan_live & fine_exists & (fine_phase < 5'd5) & (fine_word < 4'd13);
     wire [2:0] fine_row = fine_phase[2:0];
-    wire       fine_read_bank = fine_row_bank[fine_row];
-    wire [6:0] fine_read_address = fine_row_base[fine_row] + {3'd0, fine_word};
     wire       coarse_read = plan_live & coarse_exists & (coarse_phase < 4'd5) & (coarse_word < 4'd13);
     wire [2:0] coarse_row = coarse_phase[2:0];
-    wire       coarse_read_bank = coarse_row_bank[coarse_row];
-    wire [6:0] coarse_read_address = coarse_row_base[coarse_row] + {3'd0, coarse_word};
+
+    // Row selects of the blur reads. Row 4 is picked apart, so that no index
+    // passes the five rows. Positions past row 4 make no read and select row 4.
+    wire       fine_read_bank = fine_row[2] ? fine_row_bank[4] : fine_row_bank[{1'b0, fine_row[1:0]}];
+    wire [6:0] fine_read_base = fine_row[2] ? fine_row_base[4] : fine_row_base[{1'b0, fine_row[1:0]}];
+    wire [6:0] fine_read_address = fine_read_base + {3'd0, fine_word};
+    wire       coarse_read_bank = coarse_row[2] ? coarse_row_bank[4] : coarse_row_bank[{1'b0, coarse_row[1:0]}];
+    wire [6:0] coarse_read_base = coarse_row[2] ? coarse_row_base[4] : coarse_row_base[{1'b0, coarse_row[1:0]}];
+    wire [6:0] coarse_read_address = coarse_read_base + {3'd0, coarse_word};
 
     reg  [1:0] density1_read_q;
     reg  [1:0] density1_write_q;
@@ -916,6 +921,7 @@ module pyramid_engine (
     // ------------------------------------------------------------------
     // Work stage: level-1 blur
 
+    reg [11:0]  fine_kernel;
     reg [4:0]   fine_load;
     reg         fine_load_bank;
     reg         fine_column_exists;
@@ -944,6 +950,15 @@ module pyramid_engine (
         end
     end
 
+    // Level-1 kernel copy
+    // It loads in every enabled cycle, which is exact because configuration is
+    // written only between swaths and the next swath's first token reaches the
+    // engine several enabled cycles later. The coarse blur keeps its own copy in
+    // coarse_kernel, taken at the start of each job.
+    always @(posedge clk) begin
+        fine_kernel <= level1_kernel;
+    end
+
     pyramid_fine_rows u_fine_rows (
         .clk    (clk),
         .step   (step),
@@ -959,7 +974,7 @@ module pyramid_engine (
     ) u_fine_blur (
         .clk           (clk),
         .step          (step),
-        .kernel        (level1_kernel),
+        .kernel        (fine_kernel),
         .coarse        (1'b0),
         .count0        (fine_counts[2:0]),
         .count1        (fine_counts[5:3]),

@@ -213,10 +213,8 @@ module stream_input (
             error_flags <= 5'd0;
             packet_count <= 16'd0;
         end else if (advance) begin
-            if (write_beat) begin
-                packet_open <= ~input_data[39];
-            end else if (pixel_beat) begin
-                packet_open <= 1'b0;
+            if (write_beat || pixel_beat) begin
+                packet_open <= write_beat & ~input_data[39];
             end
 
             if (packet_end || pixel_beat) begin

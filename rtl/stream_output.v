@@ -1,9 +1,10 @@
 // Output buffer and east port registers. Margin beats and status beats share
 // one write port into an eight-beat buffer, whose head moves into the port
 // registers whenever they are empty or their beat is taken. Only the port
-// registers and the read pointer see out_ready; the credit count sees each
-// unload one cycle later, from a register. credit_low stops the pipeline one
-// cycle after it rises, and the count allows for the push of that cycle.
+// registers, the read pointer and the unload flag see out_ready; the credit
+// count sees each unload one cycle later, from that flag. credit_low stops the
+// pipeline one cycle after it rises, and the count allows for the push of that
+// cycle.
 module stream_output (
     input  wire        clk,
     input  wire        reset,
@@ -32,8 +33,6 @@ module stream_output (
 
     wire        push;
     wire        empty;
-    wire        take;
-    wire        unload;
     wire [3:0]  occupancy;
     wire [33:0] write_entry;
     wire [33:0] head_entry;
@@ -61,40 +60,62 @@ module stream_output (
     assign empty = write_pointer == read_pointer;
     assign occupancy = write_pointer - read_pointer;
     assign head_entry = entry[read_pointer[2:0]];
-    assign take = ~out_valid | out_ready;
-    assign unload = take & ~empty;
 
     always @(posedge clk) begin
         if (reset) begin
             write_pointer <= 4'd0;
-            read_pointer <= 4'd0;
+        end else if (push) begin
+            write_pointer <= write_pointer + 4'd1;
+        end
+    end
+
+    // Port side
+    // out_ready and rst_n arrive late and cross the die to these registers, so
+    // the next state is formed from registers alone for both values of
+    // out_ready. out_ready then only picks one, and rst_n only clears the port
+    // registers. The choices are kept nets, because synthesis would otherwise
+    // fold the hold and the resets into shared enable nets and put out_ready
+    // and rst_n six gates deep.
+    (* keep *) wire [34:0] port_ready;
+    (* keep *) wire [34:0] port_waiting;
+    (* keep *) wire [3:0]  read_ready;
+    (* keep *) wire [3:0]  read_waiting;
+    (* keep *) wire        unload_ready;
+    (* keep *) wire        unload_waiting;
+
+    wire [34:0] port_head;
+
+    assign port_head = empty ? 35'd0 : {1'b1, head_entry};
+    assign port_ready = reset ? 35'd0 : port_head;
+    assign port_waiting = reset ? 35'd0 : (out_valid ? {out_valid, out_tag, out_data} : port_head);
+
+    // Read pointer and unload flag
+    assign unload_ready = ~reset & ~empty;
+    assign unload_waiting = ~reset & ~empty & ~out_valid;
+    assign read_ready = reset ? 4'd0 : read_pointer + {3'd0, ~empty};
+    assign read_waiting = reset ? 4'd0 : read_pointer + {3'd0, ~empty & ~out_valid};
+
+    always @(posedge clk) begin
+        if (out_ready) begin
+            read_pointer <= read_ready;
+            unloaded <= unload_ready;
         end else begin
-            if (push) begin
-                write_pointer <= write_pointer + 4'd1;
-            end
-            if (unload) begin
-                read_pointer <= read_pointer + 4'd1;
-            end
+            read_pointer <= read_waiting;
+            unloaded <= unload_waiting;
         end
     end
 
     // East port registers
     // rst_n clears them at the first edge that samples it low, before the
-    // reset replicas have acted. out_tag and out_data read 0 while out_valid is low.
+    // reset replicas have acted. out_tag and out_data read 0 while out_valid
+    // is low.
     always @(posedge clk) begin
-        if (!rst_n || reset) begin
-            out_valid <= 1'b0;
-            out_tag <= 2'd0;
-            out_data <= 32'd0;
-        end else if (take) begin
-            out_valid <= ~empty;
-            if (empty) begin
-                out_tag <= 2'd0;
-                out_data <= 32'd0;
-            end else begin
-                out_tag <= head_entry[33:32];
-                out_data <= head_entry[31:0];
-            end
+        if (!rst_n) begin
+            {out_valid, out_tag, out_data} <= 35'd0;
+        end else if (out_ready) begin
+            {out_valid, out_tag, out_data} <= port_ready;
+        end else begin
+            {out_valid, out_tag, out_data} <= port_waiting;
         end
     end
 
@@ -103,19 +124,9 @@ module stream_output (
     // late. It can reach -1 after the push that lands in the stall cycle.
     always @(posedge clk) begin
         if (reset) begin
-            unloaded <= 1'b0;
-        end else begin
-            unloaded <= unload;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (reset) begin
             credits <= DEPTH - 4'd1;
-        end else if (push && !unloaded) begin
-            credits <= credits - 4'd1;
-        end else if (unloaded && !push) begin
-            credits <= credits + 4'd1;
+        end else if (push != unloaded) begin
+            credits <= push ? credits - 4'd1 : credits + 4'd1;
         end
     end
 
