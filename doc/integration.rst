@@ -235,8 +235,8 @@ Output latency and the comparator offset
 
 The margin of input line ``y`` is emitted 35 lines later at the same beat of
 the line, and margin line ``y`` belongs to input line ``y``. With a continuous
-input stream and ``out_ready`` high, every margin beat is taken exactly 4,503
-cycles after its input beat was accepted, which is 35 line times and 23 cycles.
+input stream and ``out_ready`` high, every margin beat is taken exactly 4,505
+cycles after its input beat was accepted, which is 35 line times and 25 cycles.
 The comparator aligns the margin image to the database image by this fixed
 offset. Bubbles on the input and back-pressure on the output lengthen it, but
 the order of lines and beats never changes, and ``out_tag`` marks every line
@@ -250,7 +250,7 @@ start and the swath end.
      - Measured (testbench, workload run)
    * - Latency
      - 36 line times (4,608 cycles)
-     - 35.18 line times (4,503 cycles)
+     - 35.20 line times (4,505 cycles)
    * - Throughput within a swath
      - 1 pixel per lane per cycle
      - 1.0000 pixel per lane per cycle
@@ -260,10 +260,10 @@ Swath-end drain
 
 After the tag-2 beat that ends a swath, the block takes no input while it
 computes the swath's last 35 margin lines from the bottom boundary. With
-``out_ready`` high, ``in_ready`` stays low at the 4,502 edges that follow the
+``out_ready`` high, ``in_ready`` stays low at the 4,504 edges that follow the
 edge that took the tag-2 beat. The next swath or configuration packet can then
 start at the same edge at which the last margin beat leaves. A swath of ``L``
-lines thus takes ``128 L + 4,502`` cycles, which is 94% of full rate at 512
+lines thus takes ``128 L + 4,504`` cycles, which is 94% of full rate at 512
 lines and better than 99% above 4,000 lines.
 
 Every tag-2 beat, even one in mid-line, also holds ``in_ready`` low for one

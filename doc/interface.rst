@@ -163,17 +163,17 @@ high five credits remain, so neither revision stalls.
 
 After the tag-2 beat that ends a swath, ``in_ready`` stays low while the block
 drains the swath, until the swath's last margin beat has entered the output
-buffer. With ``out_ready`` high, ``in_ready`` is low at the 4,502 edges that
+buffer. With ``out_ready`` high, ``in_ready`` is low at the 4,504 edges that
 follow the one that took the tag-2 beat, and the next beat can be taken at the
-4,503rd, the same edge at which the swath's last margin beat is taken. A
+4,505th, the same edge at which the swath's last margin beat is taken. A
 configuration packet or the next swath follows. A swath of ``L`` lines thus
-takes ``128 L + 4,502`` cycles from its first beat to the next swath's first
+takes ``128 L + 4,504`` cycles from its first beat to the next swath's first
 beat, which is ``4L / (L + 35.2)`` pixels a cycle, or 3.74 at 512 lines. Swaths
 are expected to be thousands of lines long.
 
 The margin of a pixel of input line ``y`` is emitted 35 lines later, at the
 same beat of the line. With a continuous input stream and ``out_ready`` high,
-each margin beat is taken exactly 4,503 cycles (35 line times and 23 cycles)
+each margin beat is taken exactly 4,505 cycles (35 line times and 25 cycles)
 after its input beat was accepted. The output holds one margin line for every
 input line, in order, and margin line ``y`` belongs to input line ``y``, so the
 comparator aligns the margin image to the database image by this fixed

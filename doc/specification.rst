@@ -134,8 +134,8 @@ of the registered stall. A cycle with ``advance`` high and no beat is a bubble,
 which travels down the pipeline as a token with its live bit low. Positions
 (line and beat counts, bank pointers, delay-store parity) count live tokens
 only. In a continuous stream the pass token of pass ``n``, beat ``b`` is in the
-pass-token register 10 enabled cycles after the input token register held that
-beat, and the margin beat follows 9 enabled cycles after the pass token (see
+pass-token register 11 enabled cycles after the input token register held that
+beat, and the margin beat follows 10 enabled cycles after the pass token (see
 Latency).
 
 The pass count is 17 bits wide. After pass 131,071 it goes back to 65,536, not
@@ -663,27 +663,28 @@ register is loaded with the beat at the edge given.
    * - Pair token (gather and pre-adds)
      - ``line_bank_ring``
      - 8
-   * - Half products, sums, pass token
+   * - Half products, sums, joined sum, pass token
      - ``diffusion_lane``, ``diffusion_along``
-     - 9 to 11
+     - 9 to 12
    * - Density token, plan, work, window outputs
      - ``density_decimator``, ``pyramid_engine``
-     - 12 to 15
+     - 13 to 16
    * - Capture, bank access, half select, evaluation outputs
      - ``delay_store``
-     - 12 to 15
-   * - Horizontal, vertical, loading products, sum, margin
+     - 13 to 16
+   * - Horizontal, vertical products, vertical sums, loading products,
+       sum, margin
      - ``lane_evaluator``, ``lane_control``
-     - 16 to 20
+     - 17 to 22
    * - Output buffer entry
      - ``stream_output``
-     - 21
+     - 23
    * - East port registers
      - ``stream_output``
-     - 22
+     - 24
 
-The margin beat is taken at edge 23, so ``P = 23`` and the latency is
-4,480 + 23 = 4,503 cycles, or 35.18 line times, within the 36 line times
+The margin beat is taken at edge 25, so ``P = 25`` and the latency is
+4,480 + 25 = 4,505 cycles, or 35.20 line times, within the 36 line times
 (4,608 cycles) allowed. A bubble or a stall adds its cycles. Because the
 across-line filter waits for the next live token, a bubble right after beat
 ``b`` delays beat ``b`` as well.
@@ -697,8 +698,8 @@ across-line filter waits for the next live token, a bubble right after beat
      - Measured (testbench, workload run)
    * - Latency
      - 36 line times
-     - 4,503 cycles
-     - ``FIGURE latency_line_times 35.1797`` (4,503 cycles)
+     - 4,505 cycles
+     - ``FIGURE latency_line_times 35.1953`` (4,505 cycles)
    * - Throughput within a swath
      - 1 pixel per lane per cycle
      - 1
