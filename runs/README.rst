@@ -39,3 +39,13 @@ beside this file.
      - not routed
      - 51,709 before scan and repair
      - not read
+   * - ``place-02``
+     - f7beebd to 20e479d
+     - detailed placement, repaired
+     - +27.2
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 54,915 at synthesis
+     - not read
