@@ -1,6 +1,6 @@
-# Renderer block: synthesis, floorplan, placement and their checks
+# Renderer block: synthesis, layout, hand-off views, sign-off and their checks
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := gds
 
 # Layout work area and its databases
 FLOW_WORK ?= $(CURDIR)/build/flow
@@ -9,12 +9,16 @@ LAYOUT_REPORTS = $(FLOW_WORK)/reports/asap7/renderer/base
 
 include $(wildcard tools/*.mk)
 
-# Placed layout picture
-.PHONY: picture
+# Layout pictures: placed, and routed for the README
+.PHONY: picture picture-routed
 picture: $(FLOW_WORK)/placed.png
+picture-routed: $(FLOW_WORK)/routed.png
 
 $(FLOW_WORK)/placed.png: $(LAYOUT)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+$(FLOW_WORK)/routed.png: $(LAYOUT)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
 # Floorplan and scan targets
 CHECK_FLOORPLAN = CHECK_CONFIG=flow/config.mk CHECK_CHAINS=$(LAYOUT)/scan_chains.txt \
@@ -44,6 +48,23 @@ EARLY_DEF ?= $(LAYOUT)/3_place.def
 .PHONY: early
 early: $(EARLY_DEF)
 	signoff run signoff/renderer.toml --early $(EARLY_DEF)
+
+# IR drop sources: each rail's bumps over the final layout's M9 straps,
+# written into the sign-off configuration
+.PHONY: power-sources
+power-sources: $(LAYOUT)/6_final.def
+	POWER_DEF=$< POWER_CONFIG=signoff/renderer.toml openroad -exit scripts/power_sources.tcl
+
+# Sign-off: the whole build from a clean checkout, the sign-off command on
+# its views, then our own checks. Both run to the end, and the target fails
+# if either failed.
+SIGNOFF_THREADS ?= 4
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) -D synth=$(SYNTH_DIR) -D views=$(VIEWS_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # CI: synthesis through global placement, with the flow's own checks
 .PHONY: ci-flow

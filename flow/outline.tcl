@@ -35,12 +35,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare cells
+# The spare groups go in after global placement, but they count in the
+# starting utilization: 2% of the standard-cell area, their own included.
+set spare_share [expr {[info exists ::env(SPARE_AREA_PCT)] ? $::env(SPARE_AREA_PCT) / 100.0 : 0.02}]
+set spare_area [expr {$cell_area * $spare_share / (1.0 - $spare_share)}]
+
 # Core of 1.6:1 at 54%
 # A height in whole rows gives a width in whole sites, since 1.6 rows are
 # exactly 8 sites.
 set utilization 0.54
 set aspect 1.6
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_target [expr {($cell_area + $spare_area + $macro_area) / $utilization}]
 set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$aspect * $core_height}]
@@ -52,6 +58,6 @@ set margin [expr {8 * $row_height}]
 set ::env(DIE_AREA) [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 set ::env(CORE_AREA) [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 
-utl::report [format "Outline: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+utl::report [format "Outline: cells %.0f um2 with scan flops, spares %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $spare_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]

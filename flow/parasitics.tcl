@@ -6,3 +6,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # analysis. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The platform estimates clock wires at 51 ohm/um, a mean of the lower
+# layers. The tree runs on M5 and above, so its wires are estimated on M5.
+set_wire_rc -clock -layer M5

@@ -1,4 +1,4 @@
-# Picture of a placed layout: macros, cells and pins, without the grid
+# Picture of a placed or routed layout: macros, cells and pins, without the grid
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -9,21 +9,27 @@ read_lef $lef_dir/fakeram7_128x64.lef
 read_lef $lef_dir/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells show by their M1 shapes, pins by M5 and M6.
+# Cells show by their M1 shapes, pins by M5 and M6. With PICTURE_ROUTES
+# set, the signal wires on M4 to M7 are drawn too, and the cells' M1 only
+# as outlines.
+set routes [expr {[info exists ::env(PICTURE_ROUTES)] ? "true" : "false"}]
+set cells [expr {$routes ? "false" : "true"}]
 gui::show [format {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Layers/M1" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible %s
+  gui::set_display_controls "Layers/M1" visible %s
+  gui::set_display_controls "Layers/M4" visible %s
   gui::set_display_controls "Layers/M5" visible true
   gui::set_display_controls "Layers/M6" visible true
+  gui::set_display_controls "Layers/M7" visible %s
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -width 640 %s
-} $::env(PICTURE_PNG)] false
+} $routes $cells $routes $routes $::env(PICTURE_PNG)] false

@@ -46,3 +46,13 @@ foreach register [all_registers -edge_triggered -cells] {
 
 $scan_tied setDoNotTouch 1
 puts "Scan swap: $swapped flops are now SDFHx1_ASAP7_75t_R."
+
+# Respin provisions
+# credit_low is one net from the compare to the stall replicas and the
+# in_ready register, and respin B0 rewires exactly that net. The swap has
+# reconnected its loads, so it is kept from here on.
+set credit_low [$block findNet credit_low]
+if { $credit_low == "NULL" } {
+  utl::error FLW 809 "No credit_low net."
+}
+$credit_low setDoNotTouch 1

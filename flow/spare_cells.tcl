@@ -256,6 +256,9 @@ foreach group $::spare_groups {
 close $map
 $scan_tied setDoNotTouch $tied_kept
 
+# Supplies of the new cells, by the rules the power grid stored
+global_connect
+
 utl::report [format "Spare cells: %d groups, %d of them for reach, %.1f um2, %.2f%% of the placed cell area, grid pitch %.1f um" \
   $index $added [expr {$index * $group_area}] [expr {100.0 * $index * $group_area / ($cell_area + $index * $group_area)}] \
   [expr {$pitch / $dbu}]]

@@ -104,15 +104,18 @@ proc area_of { insts } {
   return $area
 }
 
-# Utilization at the floorplan: cells with their scan flops, and macros,
-# over the core; taps are shown but not counted.
+# Utilization at the floorplan: cells with their scan flops, the spare
+# cells to come, and macros, over the core; taps are shown but not counted.
+# The spares go in after global placement, at 2% of the standard-cell area
+# with their own.
 if { $stage == "floorplan" } {
   set core_area [expr {double($width) * $height}]
-  set used [expr {[area_of $cells] + [area_of $macros]}]
+  set spares [expr {[area_of $cells] * 0.02 / 0.98}]
+  set used [expr {[area_of $cells] + $spares + [area_of $macros]}]
   set utilization [expr {100.0 * $used / $core_area}]
   set with_taps [expr {100.0 * ($used + [area_of $taps]) / $core_area}]
   result utilization [expr {[llength $cells] > 0 && abs($utilization - 54.0) <= 0.5}] \
-    [format "%.2f%% cells and macros over the core (%.2f%% with taps), target 54%%" $utilization $with_taps]
+    [format "%.2f%% cells, spares and macros over the core (%.2f%% with taps), target 54%%" $utilization $with_taps]
 }
 
 # Macros

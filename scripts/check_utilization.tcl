@@ -26,8 +26,9 @@ set target [setting UTILIZATION_TARGET 54]
 set tolerance [setting UTILIZATION_TOLERANCE 1]
 
 # Taps, fill and decap are left out, as the outline leaves them out, and
-# the taps are shown apart. Spare cells are counted if the layout has them,
-# which a floorplan does not.
+# the taps are shown apart. Spare cells are counted if the layout has them.
+# A floorplan has none yet, and the outline counts them at 2% of the
+# standard-cell area with their own, so that share is added.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -48,6 +49,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set planned_spares 0.0
+if { $spares == 0 } {
+  set planned_spares [expr {$cell_area * 0.02 / 0.98}]
+}
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 if { $core_area <= 0 } {
@@ -55,9 +60,9 @@ if { $core_area <= 0 } {
   exit 1
 }
 
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set figures [format "%.2f%% (%.0f um2 of cells with %d spares, %.0f um2 of macros, core %.0f um2; %.2f%% with taps; %.1f +- %.1f)" \
-  $utilization $cell_area $spares $macro_area $core_area [expr {$utilization + 100.0 * $tap_area / $core_area}] $target $tolerance]
+set utilization [expr {100.0 * ($cell_area + $planned_spares + $macro_area) / $core_area}]
+set figures [format "%.2f%% (%.0f um2 of cells with %d spares, %.0f um2 of spares to come, %.0f um2 of macros, core %.0f um2; %.2f%% with taps; %.1f +- %.1f)" \
+  $utilization $cell_area $spares $planned_spares $macro_area $core_area [expr {$utilization + 100.0 * $tap_area / $core_area}] $target $tolerance]
 if { abs($utilization - $target) > $tolerance } {
   puts "FAIL utilization: $figures"
   exit 1

@@ -2,10 +2,15 @@ include = "signoff/renderer.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folders; make signoff passes its own
+[vars]
+synth = "build/synth"
+views = "build/views"
+
 [files]
-synth = "build/synth/renderer.v"
-def = "build/flow/results/final/renderer.def"
-gds = "build/flow/results/final/renderer.gds"
+synth = "$synth/renderer.v"
+def = "$views/renderer.def"
+gds = "$views/renderer.gds"
 
 [[mode]]
 name = "func"
