@@ -1,20 +1,26 @@
-# Floorplan and placement: the stock flow's stages, run by laypnr
+# Layout: the stock flow's stages, run by laypnr
 #
-#   make floorplan | global-place | place    stages up to that one
+#   make floorplan | global-place | place | cts | route | final | gds
+#                                            stages up to that one
+#   make views                               hand-off views of the final layout
 #   make flow-checks                         constraints and supplies after global placement
 #
 # A stage reruns only when the content of its inputs changes. Each stage has
 # a key, the hash of its own inputs and of the previous stage's key, and the
 # key file is rewritten only when the hash differs. A stage starts from the
-# database that the previous one saved.
+# database that the previous one saved. The netlist comes from synthesis,
+# which itself reruns only on a change of its inputs (tools/synth.mk).
 
-FLOW_NETLIST ?= $(CURDIR)/build/synth/renderer.v
+SYNTH_DIR ?= build/synth
+FLOW_NETLIST ?= $(CURDIR)/$(SYNTH_DIR)/renderer.v
 FLOW_SDC ?= $(CURDIR)/constraints/renderer_flow.sdc
 TIMING_SDC ?= $(CURDIR)/constraints/renderer_func.sdc
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
+VIEWS_DIR ?= build/views
 
 LAYOUT ?= $(FLOW_WORK)/results/asap7/renderer/base
+LAYOUT_LOGS ?= $(FLOW_WORK)/logs/asap7/renderer/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -40,10 +46,18 @@ endef
 .PHONY: flow_force
 flow_force:
 
+# The netlist is synthesis's own target under another spelling of its path.
+ifeq ($(FLOW_NETLIST),$(CURDIR)/$(SYNTH_DIR)/renderer.v)
+$(FLOW_NETLIST): $(SYNTH_DIR)/renderer.v
+endif
+
 $(eval $(call flow_key,import,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/parasitics.tcl,))
-$(eval $(call flow_key,floorplan,flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/grid_check.tcl,import))
-$(eval $(call flow_key,global_place,flow/scan_stitch.tcl,floorplan))
-$(eval $(call flow_key,detail_place,flow/place_timing.tcl $(TIMING_SDC),global_place))
+$(eval $(call flow_key,floorplan,flow/pre_floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/grid_check.tcl,import))
+$(eval $(call flow_key,global_place,flow/global_place_post.tcl flow/spare_cells.tcl flow/scan_stitch.tcl,floorplan))
+$(eval $(call flow_key,detail_place,flow/place_repair.tcl flow/place_timing.tcl $(TIMING_SDC),global_place))
+$(eval $(call flow_key,cts,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl,detail_place))
+$(eval $(call flow_key,route,flow/global_route_pre.tcl,cts))
+$(eval $(call flow_key,final,,route))
 
 # Netlist and constraints into the flow's first database
 $(FLOW_STAMPS)/import.done: $(FLOW_STAMPS)/import.key
@@ -69,14 +83,83 @@ $(FLOW_STAMPS)/detail_place.done: $(FLOW_STAMPS)/detail_place.key $(FLOW_STAMPS)
 	TIMING_SDC=$(TIMING_SDC) $(call flow_run,flow/place_timing.tcl,3_place_timing)
 	touch $@
 
+# The builder may leave skew on purpose where it pays, and the repair after
+# the tree may change the tree; both stay within the specification's 80 ps.
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key $(FLOW_STAMPS)/detail_place.done
+	$(ORFS) do-4_1_cts do-4_cts
+	STAGE_ODB=4_cts STAGE_PARASITICS=placement TIMING_SDC=$(TIMING_SDC) \
+	  $(call flow_run,flow/stage_timing.tcl,4_cts_timing)
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	STAGE_ODB=5_1_grt STAGE_PARASITICS=global_routing TIMING_SDC=$(TIMING_SDC) \
+	  $(call flow_run,flow/stage_timing.tcl,5_1_grt_timing)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	STAGE_ODB=6_final STAGE_PARASITICS=extracted TIMING_SDC=$(TIMING_SDC) \
+	  $(call flow_run,flow/stage_timing.tcl,6_final_timing)
+	touch $@
+
+$(LAYOUT)/6_final.gds: $(FLOW_STAMPS)/final.done
+	$(ORFS) do-gds
+
 $(LAYOUT)/2_floorplan.def: $(FLOW_STAMPS)/floorplan.done
 $(LAYOUT)/3_3_place_gp.def: $(FLOW_STAMPS)/global_place.done
 $(LAYOUT)/3_place.def: $(FLOW_STAMPS)/detail_place.done
+$(LAYOUT)/6_final.def $(LAYOUT)/6_final.v $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.spef: $(FLOW_STAMPS)/final.done
 
-.PHONY: floorplan global-place place flow-checks
+.PHONY: floorplan global-place place cts route final gds flow-checks
 floorplan: $(FLOW_STAMPS)/floorplan.done
 global-place: $(FLOW_STAMPS)/global_place.done
 place: $(FLOW_STAMPS)/detail_place.done
+cts: $(FLOW_STAMPS)/cts.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done
+gds: $(LAYOUT)/6_final.gds
 
 flow-checks: $(FLOW_STAMPS)/global_place.done
 	$(call flow_run,flow/flow_checks.tcl,3_flow_checks)
+
+# Hand-off views
+# Liberty and SPEF are written one corner a session: with both corners
+# loaded, a fast view takes the slow clock-to-output. The timing model reads
+# the functional constraints without set_driving_cell, which would add the
+# port driver's delay to every arc.
+VIEW_CORNERS = slow fast
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/renderer,.gds .def .v .lef _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/renderer.gds: $(LAYOUT)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/renderer.def: $(LAYOUT)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/renderer.v: $(LAYOUT)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/renderer_%.sdc: constraints/renderer_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/views.sdc: $(TIMING_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/renderer.lef $(VIEWS_DIR)/renderer_slow.lib $(VIEWS_DIR)/renderer_slow.spef &: $(LAYOUT)/6_final.odb $(VIEWS_DIR)/views.sdc flow/views.tcl
+	VIEW_CORNER=slow VIEW_SDC=$(abspath $(VIEWS_DIR)/views.sdc) VIEW_DIR=$(abspath $(VIEWS_DIR)) VIEW_LEF=1 \
+	  $(call flow_run,flow/views.tcl,views_slow) CORNERS=slow
+
+$(VIEWS_DIR)/renderer_fast.lib $(VIEWS_DIR)/renderer_fast.spef &: $(LAYOUT)/6_final.odb $(VIEWS_DIR)/views.sdc flow/views.tcl
+	VIEW_CORNER=fast VIEW_SDC=$(abspath $(VIEWS_DIR)/views.sdc) VIEW_DIR=$(abspath $(VIEWS_DIR)) \
+	  $(call flow_run,flow/views.tcl,views_fast) CORNERS=fast
