@@ -40,7 +40,7 @@ beside this file.
      - 51,709 before scan and repair
      - not read
    * - ``place-02``
-     - f7beebd to 20e479d
+     - f7beebd to 9202241
      - detailed placement, repaired
      - +27.2
      - 0

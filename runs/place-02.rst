@@ -3,7 +3,7 @@ place-02: timing repair on legal placement
 
 The RTL after ``place-01``'s fixes (the along-scan join stage, the wrapper
 read-flag copies, the split lane upsampling, the per-unit configuration
-copies; the tree between commits f7beebd and 20e479d), 54,915 cells and
+copies; the tree between commits f7beebd and 9202241), 54,915 cells and
 10,647 registers at synthesis, through detailed placement with spare cells.
 Timing at SS with the functional constraints, ideal clocks, 5% derates and
 30 ps of setup uncertainty.
