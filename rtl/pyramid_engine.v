@@ -991,9 +991,16 @@ module pyramid_engine (
         .blurred_tag   (fine_blurred_slot)
     );
 
+    // Collected byte by byte at constant offsets. A variable part select on
+    // the left is written back by Yosys as a part select with a negative base,
+    // which Verilator reads wrongly, so the mutation runs would see another design.
+    integer fine_byte;
+
     always @(posedge clk) begin
-        if (step && fine_blurred_valid) begin
-            blur1_collect[8*work_fine_out[2:0] +: 8] <= fine_blurred;
+        for (fine_byte = 0; fine_byte < 8; fine_byte = fine_byte + 1) begin
+            if (step && fine_blurred_valid && work_fine_out[2:0] == fine_byte) begin
+                blur1_collect[8*fine_byte +: 8] <= fine_blurred;
+            end
         end
     end
 
@@ -1074,9 +1081,14 @@ module pyramid_engine (
         .blurred_tag   (coarse_blurred_tag)
     );
 
+    // Collected byte by byte, as blur1_collect
+    integer coarse_byte;
+
     always @(posedge clk) begin
-        if (step && coarse_blurred_valid) begin
-            blur23_collect[8*coarse_column_out[2:0] +: 8] <= coarse_blurred;
+        for (coarse_byte = 0; coarse_byte < 8; coarse_byte = coarse_byte + 1) begin
+            if (step && coarse_blurred_valid && coarse_column_out[2:0] == coarse_byte) begin
+                blur23_collect[8*coarse_byte +: 8] <= coarse_blurred;
+            end
         end
     end
 
