@@ -33,7 +33,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -61,7 +61,8 @@
       "+test=malformed",
       "+test=lengths",
       "+test=resets",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -147,8 +147,10 @@ Output stream
      - Status beat
      - Status word
 
-``out_tag`` and ``out_data`` read 0 whenever ``out_valid`` is low. The output
-holds one margin line for every input line, in order. A status beat always
+``out_tag`` and ``out_data`` read 0 whenever ``out_valid`` is low. While
+``out_valid`` is high and ``out_ready`` is low, ``out_valid``, ``out_tag`` and
+``out_data`` hold their values unless a reset starts. The output holds one
+margin line for every input line, in order. A status beat always
 follows the last margin beat of the swath before its packet.
 
 Throughput and drain

@@ -593,11 +593,34 @@ def saturation():
     return case
 
 
+def test_clock():
+    case = Case('test_clock', 'the block on scan_clk through the clock mux, test_mode high and scan_en low: a packet, '
+                'a short swath under random out_ready, and a packet')
+    registers = {'PRINT_THRESHOLD': 0x7400, 'LOADING_WEIGHTS': 0x00F0E0D0}
+    image = workload_image(4, 101)
+    assert margins_differ(image, registers)
+    case.packet([(ADDRESS[name], value) for name, value in registers.items()])
+    case.mode(READY_RANDOM, 96, 0, 32)
+    case.swath(image)
+    case.packet([(ADDRESS['LEVEL1_KERNEL'], 0x146)])
+    case.finish()
+    return case
+
+
+RUNS = [workload, backpressure, stalls, config, malformed, lengths, resets, saturation, test_clock]
+
+
 def main():
+    # with names, only those cases are written
+    chosen = sys.argv[1:]
+    unknown = [name for name in chosen if name not in [run.__name__ for run in RUNS]]
+    if unknown:
+        print('unknown case: %s' % ' '.join(unknown))
+        return 1
     os.makedirs(CASES, exist_ok=True)
-    cases = [workload(), backpressure(), stalls(), config(), malformed(), lengths(), resets(), saturation()]
-    for case in cases:
-        case.write()
+    for run in RUNS:
+        if not chosen or run.__name__ in chosen:
+            run().write()
     return 0
 
 

@@ -19,6 +19,8 @@ module renderer_tb;
     localparam integer IDLE_LIMIT = 20000;
     localparam integer EDGE_LIMIT = 4000000;
 
+    localparam real SCAN_PERIOD_NS = 10.0;
+
     // A case is a list of 64-bit stimulus items and a list of expected beats.
     // Items, by kind in [63:60]:
     //   beat   swath end [59], tag [57:56], idle cycles before it [55:48], data [47:0]
@@ -97,6 +99,7 @@ module renderer_tb;
     string test_name;
     integer seed;
     real period_ns;
+    reg scan_clocked;
 
     reg [63:0] items [0:ITEM_DEPTH-1];
     reg [39:0] expected [0:EXPECTED_DEPTH-1];
@@ -130,12 +133,28 @@ module renderer_tb;
         end
         void'($urandom(seed));
 
+        // The test_clock run clocks the block through the scan side of the
+        // clock mux, with core_clk held low, so that the mux's scan input
+        // carries every edge.
+        scan_clocked = (test_name == "test_clock");
+        if (scan_clocked) begin
+            test_mode = 1'b1;
+        end
+
         load_case();
 
         $display("BENCH test=%s seed=%0d period_ns=%0.3f segments=%0d", test_name, seed, period_ns, segment_total);
-        forever begin
-            #(period_ns / 2.0);
-            core_clk = ~core_clk;
+        if (scan_clocked) begin
+            $display("BENCH clock: scan_clk at %0.3f ns, core_clk held low, test_mode 1, scan_en 0", SCAN_PERIOD_NS);
+            forever begin
+                #(SCAN_PERIOD_NS / 2.0);
+                scan_clk = ~scan_clk;
+            end
+        end else begin
+            forever begin
+                #(period_ns / 2.0);
+                core_clk = ~core_clk;
+            end
         end
     end
 
@@ -297,6 +316,7 @@ module renderer_tb;
     integer covered_first_access;
     integer covered_bubbles;
     integer covered_ready_low;
+    integer covered_held;
     integer covered_stalls;
     integer covered_stalls_even;
     integer covered_stalls_odd;
@@ -389,6 +409,7 @@ module renderer_tb;
         covered_first_access = 0;
         covered_bubbles = 0;
         covered_ready_low = 0;
+        covered_held = 0;
         covered_stalls = 0;
         covered_stalls_even = 0;
         covered_stalls_odd = 0;
@@ -734,8 +755,8 @@ module renderer_tb;
         begin
             $display("COVERED input: %0d pixel beats, %0d configuration beats, %0d bubble cycles",
                      covered_pixel_beats, covered_config_beats, covered_bubbles);
-            $display("COVERED output: %0d margin beats (%0d with a clipped margin), %0d status beats compared, %0d cycles with out_ready low",
-                     covered_margin_beats, covered_clipped, covered_status_beats, covered_ready_low);
+            $display("COVERED output: %0d margin beats (%0d with a clipped margin), %0d status beats compared, %0d cycles with out_ready low, %0d with a beat held",
+                     covered_margin_beats, covered_clipped, covered_status_beats, covered_ready_low, covered_held);
             $display("COVERED swaths: %0d ended, %0d drains checked, %0d cycles offered during a drain",
                      covered_swaths, covered_drains, covered_drain_offers);
             $display("COVERED stalls in a swath: %0d, after an even beat %0d, an odd beat %0d, beat phases mod 8 %08b",
@@ -772,17 +793,18 @@ module renderer_tb;
         end
     endtask
 
-    // Edge handling, one falling edge after each rising edge
+    // Edge handling, one falling edge after each rising edge of whichever
+    // clock runs
 
     // In four states the clock's first assignment is a falling edge, which
     // must not count.
     reg clock_started = 1'b0;
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk or posedge scan_clk) begin
         clock_started <= 1'b1;
     end
 
-    always @(negedge core_clk) begin
+    always @(negedge core_clk or negedge scan_clk) begin
         if (clock_started && !failed) begin
             handle_edge();
         end
@@ -833,6 +855,9 @@ module renderer_tb;
             if (sample_in_ready && (reset_edges >= 2 || (release_edges >= 0 && release_edges <= 3))) begin
                 fail("in_ready is high during reset or within three edges of its release");
             end
+            if (!sample_in_ready && release_edges == 4) begin
+                fail("in_ready did not rise at the third edge after the release of reset");
+            end
             if (sample_out_valid && (reset_edges >= 2 || release_edges == 0)) begin
                 fail("out_valid is high during reset");
             end
@@ -846,6 +871,15 @@ module renderer_tb;
             end
             if (sample_out_valid && $isunknown({sample_out_tag, sample_out_data})) begin
                 fail($sformatf("output beat carries X: tag %b data %h", sample_out_tag, sample_out_data));
+            end
+        end
+
+        // A beat not taken holds, unless this edge started a reset
+        if (output_checks_live && sample_rst_n && sample_out_valid === 1'b1 && !sample_out_ready) begin
+            covered_held = covered_held + 1;
+            if (out_valid !== 1'b1 || out_tag !== sample_out_tag || out_data !== sample_out_data) begin
+                fail($sformatf("output beat not held while out_ready was low: valid 1 tag %0d data %08x became valid %b tag %b data %h",
+                               sample_out_tag, sample_out_data, out_valid, out_tag, out_data));
             end
         end
 
