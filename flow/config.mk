@@ -58,9 +58,9 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# LVT buffers keep the insertion delay from the corner within its limit at
-# the slow corner; the flops are RVT.
-export CTS_BUF_LIST = $(foreach size,4 8 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+# SLVT buffers keep the insertion delay from the corner within its limit at
+# the slow corner: LVT ones gave about 25 ps more. The flops are RVT.
+export CTS_BUF_LIST = $(foreach size,4 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 # Hold is repaired with both corners loaded. The margin covers the 4 to 6 ps
 # that hold inside a block loses in flat timing at the top.
 export HOLD_SLACK_MARGIN = 10

@@ -77,24 +77,30 @@ set large_height [ord::dbu_to_microns [$large getHeight]]
 # and their wires leave it on M3, M5 and M7.
 set channel 8.0
 
+# Macros never abut. Their M4 obstructions reach their edges, and the
+# router marks the M4 pins next to a neighbour's edge as spacing faults.
+# Back-to-back pairs stand 10 sites apart; stacked line banks move on to
+# the next row where their pins meet the M4 tracks again, 2.16 um lower.
+set gap 0.54
+
 # Line banks
 # A column against the west edge, stacked down from the north edge, pins
 # facing east toward the diffusion datapath.
-if { 7 * $small_height > $core_top - $core_bottom } {
+if { 7 * $small_height + 6 * 2.16 > $core_top - $core_bottom } {
   utl::error FLW 804 "The core is too low for the line-bank column."
 }
 set y $core_top
 foreach bank $line_banks {
   set y [expr {$y - $small_height}]
   place_on_grid $bank $core_left $y MY -1
-  set y [ord::dbu_to_microns [[$bank getBBox] yMin]]
+  set y [expr {[ord::dbu_to_microns [[$bank getBBox] yMin]] - $gap}]
 }
 
 # Delay store
 # Four back-to-back pairs against the north and east edges, with a pin
 # channel on each side of every pair. Flipped about x, so that clock and
 # control pins face the middle of the core.
-set delay_width [expr {8 * $large_width + 5 * $channel}]
+set delay_width [expr {8 * $large_width + 5 * $channel + 4 * $gap}]
 set delay_left [expr {$core_right - $delay_width}]
 set y [expr {$core_top - $large_height}]
 set x $delay_left
@@ -103,7 +109,7 @@ foreach bank $delay_banks {
   if { $index % 2 == 0 } {
     place_on_grid $bank [expr {$x + $channel}] $y MX -1
   } else {
-    place_on_grid $bank $x $y R180 -1
+    place_on_grid $bank [expr {$x + $gap}] $y R180 -1
   }
   set x [ord::dbu_to_microns [[$bank getBBox] xMax]]
   incr index
@@ -112,7 +118,7 @@ foreach bank $delay_banks {
 # Pyramid banks
 # Three back-to-back pairs against the south edge, centred under the delay
 # store, control pins at the top facing the pyramid logic.
-set pyramid_width [expr {6 * $small_width + 4 * $channel}]
+set pyramid_width [expr {6 * $small_width + 4 * $channel + 3 * $gap}]
 set pyramid_left [expr {$delay_left + ($delay_width - $pyramid_width) / 2}]
 set x $pyramid_left
 set index 0
@@ -120,7 +126,7 @@ foreach bank $pyramid_banks {
   if { $index % 2 == 0 } {
     place_on_grid $bank [expr {$x + $channel}] $core_bottom R0 1
   } else {
-    place_on_grid $bank $x $core_bottom MY 1
+    place_on_grid $bank [expr {$x + $gap}] $core_bottom MY 1
   }
   set x [ord::dbu_to_microns [[$bank getBBox] xMax]]
   incr index

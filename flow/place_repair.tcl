@@ -7,4 +7,13 @@
 
 detailed_placement
 estimate_parasitics -placement
+
+# credit_low stays one net on the output of its compare, which respin B0
+# replaces, but its loads span the die and miss the slew limit unbuffered.
+# Repair may buffer it here behind its driver, and it is kept again after.
+set credit_low [[ord::get_db_block] findNet credit_low]
+$credit_low setDoNotTouch 0
+repair_design_helper
+$credit_low setDoNotTouch 1
+
 repair_timing_helper -setup

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set chain_count 16
 set scan_tied [$block findNet scan_tied]
 $scan_tied setDoNotTouch 0
+set port_buffer [[ord::get_db] findMaster BUFx3_ASAP7_75t_R]
 
 # Buffers between a port and the logic
 # Synthesis and port buffering may have put buffers on the scan ports.
@@ -112,17 +113,38 @@ foreach port $ports chain_flops $chains {
     incr position
   }
 
-  set sink [tied_output [$block findBTerm "scan_out\[$chain\]"]]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set sink [tied_output $scan_out]
   set tied [$sink getNet]
-  $sink disconnect
-  $sink connect $previous
-  if { [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0 } {
-    odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
-    odb::dbNet_destroy $tied
+  if { $sink == $scan_out } {
+    # Where the tie cell drives the port itself, the chain ends on a buffer
+    # of its own, as every other output has one between it and the logic.
+    foreach iterm [$tied getITerms] {
+      if { [$iterm isOutputSignal] } {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    set buffer [odb::dbInst_create $block $port_buffer scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $tied
+    set box [[lindex [$scan_out getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$box xMin], [$core xMin])}] [$core yMin]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $sink disconnect
+    $sink connect $previous
+    if { [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0 } {
+      odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
+      odb::dbNet_destroy $tied
+    }
   }
 }
 close $chain_file
 
 odb::dbInst_destroy [$block findInst scan_tie]
 odb::dbNet_destroy $scan_tied
+
+# Supplies of the scan-out buffers
+global_connect
 puts "Scan stitch: $flop_count flops in $chain_count chains of [expr {$flop_count / $chain_count}] to [expr {($flop_count + $chain_count - 1) / $chain_count}]."
