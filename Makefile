@@ -59,10 +59,11 @@ power-sources: $(LAYOUT)/6_final.def
 # its views, then our own checks. Both run to the end, and the target fails
 # if either failed.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) -D synth=$(SYNTH_DIR) -D views=$(VIEWS_DIR) || status=1; \
+	signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) -D synth=$(SYNTH_DIR) -D views=$(VIEWS_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
