@@ -49,3 +49,13 @@ beside this file.
      - not routed
      - 54,915 at synthesis
      - not read
+   * - ``route-01``
+     - 0016bb4
+     - GDS, sign-off groups
+     - +43.6
+     - 0
+     - +8.8
+     - 42 to 91 edges by one track
+     - 0
+     - 62,214 placed
+     - 9,424
