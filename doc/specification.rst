@@ -761,6 +761,134 @@ bits that are reset.
 Every flop is a scan flop (SDFHx1) in 16 chains stitched by location after
 global placement.
 
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze (commit e84b01e) from the frozen
+netlist. Its cells take 8,697 um2 with every flop counted as a scan flop,
+the spare cells take 2% of the standard-cell area (177 um2), and the 21
+macros take 15,931 um2. At 54% this needs 45,935 um2 of core, which at 1.6:1
+in whole rows of 0.27 um and sites of 0.054 um gives 628 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 271.296
+     - 169.56
+     - 46,001
+   * - Die (a margin of eight rows, 2.16 um, on every side)
+     - 275.616
+     - 173.88
+     - 47,924
+
+Starting utilization is then 53.92% (54.13% with the tap cells). Signals
+route on M1 to M7; M8 and M9 carry only the supplies.
+
+Macros
+~~~~~~
+
+Macros stand on the row grid with their M4 pins on tracks, and are never
+turned by 90 degrees. Neighbours never abut, because their M4 obstructions
+reach their edges. Coordinates are lower-left corners in the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Orientation
+   * - Line banks 0 to 6
+     - x = 2.16 um, y = 149.04 um down to 6.48 um in steps of 23.76 um
+       (21.6 um macros 2.16 um apart)
+     - MY, pins facing east
+   * - Delay store 0 to 7
+     - y = 87.48 um, x = 105.57, 122.85, 147.58, 164.86, 189.59, 206.87,
+       231.61, 248.89 um: four pairs 0.54 um apart inside, with 8 um pin
+       channels between pairs
+     - even banks MX, odd banks R180, so each pair's pins face its channels
+   * - Pyramid banks (blur1, blur23, density1 even and odd, density23
+       even and odd)
+     - y = 2.16 um, x = 126.58, 143.86, 168.59, 185.87, 210.60, 227.88 um,
+       centred under the delay store
+     - R0 and MY by pairs
+
+Pins: ``in_*`` on the west edge, ``out_*`` on the east edge, ``core_clk``,
+``scan_clk`` and ``rst_n`` at the southwest corner of the south edge, and
+``scan_*`` and ``test_mode`` along the south edge.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is rooted at the clock mux beside the two clock pins. Two kept root
+buffers split the sinks at the delay store's west edge: a west branch to the
+line banks, the input stage and the diffusion datapath, and an east trunk to
+the pyramid, the delay store, the lanes and the output, behind which the
+three clock gates sit. The upper levels are routed on M6 and M7 with a
+double-spacing rule. The SRAM clock pins come off the tree before it is built
+and hang back one stage above their nearest leaf, so that each macro is
+clocked a little ahead of the registers that drive it, which keeps hold
+buffers off the 2,053 SRAM inputs. Buffers are SLVT: LVT buffers gave 341 to
+354 ps of insertion, over the 350 ps limit.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Strap width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails
+     - every row
+   * - M5
+     - 0.12
+     - 5.4
+   * - M6
+     - 0.288
+     - 5.4
+   * - M7
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - 1.6
+     - 5.4
+
+Each macro has M5 straps of its own at a fifth of the core pitch, joined to
+its M4 supply stripes and to the core grid's M6. The chip's bumps land on
+the block's M9, and the whole 2% static-drop budget belongs to the block.
+For the IR check, each rail's bumps are 16 um pads on a 50 um grid, VDD at
+(25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um from the die origin, and
+each pad feeds every M9 strap of its net under it at three points.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Every flop is swapped for SDFHx1 after the floorplan and stitched after
+global placement, by location, into 16 chains from ``scan_in[i]`` to
+``scan_out[i]``; each chain ends in a buffer at its port. SDFHx1 has only
+an inverted output, so each flop inverts the shifted value, and the shift
+simulation allows for the parity. The clock gates' test enable is
+``scan_en``, and ``test_mode`` selects ``scan_clk`` at the clock mux.
+
+Spare groups hold NAND2x1, NOR2x1, INVx1, AO22x1 (with the group's INVx1, the
+2:1 mux that ASAP7 lacks), XOR2x1, AOI22x1, two SDFHx1 and a tie cell. They
+are placed on a grid after global placement, with more where flops would
+otherwise lie farther than 30 um from a group and beside the drivers of the
+kept nets (``credit_low`` and the four clip nets). Logic inputs are tied low
+and the cells kept; the spare flops take the free core clock on a leaf of
+the tree and ``scan_en``, and are stitched into the chains. The flow writes
+the spare-cell map (instance, cell, x, y) as a CSV.
+
 Respin B0 provisions
 --------------------
 

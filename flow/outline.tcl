@@ -1,4 +1,4 @@
-# Outline from the netlist being placed, until it is fixed at RTL freeze
+# Outline, frozen at RTL freeze, and the utilization it gives this netlist
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -8,7 +8,6 @@ foreach lib [$db getLibs] {
     break
   }
 }
-set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
 # Cell and macro area
@@ -41,19 +40,13 @@ foreach inst [$block getInsts] {
 set spare_share [expr {[info exists ::env(SPARE_AREA_PCT)] ? $::env(SPARE_AREA_PCT) / 100.0 : 0.02}]
 set spare_area [expr {$cell_area * $spare_share / (1.0 - $spare_share)}]
 
-# Core of 1.6:1 at 54%
-# A height in whole rows gives a width in whole sites, since 1.6 rows are
-# exactly 8 sites.
-set utilization 0.54
-set aspect 1.6
-set core_target [expr {($cell_area + $spare_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$aspect * $core_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-
-# The margin is a whole number of M4 tracks and rows, so that macros on the
-# row grid can have their pins on tracks.
+# Core of 1.6:1 at 54%, frozen
+# Fixed at RTL freeze from the frozen netlist: 54% of the core held its cells
+# with scan flops, the spares and the macros, at 1.6:1 in whole rows and
+# sites, and a margin of eight rows (a whole number of M4 tracks and rows,
+# so that macros on the row grid have their pins on tracks).
+set core_width 271.296
+set core_height 169.56
 set margin [expr {8 * $row_height}]
 set ::env(DIE_AREA) [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 set ::env(CORE_AREA) [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
