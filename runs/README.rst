@@ -59,3 +59,13 @@ beside this file.
      - 0
      - 62,214 placed
      - 9,424
+   * - ``signoff-01``
+     - e84b01e (frozen)
+     - whole sign-off, SIGNOFF PASS
+     - +43.6
+     - 0
+     - +8.8
+     - 42 to 91 edges by one track
+     - 0
+     - 62,214 placed
+     - 9,424
