@@ -134,7 +134,12 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/renderer,.gds .def .v .lef _func.sdc _shif
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEWS_DIR)/renderer_spares.csv
+
+# Spare-cell map of the final layout (instance, cell, x, y in um)
+$(VIEWS_DIR)/renderer_spares.csv: $(LAYOUT)/6_final.odb scripts/check_spares.tcl
+	@mkdir -p $(@D)
+	@$(call check_layout,check_spares,spare_map,CHECK_LAYOUT=$(abspath $(LAYOUT)/6_final.odb) SPARE_MAP=$(abspath $@))
 
 $(VIEWS_DIR)/renderer.gds: $(LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
