@@ -10,21 +10,18 @@ and the clocks enter at the southwest corner, where the ASIC's clock spine
 ends. The function is described in the specification (Renderer specification)
 and the port protocol in the interface specification (Renderer interface).
 
-The RTL is written and passes its testbench in simulation, and the layout
-scripts reach placement. The clock tree, routing, sign-off and the hand-off
-views are not built yet. Every physical figure below is therefore a target or
-an estimate, unless a measured value is given together with the run that
-shows it.
+Respin A0 passed the whole sign-off in run ``signoff-01`` (records in
+``runs/``), with the RTL frozen at commit e84b01e. Measured figures below name
+that run; the IR drop and power rest on SRAM models with a typical view only
+and are estimates. Respin B0 is not built yet.
 
 Outline and layers
 ------------------
 
 The macro is a rectangle of 1.6:1, wider than tall, sized for 54% starting
-utilization. With about 7,000 um2 of cells and 15,930 um2 of macros, the first
-estimate is a core of about 262 x 164 um. The die adds eight rows
-(2.16 um) on every side of the core. The outline is fixed at RTL freeze from
-the frozen netlist, and from then on the LEF gives its exact size. It is not
-fixed yet.
+utilization and fixed at RTL freeze: a core of 271.296 x 169.56 um in a die of
+275.616 x 173.88 um (47,924 um2), eight rows (2.16 um) of margin on every side.
+The LEF (``build/views/renderer.lef``) gives the same size.
 
 The block is designed to be placed unrotated, with its west edge toward the
 aerial-image engine and its southwest corner at the end of the clock spine.
@@ -124,8 +121,9 @@ that edge to an input pin, and up to 500 ps from an output pin to the next
 edge. With the minimum of 0, the block must hold for an input that changes at
 the edge itself. The constraints add a setup uncertainty of 30 ps, a hold
 uncertainty of 8 ps and 5% on-chip variation (10% on the SRAM macros, which
-have a typical view only). No port timing has been measured on a routed layout
-yet.
+have a typical view only). On the routed layout the port registers sit within 12.5 ps of the mean
+clock arrival, and every port path meets its budget at both corners
+(``signoff-01``).
 
 Clocks
 ------
@@ -133,17 +131,19 @@ Clocks
 ``core_clk`` is the only functional clock. ``scan_clk`` runs scan shift at
 100 MHz and is asynchronous to ``core_clk``. Both pins sit at the southwest
 corner and meet in one clock mux inside the block, selected by ``test_mode``.
-The tree is planned with its root at that corner, one branch up the west
-side to the line banks, and one trunk east on M6 and M7 to an H-tree over the
-eastern half.
+The tree is rooted at that corner, with one branch up the west side to the
+line banks and the diffusion datapath, and one trunk east on M6 and M7 to the
+eastern part.
 Three clock gates inside the block are opened by ``scan_en`` during shift.
 
 The insertion delay from the clock pin to every register and macro clock pin
 must be at most 350 ps, with a skew of at most 80 ps, at every corner and in
 both modes. The chip balances its neighbours to the block's insertion delay.
-Until the tree is built, 350 ps is the figure to plan with. The measured
-insertion delay and skew of each corner and mode will be taken on the final
-layout by the block's own clock-tree check.
+Measured on the final layout by the block's own clock-tree check
+(``signoff-01``), over every register and macro clock pin: 317.7 ps of
+insertion and 45.8 ps of skew at the slow corner, 202.3 ps and 33.3 ps at the
+fast corner, in both modes. The sign-off command reads a mean arrival of
+285.5 ps (slow) and 181.5 ps (fast) at the registers.
 
 The clock mux is an AO22 gate, not a glitch-free mux. ``test_mode`` must
 therefore change only while both clocks are stopped, and the block must be
@@ -179,8 +179,8 @@ the chains are given to the ports in west-to-east order. The chains differ in
 length by at most one flop, and each one starts and ends at the south edge.
 SDFHx1 has only an inverted output, so every stage inverts while shifting. The
 flow writes the order of every chain to ``scan_chains.txt`` beside the placed
-layout. The spare flops of respin B0 will be stitched into the chains with the
-others. The 21 SRAM macros
+layout. The 270 spare flops are stitched into the chains with the others, which
+hold 682 or 683 flops each. The 21 SRAM macros
 are not in the chains and have no built-in self-test.
 
 .. list-table::
@@ -205,18 +205,17 @@ are not in the chains and have no built-in self-test.
 
 Only the functional and shift modes are timed. Capture runs the functional
 paths on ``scan_clk`` at a tenth of the core frequency and is not timed as a
-mode of its own. The block's flow produces no test patterns. A simulation that
-shifts through every chain of the final netlist is planned and has not run.
+mode of its own. The block's flow produces no test patterns. A simulation that shifts 1,035 bits through every chain of the final netlist
+passes (``signoff-01``).
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, with no power gating. Its grid
-has rails on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um, and straps on
-M7, M8 and M9 at 10.8 um. M9 has extra straps between the regular ones over the
-line-bank column at the west edge, which draws the most current per area. The
-macros' M4 supply stripes join the M5 straps. The M9 straps, 1.6 um wide, are
-the block's supply pins.
+has rails on M1 and M2, straps on M5 and M6 at a pitch of 5.4 um, on M7 at
+10.8 um, and on M8 and M9 at 5.4 um. Each macro has M5 straps of its own on
+its M4 supply stripes. The M9 straps, 1.6 um wide, are the block's supply
+pins.
 
 The chip's bumps land on the block's M9 straps, with no chip grid in between,
 so the whole static IR-drop budget of 2% per rail belongs to the block. The
@@ -226,9 +225,9 @@ at least this dense for the figure to hold. The analysis assumes 3 mW for each
 256x128 macro and 1.5 mW for each 128x64 macro, 43.5 mW for the 21 macros,
 with the cells at the activity of the testbench's workload run.
 
-This bump model is not yet in the sign-off configuration, which still feeds
-each rail over all of its M9 pins, so the drop it would report is too
-optimistic. No IR drop has been measured.
+With that model the static drop is 0.97% on VDD and 1.11% on VSS, at a
+block power of 133.3 mW on the workload (``signoff-01``, ``route-01``); these
+are estimates, since the SRAMs have typical views only.
 
 Output latency and the comparator offset
 ----------------------------------------
@@ -280,32 +279,32 @@ Hand-off views
      - State
    * - GDS
      - Layout of A0 and of B0, merged with the kit's cells and macros
-     - Not built. The flow stops at placement.
+     - ``make views``: ``build/views/renderer.gds`` (A0)
    * - LEF
      - Outline, pins and obstructions of the macro
-     - Not built
+     - ``build/views/renderer.lef``
    * - Liberty
      - Timing of the ports at the slow and fast corners
-     - Not built
+     - ``build/views/renderer_slow.lib``, ``renderer_fast.lib``, functional
+       mode, each written in a session of its own corner
    * - Netlist
      - Verilog of the final, scanned layout
-     - Not built. ``make synth`` builds the synthesized netlist, which has
-       no scan chains.
+     - ``build/views/renderer.v``
    * - SPEF
      - Parasitics of the final layout
-     - Not built
+     - ``build/views/renderer_slow.spef``, ``renderer_fast.spef`` (the kit
+       has one set of extraction rules, so the two are equal)
    * - SDC
      - Constraints of the functional and shift modes
-     - Written (``constraints/renderer_func.sdc``,
-       ``constraints/renderer_shift.sdc``)
+     - ``build/views/renderer_func.sdc``, ``renderer_shift.sdc``
    * - Scan chain order
      - ``scan_chains.txt``
      - Written by global placement
    * - Spare-cell map
      - Position and contents of every spare group
-     - Not built. It is written by the spare-cell check on the final layout.
+     - ``build/views/renderer_spares.csv`` (instance, cell, x, y in um)
 
-The Makefile does not build GDS, LEF, Liberty, SPEF or the final netlist yet.
+The views of B0 are not built yet.
 
 Respin B0
 ---------
