@@ -49,7 +49,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
      - high
      - Tree rooted at the southwest corner, west branch and east trunk;
        delay-store macros flipped; SRAM clock pins on the register tree.
-     - Own insertion and skew script on the final layout (open).
+     - Own insertion and skew script on the final layout, every corner and
+       mode, macro pins included: 317.7 ps and 45.8 ps at SS
+       (``signoff-01``).
    * - DR-5
      - The delay-store row did not fit the eastern half, and the line-bank
        column left 13 um.
@@ -59,9 +61,12 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
    * - DR-6
      - One feed point per bump gave about 2.4% static drop.
      - high
-     - Bumps modelled as 16 um pads on every M9 strap under them; denser
-       straps over the line banks.
-     - Sign-off ``ir`` on the placed and routed databases.
+     - Bumps modelled as 16 um pads on every M9 strap under them. A denser
+       strap set over the line banks alone was not drawn by the grid
+       generator, so M8 and M9 run at 5.4 um over the whole core, and each
+       macro has its own M5 straps.
+     - Sign-off ``ir`` on the routed database: 1.11% on the worse rail
+       (``route-01``, ``signoff-01``).
    * - DR-7
      - A constant status bit gave no clip-to-status path in A0, and late clip
        nets fired on invalid beats.
