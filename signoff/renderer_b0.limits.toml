@@ -50,3 +50,10 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_line_times"
 max = 36.0
+
+# Outline, fixed at RTL freeze: core 271.296 x 169.56 um (1.6:1, 54% starting
+# utilization with the spare cells), die 275.616 x 173.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 47923.0
+max = 47925.0
