@@ -158,10 +158,10 @@ Throughput and drain
 
 Within a swath the block takes one beat (four pixels) per cycle while
 ``out_ready`` stays high. The output buffer holds eight beats. When it runs
-short of credits (A0: none left, respin B0: fewer than two), the whole
-pipeline stalls, and ``in_ready`` falls at the same edge as the stall registers
-rise, so no beat is taken while the pipeline is stalled. With ``out_ready``
-high five credits remain, so neither revision stalls.
+short of credits (A0: none left, respin B0: fewer than two, see Respin B0),
+the whole pipeline stalls, and ``in_ready`` falls at the same edge as the stall
+registers rise, so no beat is taken while the pipeline is stalled. With
+``out_ready`` high five credits remain, so neither revision stalls.
 
 After the tag-2 beat that ends a swath, ``in_ready`` stays low while the block
 drains the swath, until the swath's last margin beat has entered the output
@@ -256,8 +256,7 @@ Status word
    * - [30:22]
      - 0
    * - [31]
-     - A0: 0. Respin B0: a margin of a valid beat has clipped since the
-       previous configuration packet (saturation flag)
+     - A0: 0. Respin B0: the saturation flag (see Respin B0)
 
 Bit 16 belongs to one packet. Bits 17 to 21 collect the events of the beats
 accepted since the previous status beat, up to and including the last beat of
@@ -314,3 +313,211 @@ swath in progress, including its margins still in the output buffer.
 
 ``scan_clk``, ``scan_en`` and ``test_mode`` take no part in reset. In
 functional use ``scan_en`` and ``test_mode`` are held low.
+
+Respin B0
+---------
+
+Respin B0 has the same ports, stream formats, configuration registers, reset
+and latency as A0, and everything above holds for it too. Two things differ
+at the ports: bit 31 of every status word carries a saturation flag, and
+``in_ready`` falls one credit earlier while the output is held back.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+A margin pixel clips when its scaled margin ``v`` lies outside -128 .. 127
+(Renderer specification, Upsampling and margin). A margin of exactly 127 or
+-128 that needed no clipping does not count, and neither do bubbles, drain
+beats or the boundary lines outside the swath, because only valid margin
+beats are looked at.
+
+Bit 31 of a status beat is 1 when at least one margin beat that the output
+carries between the previous status beat and this one has a clipped pixel in
+any lane, and 0 otherwise. After a reset the count starts again, so margin
+beats from before the reset never count, even those still queued when it
+began. For example, a clipping swath followed by two packets gives status
+beats with bit 31 at 1 and then 0.
+
+The flag is a register beside the output buffer, which works as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Flag
+     - Status beat
+   * - A lane clips a valid beat
+     - Set at the end of the first cycle in which the lane's clip net is
+       high, which is before that beat enters the output buffer
+     -
+   * - No clip and no status beat
+     - Holds
+     -
+   * - A status beat enters the output buffer
+     - Cleared at the end of that cycle, unless a clip is high in it
+     - Bit 31 is the flag's value in that cycle
+   * - Reset
+     - 0 from the third edge of the reset (counting the first edge that
+       samples ``rst_n`` low), and 0 when it ends
+     - Queued beats are abandoned (see Reset)
+
+A status beat is written into the buffer with its bit 31 and never changes
+there or in the east port registers. Where events meet, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A clip in the cycle in which the clearing status beat enters the buffer
+     - The clip wins. The beat reports the flag as it was, and the clip counts
+       toward the next status beat.
+   * - A clip while a status beat waits at the port with ``out_ready`` low
+     - The waiting beat keeps its bit 31. The clip counts toward the next
+       status beat.
+   * - A clip during a stall
+     - The clip net holds its beat through the stall, and the flag is set at
+       the end of the first cycle in which the net is high, whether that cycle
+       is stalled or not. The outcome is that of the same beat without the
+       stall.
+   * - A packet with no swath since the previous status beat or reset
+     - Bit 31 is 0.
+   * - A packet cut off by a pixel beat, or a configuration beat inside a
+       swath
+     - No status beat is written, so the flag is not cleared. Clips before
+       it go into the next status beat.
+   * - Reset with the block idle
+     - The first status beat after the reset reports 0 unless a swath after
+       the reset clips.
+   * - Reset in mid-traffic, after a clip and before its packet's status beat
+     - The clip is lost with the queued beats. The first status beat after
+       the reset reports 0 unless a swath after the reset clips.
+   * - A packet taken at the first edge at which ``in_ready`` is high after a
+       reset
+     - Bit 31 is 0.
+   * - A swath longer than 65,535 lines
+     - Its margins, and so bit 31 of the next status beat, are not defined.
+
+The first case cannot be reached from the ports. A status beat comes only
+from a packet between swaths, so it enters the buffer at least four cycles
+after the last margin beat of the swath before it, whose clips came one
+cycle earlier still. The next swath's margins only start to
+arrive one latency after its first pixel beat, which follows the packet, and
+a stall stops both alike. For the same reason a clip can only meet a waiting
+status beat when ``out_ready`` stays low for about one latency after the
+status beat reaches the port.
+
+Credits and in_ready
+~~~~~~~~~~~~~~~~~~~~
+
+The output buffer and its credit count are those of A0. The count is the
+number of free entries less one, with each unload seen one cycle late
+(Renderer specification, Stall and credits). B0 stalls the pipeline and drops
+``in_ready`` while the count is 1 or less, where A0 waits until it is 0 or
+less, because B0's comparator registers its ready.
+
+The table follows a swath in B0 with a margin beat ready in every enabled
+cycle. The comparator lowers ``out_ready`` for cycles 0 to 19. Credits and
+entries are the values in each cycle, and the east port registers hold one
+more beat throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``out_ready``
+     - Credits
+     - Entries
+     - ``in_ready``
+     - Beat pushed
+   * - before 0
+     - 1
+     - 5
+     - 1
+     - 1
+     - yes
+   * - 0
+     - 0
+     - 5
+     - 1
+     - 1
+     - yes
+   * - 1
+     - 0
+     - 5
+     - 2
+     - 1
+     - yes
+   * - 2
+     - 0
+     - 4
+     - 3
+     - 1
+     - yes
+   * - 3
+     - 0
+     - 3
+     - 4
+     - 1
+     - yes
+   * - 4
+     - 0
+     - 2
+     - 5
+     - 1
+     - yes
+   * - 5
+     - 0
+     - 1
+     - 6
+     - 1
+     - yes
+   * - 6 to 19
+     - 0
+     - 0
+     - 7
+     - 0
+     - no
+   * - 20
+     - 1
+     - 0
+     - 7
+     - 0
+     - no
+   * - 21
+     - 1
+     - 0
+     - 6
+     - 0
+     - no
+   * - 22
+     - 1
+     - 1
+     - 5
+     - 0
+     - no
+   * - 23
+     - 1
+     - 2
+     - 4
+     - 0
+     - no
+   * - 24 on
+     - 1
+     - 3
+     - 3
+     - 1
+     - yes
+
+The compare sees one credit in cycle 5, so ``in_ready`` and the stall
+registers change at the edge that ends it, and the push of that cycle leaves
+one entry free. A0 stops one cycle later with the buffer full. Once
+``out_ready`` is high again, the count reaches two credits in cycle 23 and
+``in_ready`` is high from cycle 24, the fourth cycle after ``out_ready``
+rose, in both revisions. No beat is lost or repeated.
+
+With ``out_ready`` high the count settles well above the threshold (see
+Throughput and drain), so a comparator that registers its ready and keeps it
+high never stalls B0, and the throughput stays one pixel per lane per cycle
+within a swath. The latency stays the 4,505 cycles of A0, well within the 36
+line times allowed.

@@ -112,7 +112,7 @@ The three signed 8-bit loading weights ``a1``, ``a2``, ``a3`` (register
     margin  = min(max(v, -128), 127)                 (signed, 8 bits)
 
 A pixel's margin is clipped when ``v`` lies outside -128 .. 127. Respin B0
-reports clipping in the status word (see Respin B0 provisions).
+reports clipping in the status word (see Respin B0).
 
 Pipeline
 --------
@@ -903,9 +903,244 @@ Respin B0 provisions
 * Bit 31 of the status word enters the output buffer's shared write-data
   input from a kept net driven by a tie cell (``saturation_flag``). B0 drives it
   from a sticky flag that is set when any ``lane_clip`` is high and cleared by
-  the next configuration packet, whose status beat carries it. The flag is
-  written into the buffer with its status beat, so a later clear cannot change
-  a beat already queued. B0's spare flop has no reset pin, so its clear and
-  reset go into its D logic.
+  the next configuration packet, whose status beat carries it (see Respin
+  B0). The flag is written into the buffer with its status beat, so a later
+  clear cannot change a beat already queued. B0's spare flop has no reset pin,
+  so its clear and reset go into its D logic.
 * The credit-compare net and the clip nets must keep at least 150 ps of setup
   slack in A0, and a spare group must lie within 30 um of each.
+
+Respin B0
+---------
+
+Respin B0 is a metal-only change of the routed A0 database. It rewires spare
+cells and adds, removes, moves or remasters no instance, so the clock tree and
+the power grid stay those of A0. Its RTL is the A0 RTL with the two changes
+below in ``stream_output``, which also takes ``lane_clip`` from
+``lane_control``, and the B0 netlist must be proved equivalent to it. What the
+ports show is given in the interface specification (Renderer interface,
+Respin B0).
+
+Function
+~~~~~~~~
+
+The stall compare becomes fewer than two credits, and a sticky flag takes the
+place of the tie at bit 31 of the status word::
+
+    credit_low      = credits[3] | (credits[2:1] == 0)
+    any_clip        = lane_clip[0] | lane_clip[1] | lane_clip[2] | lane_clip[3]
+    clear           = status_push & advance
+    saturation_flag <= ~reset & (any_clip | (saturation_flag & ~clear))
+
+The flag register loads in every cycle, whatever the stall. ``reset`` is the
+replica ``reset_output`` and ``advance`` is ``~stall_output``, as for the rest
+of ``stream_output``. A clip in the cycle of a clear wins and counts toward the
+next packet, and a clip net held high through a stall sets the flag in its
+first cycle. Every stall replica and the ``in_ready`` register stay on
+``credit_low``, so they all follow the new compare as in A0.
+
+Gates
+~~~~~
+
+In the A0 netlist every register output is the QN pin of an SDFHx1, the
+inverse of the register's value, so the inverted operands below come free. A
+spare gate whose unused inputs stay on its group's tie cell serves as a
+smaller gate. An AOI22 with B1 and B2 low is a NAND2, and an AOI22 with A1
+joined to A2 and B1 joined to B2 is a NOR2. In the table ``~x`` is the QN net
+of register ``x``, and ``stall_output`` and ``reset_output`` are the kept nets
+that carry those replicas' true values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Output
+     - Spare cell
+     - Inputs
+   * - (a)
+     - ``credits[2] | credits[1]``
+     - NAND2x1
+     - ``~credits[2]``, ``~credits[1]``
+   * - (a)
+     - ``credit_low``
+     - AOI22x1, B1 and B2 on the tie
+     - the NAND2, ``~credits[3]``
+   * - (b)
+     - ``~(clip 0 | clip 1)``
+     - NOR2x1
+     - ``g_lane[0].u_lane.clip``, ``g_lane[1].u_lane.clip``
+   * - (b)
+     - ``~(clip 2 | clip 3)``
+     - AOI22x1, pairs joined
+     - ``g_lane[2].u_lane.clip``, ``g_lane[3].u_lane.clip``
+   * - (b)
+     - ``any_clip``
+     - NAND2x1
+     - the two above
+   * - (b)
+     - ``clear``
+     - NOR2x1
+     - ``~status_push``, ``stall_output``
+   * - (b)
+     - ``saturation_flag & ~clear``
+     - AOI22x1, pairs joined
+     - ``~saturation_flag``, ``clear``
+   * - (b)
+     - D of the flag
+     - AO22x1
+     - ``~reset_output`` with ``any_clip``, ``~reset_output`` with the AOI22
+   * - (b)
+     - ``~saturation_flag``
+     - SDFHx1
+     - D of the flag
+   * - (b)
+     - ``u_stream_output.saturation_flag``
+     - INVx1
+     - ``~saturation_flag``
+
+The A0 driver of ``credit_low`` (an AO21x2 beside the credit registers) is
+disconnected from the net and left in place with its output open. The
+repeater chain that carries ``credit_low`` to the replicas and to ``in_ready``
+stays as it is. The tie ``u_stream_output.u_saturation_tie`` also keeps its
+place with its output open. The spare flop keeps its clock leaf (an ungated
+leaf of ``core_clk``), its SE and its SI. Its D moves from the tie to the
+AO22, and its QN drives the INV and the AOI22 besides the next scan input, so
+the chains keep their order and length.
+
+The change takes 2 gates for (a) and 7 gates and one flop for (b), where the
+requirements estimate about 10 gates and about 12 gates and one flop. Fewer
+serve because A0 was built for the change. QN gives every inverted operand, so
+no inverter is needed for the credits, ``status_push``, ``reset_output`` or the
+flag. All stall replicas and ``in_ready`` hang on the one kept net, so only its
+driver changes. The clip nets come qualified by their stage's valid bit, and
+bit 31 already enters the output buffer through the shared write port beside
+the status word, so the status beat needs no mux or hold logic of its own.
+
+Spare groups
+~~~~~~~~~~~~
+
+The change falls into three parts, and each takes the nearest free group to
+the centre of its pins, found by query on the A0 database. A group is free
+when the cells that the part needs are unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Pins that set the centre
+   * - Credit compare
+     - NAND2x1, AOI22x1
+     - ``credits[1]`` to ``credits[3]``, the first repeater of ``credit_low``
+   * - Clip OR
+     - NOR2x1, AOI22x1, NAND2x1
+     - The drivers of the four clip nets
+   * - Flag
+     - NOR2x1, AOI22x1, AO22x1, INVx1, SDFHx1
+     - The ``status_push``, ``stall_output`` and ``reset_output`` registers and
+       the tie at bit 31
+
+In the A0 layout the four clip drivers lie within about 20 um of one another
+and about 70 um west of the flag's other inputs, so the OR is placed by the
+lanes and one net crosses to the flag instead of four. A group lies within
+about 8 um of each clip driver and of the driver of ``credit_low``. The ECO
+script writes the map that it used (part, function, spare instance, cell and
+position) beside the A0 spare map.
+
+Timing
+~~~~~~
+
+The specification asks for at least 150 ps of setup slack at SS on
+``credit_low`` and on the clip nets in A0 (see Respin B0 provisions), and the
+ECO script measures both on the A0 database before it edits. In
+``signoff-01`` the whole design has +43.6 ps of setup slack at SS, and the
+worst path from the credit registers to a stall replica has 421.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - A0
+     - B0
+   * - Credit registers to the stall replicas and ``in_ready``
+     - AO21x2, then the repeater chain
+     - NAND2x1 and AOI22x1 in place of the AO21x2
+   * - Clip nets to the flag
+     - No load
+     - NOR2x1 or AOI22x1, NAND2x1 and AO22x1, and about 70 um of wire
+   * - ``status_push`` and ``stall_output`` to the flag
+     - None
+     - NOR2x1, AOI22x1 and AO22x1
+   * - Flag to itself
+     - None
+     - AOI22x1 and AO22x1
+   * - ``reset_output`` to the flag
+     - None
+     - AO22x1
+   * - Flag to bit 31 of the buffer entries
+     - Not timed, because the tie starts no path
+     - INVx1 ahead of the A0 write-data logic
+
+Each path gains two to four x1 gates and new wires. The B0 database is checked
+for setup at SS, hold at FF, and slew, capacitance and fanout, by the sign-off
+with the same limits as A0. The x1 gates on long nets (the AOI22 on
+``credit_low`` and the NAND2 on ``any_clip``) are the first to watch for slew.
+The path into bit 31 is timed for the first time in B0, and runs through about
+six gates and 110 um of wire from the tie's place to the entries. The
+shortest path is the single AO22 from ``reset_output`` to the flag, between
+two clock leaves, so it is the one to watch for hold. Should it miss, the flag
+group's XOR2 with one input on the tie serves as a delay buffer.
+
+Tests
+~~~~~
+
+The B0 bench takes its expected beats from the reference model with its B0
+switch (``Renderer(respin='B0')``, or ``--respin B0`` on the command line),
+which sets bit 31 of a status word when any margin pixel has clipped since
+the previous status beat or reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Expected
+   * - Credits
+     - ``out_ready`` from a register, low for 20 cycles within a swath, then
+       toggling 1010
+     - ``in_ready`` as in the interface's credit table, through counts 2, 1
+       and 0. Every beat arrives once and in order, and the occupancy
+       assertions hold.
+   * - Lanes
+     - Four swaths of a flat image at 1535 with pixel ``200 + j`` of line 1 at
+       1528, which clips that pixel alone, in lane ``j``
+     - Bit 31 of the next status beat is 1. The flat image alone gives 0.
+   * - Flag
+     - A clipping swath, a clean swath and two packets, with a cut packet and
+       a configuration beat inside the clean swath
+     - 1, then 0. Neither the cut packet nor the beat inside the swath clears
+       the flag.
+   * - Waiting
+     - ``out_ready`` low from the status beat's arrival at the port until the
+       next swath's first clipping margin beats are queued, about one latency
+     - The waiting beat keeps its bit 31, and the next status beat reports 1.
+   * - Stalls
+     - Stalls of 1 to 3 cycles that hold a clipping beat in the saturation
+       stage
+     - The beats of the same stream without stalls
+   * - Resets
+     - Reset alone, and in mid-traffic after a clip and before its packet, at
+       the minimum length, each followed by a packet taken at the first edge
+       at which ``in_ready`` is high
+     - Bit 31 is 0.
+   * - No swath
+     - A packet first after reset, and two packets back to back
+     - Bit 31 is 0 after reset and in the second packet.
+   * - A0 runs
+     - Every A0 run, with its expected beats from the B0 switch
+     - As in A0 but for bit 31. The saturation run expects it high, and so
+       do some status beats of the config, malformed and test-clock runs.
+
+A clip in the cycle of a clear cannot be reached from the ports (Renderer
+interface, Respin B0), so the equivalence of the B0 netlist with the B0 RTL is
+what covers it.

@@ -246,8 +246,8 @@ def pixel_beats(pixels, tags=None):
     return beats
 
 
-def run(beats):
-    renderer = model.Renderer()
+def run(beats, respin='A0'):
+    renderer = model.Renderer(respin)
     for tag, data in beats:
         renderer.push(tag, data)
     return renderer
@@ -447,6 +447,84 @@ def check_ports(rng):
     expect('status bit 31', all(data < 1 << 22 for tag, data in renderer.outputs), True)
 
 
+# Respin B0 saturation flag
+
+def check_saturation_flag(rng):
+    # flat 2047 gives margin 0, flat 4095 clips every pixel
+    clean = pixel_beats([[2047] * 512 for _ in range(3)])
+    clipped = pixel_beats([[4095] * 512 for _ in range(3)])
+    packet = [config_beat(2, 0x8000, 1)]
+    flag = model.STATUS_SATURATION
+
+    def statuses(beats, respin='B0'):
+        return [data for tag, data in run(beats, respin).outputs if tag == 3]
+
+    expect('flag after reset', statuses(packet), [1])
+    expect('flag set and reported', statuses(clipped + packet), [1 | flag])
+    expect('flag cleared by the status beat', statuses(clipped + packet + packet), [1 | flag, 2])
+    expect('flag held over a clean swath', statuses(clipped + clean + packet), [1 | flag])
+    expect('flag of a clean swath', statuses(packet + clean + packet), [1, 2])
+    expect('flag after the clearing packet', statuses(clipped + packet + clean + packet), [1 | flag, 2])
+
+    # neither a cut packet nor a configuration beat inside a swath answers, so neither clears
+    inside = clean[:200] + [config_beat(2, 0x8000, 1)] + clean[200:]
+    stream = clipped + [config_beat(2, 0x8000, 0)] + inside + packet
+    expect('flag kept without a status beat', statuses(stream),
+           [1 | model.STATUS_CUT_PACKET | model.STATUS_CONFIG_IN_SWATH | flag])
+
+    # a new model is a reset, which clears the flag
+    renderer = run(clipped, 'B0')
+    expect('flag set before reset', renderer.saturated, True)
+    expect('flag after a reset in mid-traffic', statuses(packet), [1])
+
+    # one clipped pixel in lane j alone, beat 50 of line 1
+    for lane in range(4):
+        pixels = [[1535] * 512 for _ in range(3)]
+        pixels[1][200 + lane] = 1528
+        clips = direct_arrays(pixels, {})['clip']
+        expect('lane %d clips alone' % lane, [(y, x) for y in range(3) for x in range(512) if clips[y][x]],
+               [(1, 200 + lane)])
+        expect('lane %d sets the flag' % lane, statuses(pixel_beats(pixels) + packet), [1 | flag])
+    pixels = [[1535] * 512 for _ in range(3)]
+    expect('margin -128 does not set the flag', statuses(pixel_beats(pixels) + packet), [1])
+
+    # random swaths: the flag is the OR of the direct clip array. The first has
+    # a dark background under the default registers and clips, the odd ones have
+    # low contrast, no loading and the threshold at their median and never clip.
+    seen = set()
+    for number in range(4):
+        if number % 2:
+            pixels = image(rng, 3, low=1900, high=2200)
+            values = sorted(16 * value for line in pixels for value in line)
+            registers = {'LOADING_WEIGHTS': 0, 'MARGIN_THRESHOLD': values[len(values) // 2]}
+        else:
+            pixels = image(rng, 3)
+            registers = random_registers(rng, pixels) if number else {}
+        want = any(any(row) for row in direct_arrays(pixels, registers)['clip'])
+        seen.add(want)
+        writes = [config_beat(model.ADDRESSES[name], value, 0) for name, value in registers.items()]
+        beats = writes + [config_beat(0x7F, 0, 1)] + pixel_beats(pixels) + packet
+        got = statuses(beats)[-1]
+        expect('random %d flag' % number, bool(got & flag), want)
+    expect('random flags set and clear', seen, {False, True})
+
+    # A0 gives the same beats with bit 31 low
+    stream = clipped + packet + clipped + clean + packet + packet
+    a0 = run(stream, 'A0').outputs
+    b0 = run(stream, 'B0').outputs
+    expect('A0 bit 31', [data & flag for tag, data in a0 if tag == 3], [0, 0, 0])
+    expect('B0 bit 31', [data & flag for tag, data in b0 if tag == 3], [flag, flag, 0])
+    expect('A0 and B0 below bit 31', [(tag, data & ~flag) for tag, data in a0],
+           [(tag, data & ~flag) for tag, data in b0])
+    expect('A0 margins', [beat for beat in a0 if beat[0] != 3], [beat for beat in b0 if beat[0] != 3])
+
+    try:
+        model.Renderer('A1')
+        expect('unknown respin refused', False, True)
+    except ValueError:
+        expect('unknown respin refused', True, True)
+
+
 def check_command_line(rng):
     pixels = image(rng, 2)
     stream = [config_beat(7, 0x00102030, 1)] + pixel_beats(pixels) + [config_beat(9, 0, 1)]
@@ -463,6 +541,19 @@ def check_command_line(rng):
             lines = handle.read().split()
     expect('command line', lines, ['%x%08x' % beat for beat in renderer.outputs])
 
+    # the respin option, on a swath that clips
+    stream = [config_beat(2, 0x8000, 1)] + pixel_beats([[0] * 512]) + [config_beat(2, 0x8000, 1)]
+    with tempfile.TemporaryDirectory() as folder:
+        source = os.path.join(folder, 'in.hex')
+        result = os.path.join(folder, 'out.hex')
+        with open(source, 'w') as handle:
+            handle.write(''.join('%X%012X\n' % (tag, data) for tag, data in stream))
+        subprocess.run([sys.executable, os.path.join(HERE, 'renderer_model.py'), '--respin', 'B0', source, result],
+                       check=True)
+        with open(result) as handle:
+            lines = handle.read().split()
+    expect('command line B0', [lines[0], lines[-1]], ['300000001', '380000002'])
+
 
 def main():
     start = time.time()
@@ -476,6 +567,7 @@ def main():
     check_direct(rng)
     check_lookahead(rng)
     check_ports(rng)
+    check_saturation_flag(rng)
     check_command_line(rng)
     elapsed = time.time() - start
     if failures:

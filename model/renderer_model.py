@@ -38,6 +38,9 @@ STATUS_LONG_LINE = 1 << 18
 STATUS_EARLY_SWATH_END = 1 << 19
 STATUS_CONFIG_IN_SWATH = 1 << 20
 STATUS_CUT_PACKET = 1 << 21
+STATUS_SATURATION = 1 << 31
+
+RESPINS = ('A0', 'B0')
 
 # level k: scale s = 2^k and blur shift q_k
 LEVEL_SCALES = (2, 4, 8)
@@ -237,7 +240,10 @@ def pack_margins(line):
 
 
 def margin_beats(pixels, registers=DEFAULTS):
-    margins = swath_arrays(pixels, registers)['margin']
+    return pack_beats(swath_arrays(pixels, registers)['margin'])
+
+
+def pack_beats(margins):
     beats = []
     for line in margins:
         words = pack_margins(line)
@@ -256,7 +262,11 @@ def unpack_pixels(data):
 class Renderer:
     """Transaction-level model of the ports between two resets."""
 
-    def __init__(self):
+    def __init__(self, respin='A0'):
+        if respin not in RESPINS:
+            raise ValueError('respin %r is not one of %s' % (respin, ', '.join(RESPINS)))
+        self.respin = respin
+        self.saturated = False
         self.registers = dict(DEFAULTS)
         self.outputs = []
         self.packet_count = 0
@@ -297,8 +307,11 @@ class Renderer:
         word = self.packet_count | self.events
         if self.packet_unknown:
             word |= STATUS_UNKNOWN_ADDRESS
+        if self.saturated:
+            word |= STATUS_SATURATION
         self.outputs.append((3, word))
         self.events = 0
+        self.saturated = False
         self.packet_open = False
         self.packet_unknown = False
 
@@ -328,7 +341,11 @@ class Renderer:
         self.lines.append(self.line)
         self.line = []
         if tag == 2:
-            self.outputs.extend(margin_beats(self.lines, self.swath_registers))
+            arrays = swath_arrays(self.lines, self.swath_registers)
+            self.outputs.extend(pack_beats(arrays['margin']))
+            # saturation flag, respin B0 only
+            if self.respin == 'B0' and any(any(row) for row in arrays['clip']):
+                self.saturated = True
             self.in_swath = False
             self.lines = []
 
@@ -349,10 +366,14 @@ def read_beats(path):
 
 
 def main(argv):
+    respin = 'A0'
+    if len(argv) == 5 and argv[1] == '--respin' and argv[2] in RESPINS:
+        respin = argv[2]
+        argv = argv[:1] + argv[3:]
     if len(argv) != 3:
-        sys.stderr.write('usage: %s IN OUT\n' % argv[0])
+        sys.stderr.write('usage: %s [--respin A0|B0] IN OUT\n' % argv[0])
         return 2
-    renderer = Renderer()
+    renderer = Renderer(respin)
     for tag, data in read_beats(argv[1]):
         renderer.push(tag, data)
     with open(argv[2], 'w') as stream:
