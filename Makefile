@@ -67,6 +67,31 @@ signoff: views
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
+# Respin B0 sources: copies of the RTL and the testbench with the patches in
+# eco/ applied, remade when the content of either changes
+B0_DIR ?= build/b0
+B0_PATCHES = $(sort $(wildcard eco/*.patch))
+B0_RTL = $(patsubst rtl/%,$(B0_DIR)/rtl/%,$(sort $(wildcard rtl/*.v)))
+
+.PHONY: b0-sources b0-synth
+b0-sources: $(B0_DIR)/sources.done
+
+$(B0_DIR)/sources.key: $(B0_PATCHES) $(wildcard rtl/*.v tb/*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(B0_PATCHES) $(wildcard rtl/*.v tb/*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(B0_DIR)/sources.done: $(B0_DIR)/sources.key
+	rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb
+	mkdir -p $(B0_DIR)
+	cp -r rtl tb $(B0_DIR)/
+	for patch in $(B0_PATCHES); do patch -s -p1 -d $(B0_DIR) < $$patch || exit 1; done
+	touch $@
+
+# B0 synthesis, for the sign-off's equivalence of the B0 layout with its RTL
+b0-synth: b0-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B0_DIR)/synth RTL_FILES="$(B0_RTL)"
+
 # CI: synthesis through global placement, with the flow's own checks
 .PHONY: ci-flow
 ci-flow:
