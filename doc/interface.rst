@@ -399,9 +399,10 @@ there or in the east port registers. Where events meet, the outcome is:
      - Its margins, and so bit 31 of the next status beat, are not defined.
 
 The first case cannot be reached from the ports. A status beat comes only
-from a packet between swaths, so it enters the buffer at least four cycles
-after the last margin beat of the swath before it, whose clips came one
-cycle earlier still. The next swath's margins only start to
+from a packet between swaths. It enters the buffer at the second enabled edge
+after the edge that takes the packet's last beat, so at least four cycles
+after the last margin beat of the swath before it, whose clips came one cycle
+earlier still. The next swath's margins only start to
 arrive one latency after its first pixel beat, which follows the packet, and
 a stall stops both alike. For the same reason a clip can only meet a waiting
 status beat when ``out_ready`` stays low for about one latency after the
@@ -516,8 +517,13 @@ one entry free. A0 stops one cycle later with the buffer full. Once
 ``in_ready`` is high from cycle 24, the fourth cycle after ``out_ready``
 rose, in both revisions. No beat is lost or repeated.
 
-With ``out_ready`` high the count settles well above the threshold (see
+With ``out_ready`` high from the start of a swath the count stays at 5 (see
 Throughput and drain), so a comparator that registers its ready and keeps it
 high never stalls B0, and the throughput stays one pixel per lane per cycle
-within a swath. The latency stays the 4,505 cycles of A0, well within the 36
+within a swath. After a stall the count stays at 3, with 3 entries, because
+beats then go in and out at the same rate. Each later cycle with ``out_ready``
+low takes one more credit, so once the count has fallen to 3, two such cycles
+stall B0 where A0 needs three. A stall with a beat pushed in every cycle lasts
+at least two cycles, since the push of the cycle in which the compare trips
+keeps the count at the threshold. The latency stays the 4,505 cycles of A0, well within the 36
 line times allowed.

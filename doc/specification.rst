@@ -937,15 +937,21 @@ replica ``reset_output`` and ``advance`` is ``~stall_output``, as for the rest
 of ``stream_output``. A clip in the cycle of a clear wins and counts toward the
 next packet, and a clip net held high through a stall sets the flag in its
 first cycle. Every stall replica and the ``in_ready`` register stay on
-``credit_low``, so they all follow the new compare as in A0.
+``credit_low``, so they all follow the new compare as in A0. In B0 the count never
+falls below 0, because the compare trips one credit earlier, so the
+``credits[3]`` term never rises there. It is kept so that the compare stays
+safe for any count, and a mutant of it shows at no port.
 
 Gates
 ~~~~~
 
-In the A0 netlist every register output is the QN pin of an SDFHx1, the
-inverse of the register's value, so the inverted operands below come free. A
-spare gate whose unused inputs stay on its group's tie cell serves as a
-smaller gate. An AOI22 with B1 and B2 low is a NAND2, and an AOI22 with A1
+Each spare group holds NAND2x1, NOR2x1, INVx1, AO22x1, XOR2x1, AOI22x1, two
+SDFHx1 and a TIELOx1 that holds every unused input low (see Scan and spare
+cells). The AO22x1 with the group's INVx1 stands in for the MUX2 that the
+library lacks, and here it serves as an AO22. In the A0 netlist every register
+output is the QN pin of an SDFHx1, the inverse of the register's value, so the
+inverted operands below come free. A spare gate whose unused inputs stay on
+its group's tie cell serves as a smaller gate. An AOI22 with B1 and B2 low is a NAND2, and an AOI22 with A1
 joined to A2 and B1 joined to B2 is a NOR2. In the table ``~x`` is the QN net
 of register ``x``, and ``stall_output`` and ``reset_output`` are the kept nets
 that carry those replicas' true values.
@@ -1021,7 +1027,11 @@ Spare groups
 
 The change falls into three parts, and each takes the nearest free group to
 the centre of its pins, found by query on the A0 database. A group is free
-when the cells that the part needs are unused.
+when the cells that the part needs are unused, that is, when all their inputs
+are still on the group's tie. The flag takes a spare flop only if its clock
+pin is on an ungated leaf of ``core_clk``, because a flop behind a clock gate
+would miss the clips of the cycles in which the gate is off. The script stops
+if no such flop is free, and it checks that each group's tie is a TIELOx1.
 
 .. list-table::
    :header-rows: 1
@@ -1052,9 +1062,13 @@ Timing
 
 The specification asks for at least 150 ps of setup slack at SS on
 ``credit_low`` and on the clip nets in A0 (see Respin B0 provisions), and the
-ECO script measures both on the A0 database before it edits. In
-``signoff-01`` the whole design has +43.6 ps of setup slack at SS, and the
-worst path from the credit registers to a stall replica has 421.6 ps.
+ECO script measures both on the A0 database before it edits. The clip nets
+have no load in A0, so no path ends through them. For them the script
+measures the slow-corner arrival at each clip driver's output and reports what
+is left of the cycle for the new gates, the wire to the flag and its setup.
+It fails when it finds no arrival. In ``signoff-01`` the whole design has
++43.6 ps of setup slack at SS, and the worst path from the credit registers to
+a stall replica has a slack of 421.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1081,10 +1095,11 @@ worst path from the credit registers to a stall replica has 421.6 ps.
      - Not timed, because the tie starts no path
      - INVx1 ahead of the A0 write-data logic
 
-Each path gains two to four x1 gates and new wires. The B0 database is checked
+Each path gains one to four x1 gates and new wires. The B0 database is checked
 for setup at SS, hold at FF, and slew, capacitance and fanout, by the sign-off
 with the same limits as A0. The x1 gates on long nets (the AOI22 on
-``credit_low`` and the NAND2 on ``any_clip``) are the first to watch for slew.
+``credit_low``, the NAND2 on ``any_clip`` and the INV on bit 31) are the first
+to watch for slew.
 The path into bit 31 is timed for the first time in B0, and runs through about
 six gates and 110 um of wire from the tie's place to the entries. The
 shortest path is the single AO22 from ``reset_output`` to the flag, between
