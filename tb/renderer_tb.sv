@@ -14,6 +14,12 @@ module renderer_tb;
     // be owed when the drain ends.
     localparam integer DRAIN_SLACK = 8;
 
+    // With out_ready high, in_ready stays low for this many edges after the
+    // edge that takes the tag-2 beat ending a swath. out_ready high for this
+    // many edges leaves the credit count clear of the stall.
+    localparam integer DRAIN_EDGES = 4504;
+    localparam integer READY_SETTLE = 16;
+
     localparam integer INITIAL_RESET_EDGES = 6;
     localparam integer QUIET_EDGES = 300;
     localparam integer IDLE_LIMIT = 20000;
@@ -241,7 +247,6 @@ module renderer_tb;
 
     // reset
     reg     checks_live;
-    reg     output_checks_live;
     integer reset_edges;
     integer release_edges;
     reg     reset_driving;
@@ -287,6 +292,13 @@ module renderer_tb;
     integer drain_target;
     reg     previous_in_ready;
 
+    // in_ready after tag-2 beats, and the drain length with out_ready high
+    integer ready_steady;
+    integer tag2_edge;
+    reg     tag2_recovers;
+    integer drain_edge;
+    reg     drain_steady;
+
     // latency queue of accepted pixel beats
     integer latency_edges [0:LATENCY_DEPTH-1];
     integer latency_head;
@@ -307,6 +319,8 @@ module renderer_tb;
     integer covered_swaths;
     integer covered_drains;
     integer covered_drain_offers;
+    integer covered_exact_drains;
+    integer covered_tag2_midline;
     integer covered_resets;
     integer covered_min_reset;
     integer covered_reset_offers;
@@ -342,7 +356,6 @@ module renderer_tb;
         sample_out_data = 32'd0;
 
         checks_live = 1'b0;
-        output_checks_live = 1'b0;
         reset_edges = 0;
         release_edges = 1000;
         reset_driving = 1'b1;
@@ -384,6 +397,12 @@ module renderer_tb;
         drain_target = 0;
         previous_in_ready = 1'b0;
 
+        ready_steady = 0;
+        tag2_edge = -1;
+        tag2_recovers = 1'b0;
+        drain_edge = -1;
+        drain_steady = 1'b0;
+
         latency_head = 0;
         latency_tail = 0;
         latency_max = 0;
@@ -400,6 +419,8 @@ module renderer_tb;
         covered_swaths = 0;
         covered_drains = 0;
         covered_drain_offers = 0;
+        covered_exact_drains = 0;
+        covered_tag2_midline = 0;
         covered_resets = 0;
         covered_min_reset = 1000000;
         covered_reset_offers = 0;
@@ -470,6 +491,8 @@ module renderer_tb;
             swath_beats = 0;
             swath_line_beat = 0;
             draining = 1'b0;
+            tag2_edge = -1;
+            drain_edge = -1;
             latency_head = 0;
             latency_tail = 0;
 
@@ -544,6 +567,21 @@ module renderer_tb;
                 fail("the DUT took a beat that was not offered");
             end
             segment_accepted = segment_accepted + 1;
+
+            // in_ready drops at the edge that takes any tag-2 beat
+            if (item[57:56] == 2'd2) begin
+                if (in_ready !== 1'b0) begin
+                    fail($sformatf("cycle %0d: in_ready is %b after the edge that took a tag-2 beat, not 0",
+                                   edge_count, in_ready));
+                end
+                tag2_edge = edge_count;
+                tag2_recovers = !item[59] && ready_steady >= READY_SETTLE;
+                if (item[59]) begin
+                    drain_edge = edge_count;
+                    drain_steady = ready_steady >= READY_SETTLE;
+                end
+            end
+
             if (release_edges >= 0 && release_edges <= 8 && segment_accepted == 1) begin
                 covered_first_access = covered_first_access + 1;
             end
@@ -757,8 +795,9 @@ module renderer_tb;
                      covered_pixel_beats, covered_config_beats, covered_bubbles);
             $display("COVERED output: %0d margin beats (%0d with a clipped margin), %0d status beats compared, %0d cycles with out_ready low, %0d with a beat held",
                      covered_margin_beats, covered_clipped, covered_status_beats, covered_ready_low, covered_held);
-            $display("COVERED swaths: %0d ended, %0d drains checked, %0d cycles offered during a drain",
-                     covered_swaths, covered_drains, covered_drain_offers);
+            $display("COVERED swaths: %0d ended, %0d drains checked, %0d timed to the edge, %0d cycles offered during a drain",
+                     covered_swaths, covered_drains, covered_exact_drains, covered_drain_offers);
+            $display("COVERED tag-2 beats in mid-line: %0d with in_ready checked to rise again", covered_tag2_midline);
             $display("COVERED stalls in a swath: %0d, after an even beat %0d, an odd beat %0d, beat phases mod 8 %08b",
                      covered_stalls, covered_stalls_even, covered_stalls_odd, covered_stall_phases);
             $display("COVERED stalls in a swath: starting 1, 2, 3, 4+ cycles after the last beat %0d %0d %0d %0d, lasting 1, 2, 3, 4+ cycles %0d %0d %0d %0d",
@@ -842,7 +881,6 @@ module renderer_tb;
             end
             reset_edges = 0;
             release_edges = 0;
-            output_checks_live = 1'b1;
         end else if (release_edges >= 0 && release_edges < 1000) begin
             release_edges = release_edges + 1;
         end
@@ -863,23 +901,25 @@ module renderer_tb;
             end
         end
 
-        // Output quiet while invalid, and no unknown beats
-        if (output_checks_live) begin
+        // East ports in every cycle from the first reset edge on: quiet while
+        // out_valid is low, and no unknown beats
+        if (checks_live) begin
             if (!sample_out_valid && (sample_out_tag !== 2'd0 || sample_out_data !== 32'd0)) begin
-                fail($sformatf("out_tag %b and out_data %h are not 0 while out_valid is low", sample_out_tag,
-                               sample_out_data));
+                fail($sformatf("cycle %0d: out_valid low with out_tag %b and out_data %h, not 0", edge_count,
+                               sample_out_tag, sample_out_data));
             end
             if (sample_out_valid && $isunknown({sample_out_tag, sample_out_data})) begin
-                fail($sformatf("output beat carries X: tag %b data %h", sample_out_tag, sample_out_data));
+                fail($sformatf("cycle %0d: output beat carries X: tag %b data %h", edge_count, sample_out_tag,
+                               sample_out_data));
             end
         end
 
         // A beat not taken holds, unless this edge started a reset
-        if (output_checks_live && sample_rst_n && sample_out_valid === 1'b1 && !sample_out_ready) begin
+        if (checks_live && sample_rst_n && sample_out_valid === 1'b1 && !sample_out_ready) begin
             covered_held = covered_held + 1;
             if (out_valid !== 1'b1 || out_tag !== sample_out_tag || out_data !== sample_out_data) begin
-                fail($sformatf("output beat not held while out_ready was low: valid 1 tag %0d data %08x became valid %b tag %b data %h",
-                               sample_out_tag, sample_out_data, out_valid, out_tag, out_data));
+                fail($sformatf("cycle %0d: output beat not held while out_ready was low: valid 1 tag %0d data %08x became valid %b tag %b data %h",
+                               edge_count, sample_out_tag, sample_out_data, out_valid, out_tag, out_data));
             end
         end
 
@@ -891,6 +931,34 @@ module renderer_tb;
             end
             if (!sample_out_ready) begin
                 covered_ready_low = covered_ready_low + 1;
+            end
+
+            // A tag-2 beat in mid-line costs one cycle of in_ready, and a
+            // swath end exactly the drain, once out_ready has settled high
+            if (tag2_edge >= 0 && edge_count == tag2_edge + 1) begin
+                if (tag2_recovers && sample_out_ready) begin
+                    covered_tag2_midline = covered_tag2_midline + 1;
+                    if (in_ready !== 1'b1) begin
+                        fail($sformatf("cycle %0d: in_ready is %b two edges after a tag-2 beat in mid-line, not 1",
+                                       edge_count + 1, in_ready));
+                    end
+                end
+                tag2_edge = -1;
+            end
+            if (drain_edge >= 0 && edge_count > drain_edge) begin
+                if (!sample_out_ready) begin
+                    drain_steady = 1'b0;
+                end
+                if (sample_in_ready) begin
+                    if (drain_steady && edge_count != drain_edge + DRAIN_EDGES + 1) begin
+                        fail($sformatf("cycle %0d: in_ready rose %0d edges after the swath end, not %0d",
+                                       edge_count, edge_count - drain_edge, DRAIN_EDGES + 1));
+                    end
+                    if (drain_steady) begin
+                        covered_exact_drains = covered_exact_drains + 1;
+                    end
+                    drain_edge = -1;
+                end
             end
 
             if (draining && sample_in_valid) begin
@@ -932,6 +1000,7 @@ module renderer_tb;
             previous_in_ready = 1'b0;
             stalled = 1'b0;
         end
+        ready_steady = sample_out_ready ? ready_steady + 1 : 0;
 
         // Next values for the coming rising edge
         drive_reset();
