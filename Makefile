@@ -67,6 +67,27 @@ signoff: views
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
+# Bench runs from random register states: the specification defines nothing
+# before the first reset, so every check must hold from any start once reset
+# has been applied. The second target must fail: the occupancy assertion has
+# to fire on a buffer whose write pointer misses the push that finds three
+# beats in it.
+RANDOM_START_DIR ?= build/random_start
+RANDOM_START_SEEDS ?= 1 2 3 4
+.PHONY: check-random-start check-occupancy-fails
+check-random-start:
+	sh scripts/random_start_bench.sh design.json $(RANDOM_START_DIR)/a0 $(RANDOM_START_SEEDS)
+
+check-occupancy-fails:
+	mkdir -p $(RANDOM_START_DIR)/broken
+	sed 's/end else if (push) begin/end else if (push \&\& occupancy != 4'\''d3) begin/' \
+	  rtl/stream_output.v > $(RANDOM_START_DIR)/broken/stream_output.v
+	cmp -s rtl/stream_output.v $(RANDOM_START_DIR)/broken/stream_output.v && exit 1; \
+	sh scripts/random_start_bench.sh design.json $(RANDOM_START_DIR)/broken 1 -- \
+	  rtl/stream_output.v=$(RANDOM_START_DIR)/broken/stream_output.v > $(RANDOM_START_DIR)/broken/result.log 2>&1; \
+	  status=$$?; tail -1 $(RANDOM_START_DIR)/broken/result.log; \
+	  test $$status -ne 0 && grep -q 'Assertion failed in renderer_tb.dut.u_stream_output' $(RANDOM_START_DIR)/broken/run_*.log
+
 # Respin B0 sources: copies of the RTL and the testbench with the patches in
 # eco/ applied, remade when the content of either changes
 B0_DIR ?= build/b0

@@ -145,16 +145,21 @@ module stream_output (
     end
 
     // Occupancy checks
-    // They start once the reset has reached this unit, because the counters
-    // hold no meaning before, even from a random start. A pop from an empty
-    // buffer wraps the occupancy past the depth, so the first check covers it.
-    reg        checking;
+    // Nothing here has a defined value before the first reset, so the guard
+    // starts cleared and is set only by two cycles of reset. After a random
+    // start the first value of the reset replica is this unit's alone, and
+    // from the second on every replica holds the same sample, so two cycles
+    // mean that the whole block was reset. A pop from an empty buffer wraps
+    // the occupancy past the depth, so the first check covers it.
+    reg        reset_seen = 1'b0;
+    reg        checking = 1'b0;
     wire [3:0] credit_balance;
 
     assign credit_balance = credits + occupancy + {3'd0, unloaded};
 
     always @(posedge clk) begin
-        if (reset) begin
+        reset_seen <= reset;
+        if (reset && reset_seen) begin
             checking <= 1'b1;
         end
     end
