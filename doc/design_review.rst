@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-review of the plan added cases R2-1 and R2-2. Each row gives the failing case,
-its severity, the fix now in the design (or the reason for none), and the test
-or run that covers it. Bench runs are named by their ``+test`` argument (see
+review of the plan added cases R2-1 and R2-2, and case V-1 was found while
+verifying the A0 RTL. Each row gives the failing case, its severity, the fix
+now in the design (or the reason for none), and the test or run that covers
+it. Bench runs are named by their ``+test`` argument (see
 ``tb/renderer_tb.sv``).
 
 .. list-table::
@@ -96,7 +97,7 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
      - Exact 5- and 7-bit sums of levels 2 and 3 did not fit one bank.
      - medium
      - Two banks for those histories.
-     - Specification's pyramid bank table; bench ``swaths`` and
+     - Specification's pyramid bank table; bench ``lengths`` and
        ``workload`` reach the deepest rows.
    * - DR-12
      - Hold repair on the SRAM inputs may add thousands of buffers.
@@ -131,5 +132,17 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
      - Every level replicates its own edge rows and columns, at all four
        edges; a level with an odd row count counts its last row twice in the
        next level.
-     - Bench ``swaths`` (first line printing, next seven not; lengths that
+     - Bench ``lengths`` (first line printing, next seven not; lengths that
        are not a multiple of 8).
+   * - V-1
+     - From a random start (every register random, as in gate simulation)
+       the occupancy assertions in ``stream_output`` fired at the first
+       edge, before reset had reached the unit, because their guard was set
+       by reset but had no value before it.
+     - low
+     - The guard starts cleared and is set by two cycles of reset, since
+       after a random start the first cycle of the unit's reset replica may
+       be its own. The guard drives no logic, so the netlist is unchanged.
+     - Every bench run from random starts (40 seeds), and a bench built
+       with a buffer whose write pointer misses one push, in which the
+       assertion must fire.
