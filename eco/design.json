@@ -53,16 +53,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=stalls",
-      "+test=config",
-      "+test=malformed",
-      "+test=lengths",
-      "+test=resets",
-      "+test=saturation",
-      "+test=test_clock"
+      "+test=workload +respin=B0",
+      "+test=backpressure +seed=1 +respin=B0",
+      "+test=backpressure +seed=2 +respin=B0",
+      "+test=stalls +respin=B0",
+      "+test=config +case=b0_config +respin=B0",
+      "+test=malformed +case=b0_malformed +respin=B0",
+      "+test=lengths +respin=B0",
+      "+test=resets +respin=B0",
+      "+test=saturation +case=b0_saturation +respin=B0",
+      "+test=test_clock +case=b0_test_clock +respin=B0",
+      "+test=b0_credits +respin=B0",
+      "+test=b0_flag +respin=B0"
     ]
   },
   "spec": "doc/specification.rst",
