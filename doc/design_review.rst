@@ -143,6 +143,106 @@ it. Bench runs are named by their ``+test`` argument (see
      - The guard starts cleared and is set by two cycles of reset, since
        after a random start the first cycle of the unit's reset replica may
        be its own. The guard drives no logic, so the netlist is unchanged.
-     - Every bench run from random starts (40 seeds), and a bench built
-       with a buffer whose write pointer misses one push, in which the
-       assertion must fire.
+     - ``make check-random-start`` (every bench run from random registers,
+       four seeds) and ``make check-occupancy-fails`` (a buffer whose write
+       pointer misses one push, in which the assertion must fire).
+   * - V-2
+     - Mutants ``line_bank_ring.v:131`` (tap 0's source when six or more
+       bottom-boundary lines have passed) and ``pyramid_engine.v:411`` (a
+       second reload of the fine-row base on odd passes) survive.
+     - low
+     - None. The first changes only resist data whose valid bit is low, which
+       the decimator and the delay store drop, and the second reloads the
+       value already held. Neither changes a port in any cycle after reset.
+     - The bench checks the east ports in every cycle from the first reset
+       edge. 24 M cycles of random port traffic gave traces equal to the
+       unmutated design's for both, while other mutants differed.
+
+Respin B0
+---------
+
+The plan of respin B0 (Renderer specification, Respin B0, with the B0
+section of the interface specification) was reviewed in the same way by one
+reviewer who had only the requirements and that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B0-1
+     - The flag's D is an AO22x1, but the plan did not say that a spare group
+       holds one, so against the requirements' list (MUX2, no AO22) the
+       change could not be built from spares.
+     - high
+     - The plan now states what a group holds. The AO22x1 with the group's
+       INVx1 stands in for the MUX2 that the library lacks (Scan and spare
+       cells), so no gate changes.
+     - The ECO script finds every cell it uses by query and stops if one is
+       missing; its map lists each.
+   * - B0-2
+     - A clear without its enable (``status_push`` alone) would clear the
+       flag in a stalled cycle before the status beat is written.
+     - medium
+     - None in the design. No status beat is ever pushed in a stalled cycle,
+       because the count only rises between the last margin beat of a swath
+       and the next status beat, so the case cannot be reached at the ports.
+       The mutant of that enable survives the B0 bench for this reason.
+     - Equivalence of the B0 layout with the B0 RTL (sign-off ``equiv`` and
+       ``rtl``, and the project's equivalence check).
+   * - B0-3
+     - The nearest free spare flop may sit on a gated leaf, and would then
+       miss clips while its gate is off.
+     - medium
+     - The flag takes only a flop whose clock comes from the core clock
+       through buffers alone, and the script stops otherwise.
+     - ECO script's check and spare map (the leaf net of the flop).
+   * - B0-4
+     - The clip nets have no load in A0, so a slack report through them is
+       empty and the 150 ps rule would pass with nothing measured.
+     - medium
+     - The script measures the slow-corner arrival at each clip driver and
+       reports what is left of the cycle, and fails without a figure.
+     - ECO script's kept-net timing report, A0 and B0.
+   * - B0-5
+     - The lane runs might clip neighbours too, since the filters spread
+       one pixel over seven, so a missing lane in the OR could pass.
+     - medium
+     - The case generator asserts from the reference model that exactly one
+       pixel clips, in the lane under test, and no margin sits at a limit
+       without clipping.
+     - Bench ``b0_flag``; a B0 RTL without lane 3 in the OR fails it.
+   * - B0-6
+     - If the swath before a waiting status beat clipped, an RTL that reads
+       the live flag at the port would also pass the waiting run.
+     - low
+     - The swath before the waiting beat is clean, so the waiting beat must
+       stay 0 while the flag is set.
+     - Bench ``b0_flag``; a flag cleared when the status beat leaves the port
+       fails it.
+   * - B0-7
+     - With a beat pushed in every cycle a stall lasts at least two cycles,
+       so the planned stalls of one cycle cannot be made that way.
+     - low
+     - The interface states it. The held-clip stalls of ``b0_credits`` come
+       from output gaps of the bench's comparator.
+     - Bench ``b0_credits`` (stalls of 1, 2 and 3 cycles over a clipping
+       beat).
+   * - B0-8
+     - In B0 the count never falls below 0, so the ``credits[3]`` term of the
+       compare never rises, and a mutant of it shows at no port.
+     - low
+     - None. The term keeps the compare safe for any count.
+     - Recorded here and in the specification.
+   * - B0-9
+     - The plan's text said the count settles well above the threshold, but
+       after a stall it sits at 3 credits, and did not bound when a status
+       beat enters the buffer after its packet.
+     - low
+     - The interface gives both (3 credits after a stall, the second enabled
+       edge after the packet's last beat).
+     - Bench ``b0_credits`` credit windows.
