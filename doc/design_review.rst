@@ -228,8 +228,8 @@ reviewer who had only the requirements and that plan.
      - With a beat pushed in every cycle a stall lasts at least two cycles,
        so the planned stalls of one cycle cannot be made that way.
      - low
-     - The interface states it. The held-clip stalls of ``b0_credits`` come
-       from output gaps of the bench's comparator.
+     - The interface states it. The bench's credit windows give the stall
+       lengths, and a one-cycle stall needs a cycle without a push.
      - Bench ``b0_credits`` (stalls of 1, 2 and 3 cycles over a clipping
        beat).
    * - B0-8
