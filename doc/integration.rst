@@ -87,7 +87,8 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16 each
-     - south, from 10 um east of the west end
+     - south, from 10 um east of the west end; chains 14 and 15 east of the
+       pyramid banks
      - ``core_clk`` (idle)
 
 Every output comes straight from a register. Every input reaches registers

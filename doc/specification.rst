@@ -822,7 +822,15 @@ reach their edges. Coordinates are lower-left corners in the final layout.
 
 Pins: ``in_*`` on the west edge, ``out_*`` on the east edge, ``core_clk``,
 ``scan_clk`` and ``rst_n`` at the southwest corner of the south edge, and
-``scan_*`` and ``test_mode`` along the south edge.
+``scan_*`` and ``test_mode`` along the south edge, west of the pyramid banks.
+The pins of chains 14 and 15, which the stitcher gives the flops at the east
+end, sit east of the pyramid banks, so that those chains do not start with
+150 um of wire under the banks.
+
+The read capture of each delay-store pin channel (the wrappers' hold
+registers, their read muxes and the inverters behind them) is held in a
+placement region 28 um wide right under that channel, sized for 35% density,
+so that read data runs down the channel instead of across the macros.
 
 Clock tree
 ~~~~~~~~~~

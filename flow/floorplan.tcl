@@ -132,6 +132,102 @@ foreach bank $pyramid_banks {
   incr index
 }
 
+# Delay-store read capture
+# Each bank's hold registers and read muxes are kept in a region right
+# under its own pin channel, so that its read data runs down the channel.
+# Left free, the placer drew them north-west of the store toward the lanes,
+# and the read data of banks 1 to 3 crossed the macros on M6, over its
+# capacity along the west edge of bank 0.
+set wrappers [dict create]
+foreach bank $delay_banks {
+  dict set wrappers [string range [$bank getName] 0 end-7] $bank
+}
+set captures [dict create]
+foreach inst [$block getInsts] {
+  set wrapper [regsub {\.[^.]*$} [$inst getName] {}]
+  if { [dict exists $wrappers $wrapper] && ![[$inst getMaster] isBlock] } {
+    dict lappend captures [dict get $wrappers $wrapper] $inst
+  }
+}
+
+proc cell_loads { net } {
+  set loads {}
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+        lappend loads [$iterm getInst]
+      }
+    }
+  }
+  return $loads
+}
+
+# Besides the wrapper's own cells, the read muxes on the macro's outputs
+# and the inverters behind its hold and fresh registers
+set channel_cells [dict create]
+set channel_centres [dict create]
+set index 0
+foreach bank $delay_banks {
+  set cells [dict get $captures $bank]
+  foreach flop [dict get $captures $bank] {
+    set output [$flop findITerm QN]
+    if { $output != "NULL" } {
+      lappend cells {*}[cell_loads [$output getNet]]
+    }
+  }
+  foreach iterm [$bank getITerms] {
+    if { [string match rd_out* [[$iterm getMTerm] getName]] } {
+      lappend cells {*}[cell_loads [$iterm getNet]]
+    }
+  }
+  set box [$bank getBBox]
+  if { $index % 2 == 0 } {
+    set centre [expr {[ord::dbu_to_microns [$box xMin]] - $channel / 2}]
+  } else {
+    set centre [expr {[ord::dbu_to_microns [$box xMax]] + $channel / 2}]
+  }
+  set key [expr {($index + 1) / 2}]
+  dict lappend channel_cells $key {*}[lsort -unique $cells]
+  dict set channel_centres $key $centre
+  incr index
+}
+
+# A region spans the channel and the macro edges beside it, and reaches
+# down from the last row under the store as far as the placement density
+# asks for its cells.
+set capture_width 28.0
+set capture_density 0.35
+set delay_bottom [ord::dbu_to_microns [[[lindex $delay_banks 0] getBBox] yMin]]
+set row_um [ord::dbu_to_microns $row_height]
+set site_um [ord::dbu_to_microns $site_width]
+set rows_below [expr {floor(($delay_bottom - $::env(MACRO_ROWS_HALO_Y) - $core_bottom) / $row_um)}]
+set capture_top [expr {$core_bottom + $rows_below * $row_um}]
+dict for {key cells} $channel_cells {
+  set centre [dict get $channel_centres $key]
+  set left [expr {max($core_left, $centre - $capture_width / 2)}]
+  set right [expr {min($core_right, $centre + $capture_width / 2)}]
+  set left [expr {$core_left + round(($left - $core_left) / $site_um) * $site_um}]
+  set right [expr {$core_left + floor(($right - $core_left) / $site_um) * $site_um}]
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set rows [expr {ceil($area / $capture_density / ($right - $left) / $row_um)}]
+  set bottom [expr {$capture_top - $rows * $row_um}]
+
+  set region [odb::dbRegion_create $block read_capture_$key]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $capture_top]
+  set group [odb::dbGroup_create $region read_capture_$key]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  utl::report [format "Read capture %d: %d cells, %.1f um2, region (%.2f %.2f) (%.2f %.2f)" \
+    $key [llength $cells] $area $left $bottom $right $capture_top]
+}
+
 # Rows
 # Rows stop a halo short of every macro. Pieces narrower than 14 um, as in
 # the pin channels, get no taps and are removed.
@@ -142,14 +238,26 @@ cut_rows -endcap_master $::env(TAP_CELL_NAME) \
 # Pins
 # Clocks and reset at the southwest corner, where the clock spine ends. The
 # input bus crosses the line banks on M6.
-set delay_bottom [ord::dbu_to_microns [[[lindex $delay_banks 0] getBBox] yMin]]
 set scan_right [expr {$pyramid_left - 2 * $channel}]
 set_io_pin_constraint -pin_names {core_clk scan_clk rst_n} -group -order \
   -region bottom:[expr {$core_left + 2}]-[expr {$core_left + 8}]
-set_io_pin_constraint -pin_names {test_mode scan_en scan_in* scan_out*} \
-  -region bottom:[expr {$core_left + 10}]-$scan_right
 set_io_pin_constraint -pin_names {in_*} -region left:*
 set_io_pin_constraint -pin_names {out_*} -region right:$core_bottom-$delay_bottom
+
+# Scan pins sit west of the pyramid banks, except those of the two chains
+# that the stitcher gives the flops at the east end. From west of the banks,
+# those chains took 150 um of wire in the die margin under the banks, which
+# global routing priced at twice its extracted delay, so hold repair left
+# their first flop short.
+set pyramid_right [ord::dbu_to_microns [[[lindex $pyramid_banks end] getBBox] xMax]]
+set east_scan {scan_in[14] scan_out[14] scan_in[15] scan_out[15]}
+set west_scan {test_mode scan_en}
+for { set chain 0 } { $chain < 14 } { incr chain } {
+  lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -pin_names $west_scan -region bottom:[expr {$core_left + 10}]-$scan_right
+set_io_pin_constraint -pin_names $east_scan \
+  -region bottom:[expr {$pyramid_right + $channel}]-[expr {$core_right - $channel}]
 place_pins -hor_layers M6 -ver_layers M5
 
 foreach bterm [$block getBTerms] {
