@@ -69,3 +69,13 @@ beside this file.
      - 0
      - 62,214 placed
      - 9,424
+   * - ``route-02``
+     - e84b01e (frozen)
+     - GDS, sign-off groups
+     - +72.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 61,437 placed
+     - 9,352
