@@ -79,3 +79,13 @@ beside this file.
      - 0
      - 61,437 placed
      - 9,352
+   * - ``signoff-02``
+     - e84b01e (frozen)
+     - whole sign-off, SIGNOFF PASS, lock compared
+     - +72.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 61,437 placed
+     - 9,352

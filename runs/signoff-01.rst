@@ -74,4 +74,4 @@ What stays open
 * Fast-corner hold has 8.8 ps; a chip-level flat timing run will take some
   of it.
 * Equivalence of the final netlist with the synthesized one is the
-  sign-off's ``equiv`` (pass); ``eqcheck`` was not run on the final netlist.
+  sign-off's ``equiv`` (pass); the project's own equivalence check was not run on the final netlist.
