@@ -74,3 +74,18 @@ $(B0_REPORTS)/timing_b0_%.rpt: $(B0_LAYOUT)/6_final.odb $(B0_LAYOUT)/6_final.spe
 	@mkdir -p $(@D)
 	@$(call b0_timing,$(B0_LAYOUT),b0,$*)
 	@sed -n '1,/^$$/p' $@
+
+# Equivalence of B0's final netlist with the B0 RTL. eqcheck takes A0's
+# synthesis stages as hints, with both changes written into them and the
+# flag mapped to its spare flop; it proves every step, so the hints can
+# only make it fail, never pass.
+B0_HINTS ?= $(B0_DIR)/eco_hints
+B0_EQ_DIR ?= $(B0_DIR)/eqcheck
+
+.PHONY: eqcheck-b0
+eqcheck-b0: $(B0_LAYOUT)/6_final.v
+	@$(MAKE) --no-print-directory b0-sources
+	@rm -rf $(B0_HINTS)
+	python3 tools/eco_hints.py $(SYNTH_DIR)/stages $(B0_HINTS)/stages $(B0_LAYOUT)/eco_b0_spares.csv
+	@$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(B0_HINTS) EQ_NETLIST=$(B0_LAYOUT)/6_final.v \
+	  EQ_DIR=$(B0_EQ_DIR) RTL_FILES="$(B0_RTL)"
