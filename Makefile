@@ -74,9 +74,12 @@ signoff: views
 # beats in it.
 RANDOM_START_DIR ?= build/random_start
 RANDOM_START_SEEDS ?= 1 2 3 4
-.PHONY: check-random-start check-occupancy-fails
+.PHONY: check-random-start check-random-start-b0 check-occupancy-fails
 check-random-start:
 	sh scripts/random_start_bench.sh design.json $(RANDOM_START_DIR)/a0 $(RANDOM_START_SEEDS)
+
+check-random-start-b0: b0-sources
+	sh scripts/random_start_bench.sh eco/design.json $(RANDOM_START_DIR)/b0 $(RANDOM_START_SEEDS)
 
 check-occupancy-fails:
 	mkdir -p $(RANDOM_START_DIR)/broken
