@@ -7,6 +7,7 @@ CI_DIR ?= $(CURDIR)/build/ci
 CI_FLOW = FLOW_WORK=$(CI_DIR)/flow SYNTH_DIR=$(CI_DIR)/synth FLOW_NETLIST=$(CI_DIR)/synth/renderer.v
 CI_LAYOUT = $(CI_DIR)/flow/results/asap7/renderer/base
 CI_SIGNOFF = signoff run signoff/renderer.toml -j 4
+CI_SIGNOFF_B0 = signoff run signoff/renderer_b0.toml -j 4
 
 .PHONY: ci ci-placed-netlist
 ci:
@@ -16,6 +17,11 @@ ci:
 	  "tools installed" "for tool in signoff gatesyn laypnr eqcheck openroad verilator; do command -v \$$tool || exit 1; done" \
 	  "reference model self-check" "python3 model/check_model.py" \
 	  "sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff" \
+	  "bench runs from random register states" "$(MAKE) --no-print-directory check-random-start RANDOM_START_DIR=$(CI_DIR)/random_start" \
+	  "occupancy assertion fires on a broken buffer" "$(MAKE) --no-print-directory check-occupancy-fails RANDOM_START_DIR=$(CI_DIR)/random_start" \
+	  "respin B0 sources from the patches" "$(MAKE) --no-print-directory b0-sources B0_DIR=build/b0" \
+	  "respin B0 sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF_B0) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_b0" \
+	  "respin B0 bench runs from random register states" "$(MAKE) --no-print-directory check-random-start-b0 RANDOM_START_DIR=$(CI_DIR)/random_start" \
 	  "flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow $(CI_FLOW)" \
 	  "floorplan check fails on a bad floorplan" "$(MAKE) --no-print-directory check-floorplan-fails $(CI_FLOW)" \
 	  "equivalence of the placed netlist with the RTL" "$(MAKE) --no-print-directory ci-placed-netlist eqcheck $(CI_FLOW) EQ_NETLIST=$(CI_LAYOUT)/3_3_place_gp.v EQ_DIR=$(CI_DIR)/eqcheck" \
