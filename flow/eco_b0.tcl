@@ -488,12 +488,15 @@ for { set round 0 } { 1 } { incr round } {
 utl::report "Inverter pairs added for hold and slew: $pairs"
 
 # Spare-cell map
+# Places are cell centres, as in the A0 spare map.
 set map_file $::env(RESULTS_DIR)/eco_b0_spares.csv
 set map [open $map_file w]
 puts $map "instance,cell,x_um,y_um,function,nets"
 foreach entry $::picked {
   lassign $entry inst function
-  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set nets {}
   foreach iterm [$inst getITerms] {
     if { [$iterm getSigType] in {POWER GROUND} } {
