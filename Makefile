@@ -55,16 +55,38 @@ early: $(EARLY_DEF)
 power-sources: $(LAYOUT)/6_final.def
 	POWER_DEF=$< POWER_CONFIG=signoff/renderer.toml openroad -exit scripts/power_sources.tcl
 
-# Sign-off: the whole build from a clean checkout, the sign-off command on
-# its views, then our own checks. Both run to the end, and the target fails
-# if either failed.
+# Sign-off: the whole build from a clean checkout, A0 and then respin B0 by
+# its ECO on A0's routed layout, the sign-off command on each level, then our
+# own checks of both. Every step runs to the end, and the target fails if any
+# failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: views
+SIGNOFF_A0 = signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+  -D synth=$(SYNTH_DIR) -D views=$(VIEWS_DIR)
+SIGNOFF_B0 = signoff run signoff/renderer_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+  -D b0_synth=$(B0_DIR)/synth -D b0_layout=$(B0_LAYOUT) -D a0_layout=$(LAYOUT)
+.PHONY: signoff checks-b0
+signoff: views eco-b0 b0-synth
 	@status=0; \
-	signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) -D synth=$(SYNTH_DIR) -D views=$(VIEWS_DIR) || status=1; \
+	$(SIGNOFF_A0) || status=1; \
+	$(SIGNOFF_B0) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-b0 || status=1; \
+	exit $$status
+
+# Own checks of B0: the A0 set on B0's layout, netlist and RTL (the floorplan
+# and the scan chains are A0's, which the ECO keeps), then the XOR against
+# A0, which must also fail on a B0 with one cell moved, the equivalence of
+# B0's netlist with its RTL, and the B0 bench from random registers.
+checks-b0: b0-sources
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks CHECKS_RESULTS=$(B0_LAYOUT) CHECKS_DIR=build/checks_b0 \
+	  CHECKS_FLOORPLAN=$(LAYOUT)/2_floorplan.odb CHECKS_CHAINS=$(LAYOUT)/scan_chains.txt \
+	  RTL_FILES="$(B0_RTL)" || status=1; \
+	$(MAKE) --no-print-directory xor || status=1; \
+	$(MAKE) --no-print-directory xor-fails || status=1; \
+	$(MAKE) --no-print-directory eqcheck-b0 || status=1; \
+	$(MAKE) --no-print-directory check-random-start-b0 || status=1; \
 	exit $$status
 
 # Bench runs from random register states: the specification defines nothing
