@@ -20,6 +20,16 @@ $(FLOW_WORK)/placed.png: $(LAYOUT)/3_place.def flow/picture.tcl
 $(FLOW_WORK)/routed.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
+# B0: the nets that the ECO rerouted and the spares that it used
+.PHONY: picture-eco
+picture-eco: $(FLOW_WORK)/eco.png
+
+$(FLOW_WORK)/eco.png: $(B0_LAYOUT)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  PICTURE_NETS="credit_low b0_* g_lane*u_lane.clip u_stream_output.saturation_flag" \
+	  PICTURE_CELLS="$$(tail -n +2 $(B0_LAYOUT)/eco_b0_spares.csv | cut -d, -f1 | tr '\n' ' ')" \
+	  openroad -exit flow/picture.tcl
+
 # Floorplan and scan targets
 CHECK_FLOORPLAN = CHECK_CONFIG=flow/config.mk CHECK_CHAINS=$(LAYOUT)/scan_chains.txt \
   openroad -exit scripts/check_floorplan.tcl

@@ -9,6 +9,28 @@ read_lef $lef_dir/fakeram7_128x64.lef
 read_lef $lef_dir/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
+# With PICTURE_NETS set, the picture shows only the outlines of the macros
+# and cells, with those nets and the cells in PICTURE_CELLS highlighted, as
+# for the nets that an ECO rerouted.
+if { [info exists ::env(PICTURE_NETS)] } {
+  gui::show [format {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    foreach name {%s} {
+      select -type Net -name $name -highlight 0
+    }
+    foreach name {%s} {
+      select -type Inst -name $name -highlight 1
+    }
+    save_image -width 640 %s
+  } $::env(PICTURE_NETS) [expr {[info exists ::env(PICTURE_CELLS)] ? $::env(PICTURE_CELLS) : ""}] \
+    $::env(PICTURE_PNG)] false
+  exit
+}
+
 # Cells show by their M1 shapes, pins by M5 and M6. With PICTURE_ROUTES
 # set, the signal wires on M4 to M7 are drawn too, and the cells' M1 only
 # as outlines.
