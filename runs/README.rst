@@ -89,3 +89,13 @@ beside this file.
      - 0
      - 61,437 placed
      - 9,352
+   * - ``eco-01``
+     - e84b01e with eco/rtl.patch (B0)
+     - ECO to GDS on signoff-02's layout, trial sign-off
+     - +72.8
+     - 0
+     - +10.1
+     - 0 (incremental)
+     - 0
+     - 61,437 placed, 0 added
+     - 9,352
