@@ -10,10 +10,13 @@ and the clocks enter at the southwest corner, where the ASIC's clock spine
 ends. The function is described in the specification (Renderer specification)
 and the port protocol in the interface specification (Renderer interface).
 
-Respin A0 passed the whole sign-off in run ``signoff-01`` (records in
-``runs/``), with the RTL frozen at commit e84b01e. Measured figures below name
-that run; the IR drop and power rest on SRAM models with a typical view only
-and are estimates. Respin B0 is not built yet.
+Two revisions are delivered. Respin A0 is the design with its RTL frozen at
+commit e84b01e. Respin B0 is A0's routed layout with two functional changes
+made in metal through spare cells (see Respin B0 below). A0 passed the whole
+sign-off in run ``signoff-02`` and B0 in its ECO run ``eco-01`` (records in
+``runs/``), and the figures below name those runs. The IR drop and power rest
+on SRAM models with a typical view only and are estimates. Unless a section
+says otherwise, everything here holds for both revisions.
 
 Outline and layers
 ------------------
@@ -21,7 +24,7 @@ Outline and layers
 The macro is a rectangle of 1.6:1, wider than tall, sized for 54% starting
 utilization and fixed at RTL freeze: a core of 271.296 x 169.56 um in a die of
 275.616 x 173.88 um (47,924 um2), eight rows (2.16 um) of margin on every side.
-The LEF (``build/views/renderer.lef``) gives the same size.
+The LEF of either revision gives the same size, pins and obstructions.
 
 The block is designed to be placed unrotated, with its west edge toward the
 aerial-image engine and its southwest corner at the end of the clock spine.
@@ -122,9 +125,29 @@ that edge to an input pin, and up to 500 ps from an output pin to the next
 edge. With the minimum of 0, the block must hold for an input that changes at
 the edge itself. The constraints add a setup uncertainty of 30 ps, a hold
 uncertainty of 8 ps and 5% on-chip variation (10% on the SRAM macros, which
-have a typical view only). On the routed layout the port registers sit within 12.5 ps of the mean
+have a typical view only). On the routed layout the port registers sit within 8.7 ps of the mean
 clock arrival, and every port path meets its budget at both corners
-(``signoff-01``).
+(``signoff-02``).
+
+The delivered SDC of each mode stands alone. It needs no script of this
+machine, and gives every port delay against the clock at its port, with the
+layout's mean clock arrival at the registers added to input delays and taken
+from output delays. Max delays use the mean late arrival at the slow corner
+and min delays the mean early arrival at the fast corner, which gives the
+same budgets as the sign-off constraints to within 0.2 ps.
+
+.. list-table:: Mean clock arrival in the delivered SDC (both revisions)
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner, late (max delays)
+     - Fast corner, early (min delays)
+   * - ``core_clk``
+     - 302.0 ps
+     - 164.7 ps
+   * - ``scan_clk``
+     - 301.0 ps
+     - 163.9 ps
 
 Clocks
 ------
@@ -141,10 +164,12 @@ The insertion delay from the clock pin to every register and macro clock pin
 must be at most 350 ps, with a skew of at most 80 ps, at every corner and in
 both modes. The chip balances its neighbours to the block's insertion delay.
 Measured on the final layout by the block's own clock-tree check
-(``signoff-01``), over every register and macro clock pin: 317.7 ps of
-insertion and 45.8 ps of skew at the slow corner, 202.3 ps and 33.3 ps at the
+(``signoff-02``), over every register and macro clock pin: 311.3 ps of
+insertion and 51.9 ps of skew at the slow corner, 200.6 ps and 38.7 ps at the
 fast corner, in both modes. The sign-off command reads a mean arrival of
-285.5 ps (slow) and 181.5 ps (fast) at the registers.
+280.6 ps (slow) and 178.7 ps (fast) at the registers. B0 keeps A0's clock
+tree, and its check gives the same figures (``eco-01``), so the chip balances
+either revision against the same latency.
 
 The clock mux is an AO22 gate, not a glitch-free mux. ``test_mode`` must
 therefore change only while both clocks are stopped, and the block must be
@@ -180,8 +205,9 @@ the chains are given to the ports in west-to-east order. The chains differ in
 length by at most one flop, and each one starts and ends at the south edge.
 SDFHx1 has only an inverted output, so every stage inverts while shifting. The
 flow writes the order of every chain to ``scan_chains.txt`` beside the placed
-layout. The 270 spare flops are stitched into the chains with the others, which
-hold 682 or 683 flops each. The 21 SRAM macros
+layout. The 268 spare flops are stitched into the chains with the others, which
+hold up to 683 flops each, and B0 keeps every chain as it is, its flag flop
+included. The 21 SRAM macros
 are not in the chains and have no built-in self-test.
 
 .. list-table::
@@ -206,8 +232,9 @@ are not in the chains and have no built-in self-test.
 
 Only the functional and shift modes are timed. Capture runs the functional
 paths on ``scan_clk`` at a tenth of the core frequency and is not timed as a
-mode of its own. The block's flow produces no test patterns. A simulation that shifts 1,035 bits through every chain of the final netlist
-passes (``signoff-01``).
+mode of its own. The block's flow produces no test patterns. A simulation that shifts 1,037
+bits through every chain of the final netlist passes for both revisions
+(``signoff-02``, ``eco-01``).
 
 Power
 -----
@@ -227,8 +254,11 @@ at least this dense for the figure to hold. The analysis assumes 3 mW for each
 with the cells at the activity of the testbench's workload run.
 
 With that model the static drop is 0.97% on VDD and 1.11% on VSS, at a
-block power of 133.3 mW on the workload (``signoff-01``, ``route-01``); these
-are estimates, since the SRAMs have typical views only.
+block power of 133.1 mW on the workload (``signoff-02``); these are
+estimates, since the SRAMs have typical views only. B0 has the same grid and
+the same drop. The share of the 2% that the chip may take between its bumps
+and the block's M9 is therefore 0.89 points on the worse rail, and none if
+the bumps land on the block as modelled.
 
 Output latency and the comparator offset
 ----------------------------------------
@@ -269,55 +299,16 @@ lines and better than 99% above 4,000 lines.
 Every tag-2 beat, even one in mid-line, also holds ``in_ready`` low for one
 cycle, and back-pressure on the output stalls the whole block, input included.
 
-Hand-off views
---------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-     - State
-   * - GDS
-     - Layout of A0 and of B0, merged with the kit's cells and macros
-     - ``make views``: ``build/views/renderer.gds`` (A0)
-   * - LEF
-     - Outline, pins and obstructions of the macro
-     - ``build/views/renderer.lef``
-   * - Liberty
-     - Timing of the ports at the slow and fast corners
-     - ``build/views/renderer_slow.lib``, ``renderer_fast.lib``, functional
-       mode, each written in a session of its own corner
-   * - Netlist
-     - Verilog of the final, scanned layout
-     - ``build/views/renderer.v``
-   * - SPEF
-     - Parasitics of the final layout
-     - ``build/views/renderer_slow.spef``, ``renderer_fast.spef`` (the kit
-       has one set of extraction rules, so the two are equal)
-   * - SDC
-     - Constraints of the functional and shift modes
-     - ``build/views/renderer_func.sdc``, ``renderer_shift.sdc``
-   * - Scan chain order
-     - ``scan_chains.txt``
-     - Written by global placement
-   * - Spare-cell map
-     - Position and contents of every spare group
-     - ``build/views/renderer_spares.csv`` (instance, cell, x, y in um)
-
-The views of B0 are not built yet.
-
 Respin B0
 ---------
 
 Respin B0 is a metal-only change, made by a script on the routed A0 database
 with spare cells only. No instance is added, removed, moved or remastered, and
-the clock tree and the power grid stay as they are. A layer-by-layer XOR
-against A0 must show no change below M1. The outline, the pins, the LEF, the
-clock insertion and the power grid of B0 are therefore those of A0, and the
-chip can take either revision. Both are delivered. B0 is not built yet.
+the clock tree and the power grid stay as they are. The outline, the pins,
+the LEF, the clock insertion and the power grid of B0 are therefore those of
+A0, and the chip can take either revision.
 
-Two changes are visible at the ports.
+Two changes are visible at the ports (Renderer interface, Respin B0).
 
 .. list-table::
    :header-rows: 1
@@ -331,11 +322,59 @@ Two changes are visible at the ports.
    * - ``out_data[31]`` of a status beat
      - 0
      - Saturation flag: a margin of a valid beat has clipped since the
-       previous configuration packet
+       previous status beat or reset
 
-B0's comparator registers its ready, so it needs the two spare entries that
-the earlier stall leaves in the output buffer. With ``out_ready`` high, five
-credits remain in both revisions and throughput does not change. The flag is
-cleared by the next configuration packet and written into the output buffer
-with that packet's status beat. B0 is signed off against the same targets as
-A0, with its own netlist, parasitics and timing views.
+B0's comparator registers its ready, and B0 stalls with one entry of its
+output buffer still free, where A0 stalls with the buffer full. With
+``out_ready`` high neither revision stalls, and throughput and latency do not
+change. The flag is written into the output buffer with each status beat,
+which clears it, so a beat already queued never changes.
+
+In the layout B0 uses ten spare cells around the output buffer and the lanes
+(the spare-cell map lists each with its function) and reroutes 29 nets on M2
+to M7. The XOR of the two GDS shows no change under M1 (``eco-01``). B0 is
+signed off against the same targets as A0, with its own netlist, parasitics
+and timing views.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each revision's views into a folder of its own
+(``build/handoff/a0`` and ``build/handoff/b0``) and then the XOR between the
+two GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Built from
+   * - GDS
+     - ``renderer.gds``
+     - the final layout merged with the kit's cells; the SRAM macros are
+       empty cells there, since the kit has no layout of them
+   * - LEF
+     - ``renderer.lef``
+     - the final layout's outline, pins and obstructions
+   * - Liberty
+     - ``renderer_slow.lib``, ``renderer_fast.lib``
+     - the final layout with its extracted parasitics, functional mode, each
+       corner in a session of its own
+   * - Netlist
+     - ``renderer.v``
+     - the final, scanned layout (B0: after the ECO)
+   * - SPEF
+     - ``renderer_slow.spef``, ``renderer_fast.spef``
+     - the final layout (the kit has one set of extraction rules, so the two
+       are equal)
+   * - SDC
+     - ``renderer_func.sdc``, ``renderer_shift.sdc``
+     - the constraints of each mode, with the layout's measured clock
+       arrival in every port delay
+   * - Spare-cell map
+     - ``renderer_spares.csv``
+     - every spare group and cell with its place (instance, cell, x, y in
+       um); in B0 also the function and nets of each spare the ECO used
+   * - Scan chain order
+     - ``scan_chains.txt`` beside the placed layout
+     - global placement (the same in both revisions)
