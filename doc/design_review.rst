@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-review of the plan added cases R2-1 and R2-2, and case V-1 was found while
-verifying the A0 RTL. Each row gives the failing case, its severity, the fix
+review of the plan added cases R2-1 and R2-2, and cases V-1 to V-3 were
+found while verifying and laying out A0. Each row gives the failing case, its severity, the fix
 now in the design (or the reason for none), and the test or run that covers
 it. Bench runs are named by their ``+test`` argument (see
 ``tb/renderer_tb.sv``).
@@ -157,6 +157,18 @@ it. Bench runs are named by their ``+test`` argument (see
      - The bench checks the east ports in every cycle from the first reset
        edge. 24 M cycles of random port traffic gave traces equal to the
        unmutated design's for both, while other mutants differed.
+   * - V-3
+     - Global routing of A0 ended with 42 gcell edges one track over
+       capacity on M6 along the delay store's west edge: the read capture
+       of banks 1 to 3 sat north-west of the store, and their read data
+       crossed the macros. A metal-only respin needs free tracks there.
+     - medium
+     - A placement region under each delay-store pin channel holds that
+       channel's read capture. The pins of the two eastmost scan chains
+       moved east of the pyramid banks, since their first flop then missed
+       hold by 10.6 ps with 150 um of wire under the banks.
+     - ``route-02`` and ``signoff-02`` (no overflow before or after
+       repair, setup +72.8 ps, hold +10.1 ps).
 
 Respin B0
 ---------
