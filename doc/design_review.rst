@@ -51,8 +51,8 @@ it. Bench runs are named by their ``+test`` argument (see
      - Tree rooted at the southwest corner, west branch and east trunk;
        delay-store macros flipped; SRAM clock pins on the register tree.
      - Own insertion and skew script on the final layout, every corner and
-       mode, macro pins included: 317.7 ps and 45.8 ps at SS
-       (``signoff-01``).
+       mode, macro pins included: 311.3 ps and 51.9 ps at SS
+       (``signoff-02``, ``release-1.0``).
    * - DR-5
      - The delay-store row did not fit the eastern half, and the line-bank
        column left 13 um.
@@ -67,7 +67,7 @@ it. Bench runs are named by their ``+test`` argument (see
        generator, so M8 and M9 run at 5.4 um over the whole core, and each
        macro has its own M5 straps.
      - Sign-off ``ir`` on the routed database: 1.11% on the worse rail
-       (``route-01``, ``signoff-01``).
+       (``signoff-02``, ``release-1.0``).
    * - DR-7
      - A constant status bit gave no clip-to-status path in A0, and late clip
        nets fired on invalid beats.

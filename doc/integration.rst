@@ -10,11 +10,12 @@ and the clocks enter at the southwest corner, where the ASIC's clock spine
 ends. The function is described in the specification (Renderer specification)
 and the port protocol in the interface specification (Renderer interface).
 
-Two revisions are delivered. Respin A0 is the design with its RTL frozen at
+This is release 1.0 of the block. Two revisions are delivered. Respin A0 is the design with its RTL frozen at
 commit e84b01e. Respin B0 is A0's routed layout with two functional changes
 made in metal through spare cells (see Respin B0 below). A0 passed the whole
-sign-off in run ``signoff-02`` and B0 in its ECO run ``eco-01`` (records in
-``runs/``), and the figures below name those runs. The IR drop and power rest
+sign-off in run ``signoff-02`` and B0 in its ECO run ``eco-01``, and both
+passed again, with the release bars, in ``release-1.0`` from one clean build
+of commit feb4bd3 (records in ``runs/``). The figures below name those runs. The IR drop and power rest
 on SRAM models with a typical view only and are estimates. Unless a section
 says otherwise, everything here holds for both revisions.
 

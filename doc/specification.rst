@@ -1074,9 +1074,9 @@ ECO script measures both on the A0 database before it edits. The clip nets
 have no load in A0, so no path ends through them. For them the script
 measures the slow-corner arrival at each clip driver's output and reports what
 is left of the cycle for the new gates, the wire to the flag and its setup.
-It fails when it finds no arrival. In ``signoff-01`` the whole design has
-+43.6 ps of setup slack at SS, and the worst path from the credit registers to
-a stall replica has a slack of 421.6 ps.
+It fails when it finds no arrival. In ``eco-01`` the credit compare kept
++496.7 ps of setup slack at SS in A0 and +410.9 ps in B0, and the clip nets'
+latest arrival of 619.3 ps in A0 left +361.8 ps at the flag in B0.
 
 .. list-table::
    :header-rows: 1

@@ -99,3 +99,23 @@ beside this file.
      - 0
      - 61,437 placed, 0 added
      - 9,352
+   * - ``release-1.0`` (A0)
+     - e84b01e (frozen)
+     - whole sign-off and release bars, SIGNOFF PASS
+     - +72.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 61,437 placed
+     - 9,352
+   * - ``release-1.0`` (B0)
+     - e84b01e with eco/rtl.patch
+     - whole sign-off and release bars, SIGNOFF PASS
+     - +72.8
+     - 0
+     - +10.1
+     - 0 (incremental)
+     - 0
+     - 61,437 placed, 0 added
+     - 9,352

@@ -14,3 +14,18 @@ renderer,setup_slack_ns,0.072767
 renderer,synth_cells,54896
 renderer,timed_endpoints,47268
 renderer,wire_length_um,545379
+renderer_b0,bench_cycles,43216
+renderer_b0,bench_latency_line_times,35.1953
+renderer_b0,bench_pixels_per_lane_cycle,1
+renderer_b0,cell_area_um2,9351.93
+renderer_b0,core_area_um2,46000.9
+renderer_b0,die_area_um2,47924.1
+renderer_b0,excepted_endpoints,0
+renderer_b0,exceptions,4
+renderer_b0,hold_slack_ns,0.010121
+renderer_b0,period_ns,1
+renderer_b0,power_mw,133.063
+renderer_b0,setup_slack_ns,0.072767
+renderer_b0,synth_cells,54946
+renderer_b0,timed_endpoints,47270
+renderer_b0,wire_length_um,545739
