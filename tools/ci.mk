@@ -24,7 +24,7 @@ ci:
 	  "respin B0 bench runs from random register states" "$(MAKE) --no-print-directory check-random-start-b0 RANDOM_START_DIR=$(CI_DIR)/random_start" \
 	  "flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow $(CI_FLOW)" \
 	  "floorplan check fails on a bad floorplan" "$(MAKE) --no-print-directory check-floorplan-fails $(CI_FLOW)" \
-	  "equivalence of the placed netlist with the RTL" "$(MAKE) --no-print-directory ci-placed-netlist eqcheck $(CI_FLOW) EQ_NETLIST=$(CI_LAYOUT)/3_3_place_gp.v EQ_DIR=$(CI_DIR)/eqcheck" \
+	  "equivalence of the placed netlist with the RTL" "$(MAKE) --no-print-directory ci-placed-netlist equiv $(CI_FLOW) EQ_NETLIST=$(CI_LAYOUT)/3_3_place_gp.v EQ_DIR=$(CI_DIR)/eqcheck" \
 	  "early sign-off on the placed layout" "$(CI_SIGNOFF) --early $(CI_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early"
 
 ci-placed-netlist: $(FLOW_WORK)/stamps/global_place.done

@@ -82,10 +82,10 @@ $(B0_REPORTS)/timing_b0_%.rpt: $(B0_LAYOUT)/6_final.odb $(B0_LAYOUT)/6_final.spe
 B0_HINTS ?= $(B0_DIR)/eco_hints
 B0_EQ_DIR ?= $(B0_DIR)/eqcheck
 
-.PHONY: eqcheck-b0
-eqcheck-b0: $(B0_LAYOUT)/6_final.v
+.PHONY: equiv-b0
+equiv-b0: $(B0_LAYOUT)/6_final.v
 	@$(MAKE) --no-print-directory b0-sources
 	@rm -rf $(B0_HINTS)
 	python3 tools/eco_hints.py $(SYNTH_DIR)/stages $(B0_HINTS)/stages $(B0_LAYOUT)/eco_b0_spares.csv
-	@$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(B0_HINTS) EQ_NETLIST=$(B0_LAYOUT)/6_final.v \
+	@$(MAKE) --no-print-directory equiv SYNTH_DIR=$(B0_HINTS) EQ_NETLIST=$(B0_LAYOUT)/6_final.v \
 	  EQ_DIR=$(B0_EQ_DIR) RTL_FILES="$(B0_RTL)"

@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equiv FORCE
 FORCE:
 
 # Synthesis
@@ -66,7 +66,7 @@ empty :=
 space := $(empty) $(empty)
 EQ_LIBS = [$(subst $(space),$(comma)$(space),$(foreach lib,$(realpath $(SYNTH_LIBS)),'$(lib)'))]
 
-eqcheck: $(EQ_DIR)/passed
+equiv: $(EQ_DIR)/passed
 	@cat $<
 
 $(EQ_DIR)/reference.sha256: FORCE
