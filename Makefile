@@ -95,7 +95,7 @@ checks-b0: b0-sources
 	  RTL_FILES="$(B0_RTL)" || status=1; \
 	$(MAKE) --no-print-directory xor || status=1; \
 	$(MAKE) --no-print-directory xor-fails || status=1; \
-	$(MAKE) --no-print-directory eqcheck-b0 || status=1; \
+	$(MAKE) --no-print-directory equiv-b0 || status=1; \
 	$(MAKE) --no-print-directory check-random-start-b0 || status=1; \
 	exit $$status
 

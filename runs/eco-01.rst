@@ -120,7 +120,7 @@ capacitance or fanout limit is broken at either corner.
 Checks
 ------
 
-* Equivalence of B0's netlist with the B0 RTL (``make eqcheck-b0``):
+* Equivalence of B0's netlist with the B0 RTL (``make equiv-b0``):
   EQUIVALENT in 29 s. Without hints the check was inconclusive; A0's
   synthesis stages with both changes written in lead it through. A0's
   netlist against the B0 RTL gives NOT-EQUIVALENT.
