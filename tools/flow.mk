@@ -17,6 +17,8 @@ FLOW_SDC ?= $(CURDIR)/constraints/renderer_flow.sdc
 TIMING_SDC ?= $(CURDIR)/constraints/renderer_func.sdc
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
+# A speed grade gives its own settings file, which includes the base one.
+FLOW_CONFIG ?= flow/config.mk
 VIEWS_DIR ?= build/views
 
 LAYOUT ?= $(FLOW_WORK)/results/asap7/renderer/base
@@ -24,7 +26,7 @@ LAYOUT_LOGS ?= $(FLOW_WORK)/logs/asap7/renderer/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(FLOW_THREADS)
 
@@ -51,7 +53,7 @@ ifeq ($(FLOW_NETLIST),$(CURDIR)/$(SYNTH_DIR)/renderer.v)
 $(FLOW_NETLIST): $(SYNTH_DIR)/renderer.v
 endif
 
-$(eval $(call flow_key,import,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/parasitics.tcl,))
+$(eval $(call flow_key,import,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) flow/parasitics.tcl,))
 $(eval $(call flow_key,floorplan,flow/pre_floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/grid_check.tcl,import))
 $(eval $(call flow_key,global_place,flow/global_place_post.tcl flow/spare_cells.tcl flow/scan_stitch.tcl,floorplan))
 $(eval $(call flow_key,detail_place,flow/place_repair.tcl flow/place_timing.tcl $(TIMING_SDC),global_place))
