@@ -17,8 +17,11 @@ FLOW_SDC ?= $(CURDIR)/constraints/renderer_flow.sdc
 TIMING_SDC ?= $(CURDIR)/constraints/renderer_func.sdc
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
-# A speed grade gives its own settings file, which includes the base one.
+# A speed grade gives its own settings file, which includes the base one,
+# and lists it with its own hooks in FLOW_GRADE_FILES, so that a change of
+# any of them reruns every stage.
 FLOW_CONFIG ?= flow/config.mk
+FLOW_GRADE_FILES ?=
 VIEWS_DIR ?= build/views
 
 LAYOUT ?= $(FLOW_WORK)/results/asap7/renderer/base
@@ -53,7 +56,7 @@ ifeq ($(FLOW_NETLIST),$(CURDIR)/$(SYNTH_DIR)/renderer.v)
 $(FLOW_NETLIST): $(SYNTH_DIR)/renderer.v
 endif
 
-$(eval $(call flow_key,import,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) flow/parasitics.tcl,))
+$(eval $(call flow_key,import,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOW_GRADE_FILES) flow/parasitics.tcl,))
 $(eval $(call flow_key,floorplan,flow/pre_floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/grid_check.tcl,import))
 $(eval $(call flow_key,global_place,flow/global_place_post.tcl flow/spare_cells.tcl flow/scan_stitch.tcl,floorplan))
 $(eval $(call flow_key,detail_place,flow/place_repair.tcl flow/place_timing.tcl $(TIMING_SDC),global_place))
