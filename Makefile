@@ -153,3 +153,34 @@ b0-synth: b0-sources
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) flow-checks check-floorplan-global
+
+# Speed grade at 1.1 GHz: the B0 RTL synthesized at 909 ps and laid out by
+# A0's flow and hooks in A0's outline, with its own work area
+#
+#   make synth-1g1 | floorplan-1g1 | global-place-1g1 | place-1g1 | cts-1g1 | route-1g1 | final-1g1 | gds-1g1
+G1_DIR ?= build/1g1
+G1_SYNTH = $(G1_DIR)/synth
+G1_FLOW_WORK = $(CURDIR)/$(G1_DIR)/flow
+G1_LAYOUT = $(G1_FLOW_WORK)/results/asap7/renderer/base
+G1_SETTINGS = SYNTH_DIR=$(G1_SYNTH) SYNTH_SDC=constraints/renderer_1g1_func.sdc RTL_FILES="$(B0_RTL)" \
+  FLOW_WORK=$(G1_FLOW_WORK) FLOW_CONFIG=flow/config_1g1.mk FLOW_GRADE_FILES="$(G1_FLOW_FILES)" \
+  FLOW_SDC=$(CURDIR)/constraints/renderer_1g1_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_1g1_func.sdc \
+  A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
+G1_A0_PINS = $(G1_DIR)/a0_pin_shapes.tsv
+G1_FLOW_FILES = flow/config_1g1.mk flow/pre_floorplan_1g1.tcl flow/pins_1g1.tcl $(G1_A0_PINS)
+G1_STAGES = synth floorplan global-place place cts route final gds
+
+.PHONY: $(addsuffix -1g1,$(G1_STAGES))
+synth-1g1: b0-sources
+	$(MAKE) --no-print-directory synth $(G1_SETTINGS)
+
+$(addsuffix -1g1,$(filter-out synth,$(G1_STAGES))): b0-sources $(G1_A0_PINS)
+	$(MAKE) --no-print-directory $(@:-1g1=) $(G1_SETTINGS)
+
+# Respin A0's pin shapes, from its floorplan. The grade's own stages run in
+# a make of their own, which must not see this rule.
+ifeq ($(FLOW_CONFIG),flow/config.mk)
+$(G1_A0_PINS): $(FLOW_STAMPS)/floorplan.done flow/pins_write.tcl
+	@mkdir -p $(@D)
+	PINS_ODB=$(LAYOUT)/2_floorplan.odb PINS_FILE=$(abspath $@) $(call flow_run,flow/pins_write.tcl,a0_pin_shapes) > $(@D)/a0_pin_shapes.log
+endif
