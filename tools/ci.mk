@@ -1,32 +1,62 @@
-# Checks of every landing: the function checks of the sign-off command, the
-# flow through global placement, equivalence of its netlist, the early
-# sign-off and the floorplan check. Each step is counted, and the last line
-# reads "N passed, N failed".
+# Checks of every landing (make ci)
 
 CI_DIR ?= $(CURDIR)/build/ci
-CI_FLOW = FLOW_WORK=$(CI_DIR)/flow SYNTH_DIR=$(CI_DIR)/synth FLOW_NETLIST=$(CI_DIR)/synth/renderer.v
-CI_LAYOUT = $(CI_DIR)/flow/results/asap7/renderer/base
-CI_SIGNOFF = signoff run signoff/renderer.toml -j 4
-CI_SIGNOFF_B0 = signoff run signoff/renderer_b0.toml -j 4
+CI_THREADS ?= 4
 
-.PHONY: ci ci-placed-netlist
+# The grade's make settings derive its folders from G1_DIR and SYNTH_DIR
+# relative to the project, so CI gives them relative paths. A0's netlist
+# must not be named on the command line either, because the grade's own
+# make calls would inherit it.
+CI_RELATIVE := $(shell realpath -m -s --relative-to=$(CURDIR) $(CI_DIR))
+CI_FLOW = FLOW_WORK=$(CI_DIR)/flow SYNTH_DIR=$(CI_RELATIVE)/synth
+CI_THREAD_SETTINGS = FLOW_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS)
+CI_LAYOUT = $(CI_DIR)/flow/results/asap7/renderer/base
+CI_SIGNOFF = signoff run signoff/renderer.toml -j $(CI_THREADS)
+CI_SIGNOFF_B0 = signoff run signoff/renderer_b0.toml -j $(CI_THREADS)
+
+# Speed grade
+CI_G1 = G1_DIR=$(CI_RELATIVE)/1g1
+CI_G1_LAYOUT = $(CURDIR)/$(CI_RELATIVE)/1g1/flow/results/asap7/renderer/base
+CI_SIGNOFF_G1 = signoff run signoff/renderer_1g1.toml -j $(CI_THREADS)
+
+# The function checks and the layout run side by side, each with
+# CI_THREADS threads. Every step that needs the B0 sources comes after the
+# first group, which makes them, and every later make call that could remake
+# them stands in the layout group, so that no two calls write them at once.
+.PHONY: ci ci-placed-netlist ci-flow-1g1 ci-equiv-1g1
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@sh scripts/count_steps.sh $(CI_DIR)/steps.log \
-	  "tools installed" "for tool in signoff gatesyn laypnr eqcheck openroad verilator; do command -v \$$tool || exit 1; done" \
+	@bash scripts/count_steps.sh $(CI_DIR)/steps \
+	  "tools installed" "for tool in signoff gatesyn laypnr eqcheck openroad verilator tclsh; do command -v \$$tool || exit 1; done" \
 	  "reference model self-check" "python3 model/check_model.py" \
+	  "respin B0 sources from the patches" "$(MAKE) --no-print-directory b0-sources B0_DIR=build/b0" \
+	  -- \
 	  "sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff" \
 	  "bench runs from random register states" "$(MAKE) --no-print-directory check-random-start RANDOM_START_DIR=$(CI_DIR)/random_start" \
 	  "occupancy assertion fires on a broken buffer" "$(MAKE) --no-print-directory check-occupancy-fails RANDOM_START_DIR=$(CI_DIR)/random_start" \
-	  "respin B0 sources from the patches" "$(MAKE) --no-print-directory b0-sources B0_DIR=build/b0" \
 	  "respin B0 sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF_B0) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_b0" \
-	  "respin B0 bench runs from random register states" "$(MAKE) --no-print-directory check-random-start-b0 RANDOM_START_DIR=$(CI_DIR)/random_start" \
-	  "flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow $(CI_FLOW)" \
+	  "grade sign-off: lock, design, bench at 909 ps, coverage, mutants" "$(CI_SIGNOFF_G1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_1g1" \
+	  -- \
+	  "flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow $(CI_FLOW) $(CI_THREAD_SETTINGS)" \
 	  "floorplan check fails on a bad floorplan" "$(MAKE) --no-print-directory check-floorplan-fails $(CI_FLOW)" \
-	  "equivalence of the placed netlist with the RTL" "$(MAKE) --no-print-directory ci-placed-netlist equiv $(CI_FLOW) EQ_NETLIST=$(CI_LAYOUT)/3_3_place_gp.v EQ_DIR=$(CI_DIR)/eqcheck" \
-	  "early sign-off on the placed layout" "$(CI_SIGNOFF) --early $(CI_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early"
+	  "equivalence of the placed netlist with the RTL" "$(MAKE) --no-print-directory ci-placed-netlist equiv $(CI_FLOW) $(CI_THREAD_SETTINGS) EQ_NETLIST=$(CI_LAYOUT)/3_3_place_gp.v EQ_DIR=$(CI_DIR)/eqcheck" \
+	  "early sign-off on the placed layout" "$(CI_SIGNOFF) --early $(CI_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early" \
+	  "respin B0 bench runs from random register states" "$(MAKE) --no-print-directory check-random-start-b0 RANDOM_START_DIR=$(CI_DIR)/random_start" \
+	  "grade synthesis at 909 ps" "$(MAKE) --no-print-directory synth-1g1 $(CI_G1) $(CI_THREAD_SETTINGS)" \
+	  "grade flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow-1g1 $(CI_FLOW) $(CI_G1) $(CI_THREAD_SETTINGS)" \
+	  "grade equivalence of the placed netlist with the B0 RTL" "$(MAKE) --no-print-directory ci-equiv-1g1 $(CI_G1) $(CI_THREAD_SETTINGS) EQ_DIR=$(CI_DIR)/eqcheck_1g1" \
+	  "grade early sign-off on the placed layout" "$(CI_SIGNOFF_G1) --early $(CI_G1_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_1g1"
 
 ci-placed-netlist: $(FLOW_WORK)/stamps/global_place.done
 	ODB_FILE=$(LAYOUT)/3_3_place_gp.odb VERILOG_FILE=$(LAYOUT)/3_3_place_gp.v \
 	  $(call flow_run,flow/write_netlist.tcl,3_3_place_gp_netlist)
+
+# The grade's stages take respin A0's pin shapes from CI's own A0
+# floorplan, so this target needs CI's A0 settings as well as G1_DIR.
+ci-flow-1g1:
+	$(MAKE) --no-print-directory global-place-1g1
+	$(MAKE) --no-print-directory flow-checks check-floorplan-global $(G1_SETTINGS)
+
+ci-equiv-1g1:
+	$(MAKE) --no-print-directory ci-placed-netlist equiv $(G1_SETTINGS) EQ_NETLIST=$(G1_LAYOUT)/3_3_place_gp.v
