@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] grid_check.tcl]
 
 # The grade takes respin A0's place on the chip, so every pin gets the layer
 # and shape that it has in respin A0's floorplan. place_pins orders the pins
-# of a bus by this netlist's connections, and gave 105 of the 127 another
+# of a bus by this netlist's connections, and gave 105 of the 125 another
 # place.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
