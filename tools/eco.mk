@@ -51,8 +51,13 @@ $(B0_STAMPS)/b0_final.done: $(B0_STAMPS)/b0_final.key $(B0_STAMPS)/b0_eco.done
 
 $(B0_LAYOUT)/6_final.odb $(B0_LAYOUT)/6_final.def $(B0_LAYOUT)/6_final.v $(B0_LAYOUT)/6_final.spef: $(B0_STAMPS)/b0_final.done
 
-$(B0_LAYOUT)/6_final.gds: $(B0_STAMPS)/b0_final.done
+# As A0's, without the placement regions that the merge draws
+$(B0_LAYOUT)/6_1_merged.gds: $(B0_STAMPS)/b0_final.done
 	$(ORFS) FLOW_VARIANT=$(B0_VARIANT) do-gds
+	rm -f $(B0_LAYOUT)/6_final.gds
+
+$(B0_LAYOUT)/6_final.gds: $(B0_LAYOUT)/6_1_merged.gds $(B0_LAYOUT)/6_final.def scripts/final_gds.py scripts/kit_layer_map.py
+	$(call final_gds,$<,$(B0_LAYOUT)/6_final.def)
 
 .PHONY: eco-b0 eco-b0-timing
 eco-b0: $(B0_LAYOUT)/6_final.gds

@@ -109,8 +109,18 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
 	  $(call flow_run,flow/stage_timing.tcl,6_final_timing)
 	touch $@
 
-$(LAYOUT)/6_final.gds: $(FLOW_STAMPS)/final.done
+# The merge draws the DEF's placement regions on a layer that the kit does
+# not have. The final GDS is the merged one without them, and the merge's
+# own copy is removed, so that only that step can write it.
+$(LAYOUT)/6_1_merged.gds: $(FLOW_STAMPS)/final.done
 	$(ORFS) do-gds
+	rm -f $(LAYOUT)/6_final.gds
+
+# $(call final_gds,merged GDS,DEF)
+final_gds = $(KLAYOUT_PYTHON) scripts/final_gds.py --def $(2) $(1) $@
+
+$(LAYOUT)/6_final.gds: $(LAYOUT)/6_1_merged.gds $(LAYOUT)/6_final.def scripts/final_gds.py scripts/kit_layer_map.py
+	$(call final_gds,$<,$(LAYOUT)/6_final.def)
 
 $(LAYOUT)/2_floorplan.def: $(FLOW_STAMPS)/floorplan.done
 $(LAYOUT)/3_3_place_gp.def: $(FLOW_STAMPS)/global_place.done

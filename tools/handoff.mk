@@ -1,39 +1,80 @@
-# Hand-off of both revisions, and the XOR between their GDS
+# Hand-off of every level, the check of its constraints, and the XOR of the GDS
 #
-#   make handoff            A0 and B0, each into its own folder, then the XOR
-#   make handoff-revision   one revision: HANDOFF_LAYOUT (its results folder) into HANDOFF_DIR;
-#                           for B0 also HANDOFF_ECO_MAP (the ECO's map of the spares it used)
-#   make xor                B0's GDS against A0's, layer by layer
-#   make xor-fails          the XOR must fail on A0's GDS with one cell moved
+#   make handoff                 A0, B0 and the speed grade (HANDOFF_REVISIONS), each into
+#                                its own folder with its constraint check, then the XOR
+#   make handoff-a0 | handoff-b0 | handoff-1g1
+#                                one of them; handoff-1g1 first brings the grade's layout up to date
+#   make handoff-revision        one revision: HANDOFF_LAYOUT (its results folder) into HANDOFF_DIR,
+#                                with its constraints HANDOFF_FUNC_SDC and HANDOFF_SHIFT_SDC;
+#                                for B0 also HANDOFF_ECO_MAP (the ECO's map of the spares it used)
+#   make handoff-sdc-check       that revision's SDC of each mode and corner, timed with its
+#                                netlist and SPEF, against HANDOFF_SIGNOFF (a sign-off run's folder)
+#   make handoff-sdc-check-fails the check must fail on an SDC with one port delay 5 ps off
+#   make xor                     B0's GDS against A0's, layer by layer
+#   make xor-fails               the XOR must fail on B0's GDS with one cell moved
+#   make xor-unnamed-fails       the XOR must fail on GDS that hold a layer outside the kit's map
+#   make xor-release             A0's and B0's GDS against release 1.0's (RELEASE_GDS), which
+#                                may hold the placement regions that the final GDS leaves out
 
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_THREADS ?= 2
+HANDOFF_REVISIONS ?= a0 b0 1g1
+
+# Each revision's layout, constraints and sign-off run
 HANDOFF_A0_LAYOUT ?= $(LAYOUT)
 HANDOFF_B0_LAYOUT ?= $(B0_LAYOUT)
 HANDOFF_B0_ECO_MAP ?= $(HANDOFF_B0_LAYOUT)/eco_b0_spares.csv
+HANDOFF_1G1_LAYOUT ?= $(G1_LAYOUT)
+HANDOFF_A0_SIGNOFF ?= build/signoff/renderer
+HANDOFF_B0_SIGNOFF ?= build/signoff/renderer_b0
+HANDOFF_1G1_SIGNOFF ?= build/signoff/renderer_1g1
 
+HANDOFF_A0 = HANDOFF_LAYOUT=$(HANDOFF_A0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/a0 HANDOFF_SIGNOFF=$(HANDOFF_A0_SIGNOFF)
+HANDOFF_B0 = HANDOFF_LAYOUT=$(HANDOFF_B0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/b0 HANDOFF_SIGNOFF=$(HANDOFF_B0_SIGNOFF) \
+  HANDOFF_ECO_MAP=$(HANDOFF_B0_ECO_MAP)
+HANDOFF_1G1 = HANDOFF_LAYOUT=$(HANDOFF_1G1_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/1g1 HANDOFF_SIGNOFF=$(HANDOFF_1G1_SIGNOFF) \
+  HANDOFF_FUNC_SDC=constraints/renderer_1g1_func.sdc
+
+# One revision
 HANDOFF_LAYOUT ?= $(HANDOFF_A0_LAYOUT)
 HANDOFF_DIR ?= $(HANDOFF_ROOT)/a0
+HANDOFF_SIGNOFF ?= $(HANDOFF_A0_SIGNOFF)
+HANDOFF_FUNC_SDC ?= constraints/renderer_func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/renderer_shift.sdc
 HANDOFF_ECO_MAP ?=
 HANDOFF_REFERENCE_MAP ?= $(HANDOFF_ROOT)/a0/renderer_spares.csv
 HANDOFF_NAME = $(notdir $(HANDOFF_DIR))
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
-# mean: port delays count from the registers' mean clock arrival, as the
-# specification says; bounds: from their mean late (max) and early (min)
-# arrival, as the timer applies the sign-off constraints' reference pin
-HANDOFF_ARRIVAL ?= bounds
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/renderer,.gds .lef .v _func.sdc _shift.sdc _spares.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+# The sign-off's names of the corners
+HANDOFF_SIGNOFF_CORNER_slow = SS
+HANDOFF_SIGNOFF_CORNER_fast = FF
+HANDOFF_TOLERANCE ?= 1
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/renderer,.gds .lef .v _spares.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+HANDOFF_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check/$(mode)_$(corner).rpt))
+handoff_mode_sdc = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),$(HANDOFF_SHIFT_SDC))
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff handoff-revision
-handoff:
-	$(MAKE) --no-print-directory handoff-revision HANDOFF_LAYOUT=$(HANDOFF_A0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/a0
-	$(MAKE) --no-print-directory handoff-revision HANDOFF_LAYOUT=$(HANDOFF_B0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/b0 \
-	  HANDOFF_ECO_MAP=$(HANDOFF_B0_ECO_MAP)
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1g1 handoff-revision handoff-sdc-check
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	$(MAKE) --no-print-directory xor
 
+handoff-a0:
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check $(HANDOFF_A0)
+
+handoff-b0:
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check $(HANDOFF_B0)
+
+# The grade's stages run in a make with its own settings, so its layout is
+# brought up to date there first.
+handoff-1g1:
+	$(MAKE) --no-print-directory gds-1g1
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check $(HANDOFF_1G1)
+
 handoff-revision: $(HANDOFF_FILES)
+
+handoff-sdc-check: $(HANDOFF_CHECKS)
 
 $(HANDOFF_DIR)/renderer.gds: $(HANDOFF_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
@@ -43,49 +84,111 @@ $(HANDOFF_DIR)/renderer.v: $(HANDOFF_LAYOUT)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# LEF, Liberty and SPEF, one corner a session
+# LEF and Liberty, one corner a session
 # The timing model reads the functional constraints without set_driving_cell,
-# which would add the port driver's delay to every arc.
-$(HANDOFF_DIR)/views.sdc: $(TIMING_SDC)
+# which would add the port driver's delay to every arc. The views script
+# writes its own SPEF beside them, so it writes into a folder of its own.
+$(HANDOFF_DIR)/views.sdc: $(HANDOFF_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-HANDOFF_VIEWS = VIEW_SDC=$(abspath $(HANDOFF_DIR)/views.sdc) VIEW_DIR=$(abspath $(HANDOFF_DIR))
-HANDOFF_RUN = RESULTS_DIR=$(abspath $(HANDOFF_LAYOUT)) NUM_CORES=$(HANDOFF_THREADS)
+HANDOFF_MODEL = $(HANDOFF_DIR)/model
+HANDOFF_VIEWS = VIEW_SDC=$(abspath $(HANDOFF_DIR)/views.sdc) VIEW_DIR=$(abspath $(HANDOFF_MODEL))
+HANDOFF_RUN = RESULTS_DIR=$(abspath $(HANDOFF_LAYOUT)) LOG_DIR=$(abspath $(HANDOFF_DIR))/logs NUM_CORES=$(HANDOFF_THREADS)
+# Steps that the sign-off's own tools must run, in the flow setting
+HANDOFF_OPENROAD = OPENROAD_EXE=$(shell command -v openroad)
 
-$(HANDOFF_DIR)/renderer.lef $(HANDOFF_DIR)/renderer_slow.lib $(HANDOFF_DIR)/renderer_slow.spef &: \
+$(HANDOFF_DIR)/renderer.lef $(HANDOFF_DIR)/renderer_slow.lib &: \
   $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_DIR)/views.sdc flow/views.tcl
+	@mkdir -p $(HANDOFF_MODEL)
 	VIEW_CORNER=slow VIEW_LEF=1 $(HANDOFF_VIEWS) \
-	  $(call flow_run,flow/views.tcl,handoff_$(HANDOFF_NAME)_views_slow) CORNERS=slow $(HANDOFF_RUN)
+	  $(call flow_run,flow/views.tcl,views_slow) CORNERS=slow $(HANDOFF_RUN)
+	cp $(HANDOFF_MODEL)/renderer.lef $(HANDOFF_MODEL)/renderer_slow.lib $(HANDOFF_DIR)/
 
-$(HANDOFF_DIR)/renderer_fast.lib $(HANDOFF_DIR)/renderer_fast.spef &: \
-  $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_DIR)/views.sdc flow/views.tcl
+$(HANDOFF_DIR)/renderer_fast.lib: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_DIR)/views.sdc flow/views.tcl
+	@mkdir -p $(HANDOFF_MODEL)
 	VIEW_CORNER=fast $(HANDOFF_VIEWS) \
-	  $(call flow_run,flow/views.tcl,handoff_$(HANDOFF_NAME)_views_fast) CORNERS=fast $(HANDOFF_RUN)
+	  $(call flow_run,flow/views.tcl,views_fast) CORNERS=fast $(HANDOFF_RUN)
+	cp $(HANDOFF_MODEL)/renderer_fast.lib $@
 
-# Constraints by mode
-# The mean clock arrival is measured on the delivered SPEF, one corner a
-# session, and the port delays of each mode are rewritten against the clock
-# port with it.
-define handoff_latency
-$(HANDOFF_DIR)/%_$(1).latency: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_DIR)/renderer_$(1).spef \
-  constraints/renderer_%.sdc scripts/handoff_sdc.tcl
-	HANDOFF_STAGE=measure HANDOFF_CORNER=$(1) HANDOFF_ODB=$$(abspath $$<) HANDOFF_SPEF=$$(abspath $$(word 2,$$^)) \
-	  HANDOFF_SDC=$$(abspath $$(word 3,$$^)) HANDOFF_LATENCY=$$(abspath $$@) \
-	  $$(call flow_run,scripts/handoff_sdc.tcl,handoff_$$(HANDOFF_NAME)_$$*_$(1)) CORNERS=$(1) $$(HANDOFF_RUN)
-.PRECIOUS: $(HANDOFF_DIR)/%_$(1).latency
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_latency,$(corner))))
+# SPEF, extracted from the final DEF as the sign-off extracts it, in
+# OpenROAD. The kit has one set of extraction rules, so the fast corner's
+# file is a copy of the slow one's.
+$(HANDOFF_DIR)/renderer_slow.spef: $(HANDOFF_LAYOUT)/6_final.def scripts/handoff_parasitics.tcl
+	@mkdir -p $(@D)
+	HANDOFF_DEF=$(abspath $<) HANDOFF_SPEF=$(abspath $@) \
+	  $(call flow_run,scripts/handoff_parasitics.tcl,parasitics) $(HANDOFF_RUN) $(HANDOFF_OPENROAD)
 
-$(HANDOFF_DIR)/renderer_%.sdc: constraints/renderer_%.sdc $(HANDOFF_DIR)/%_slow.latency $(HANDOFF_DIR)/%_fast.latency \
-  scripts/handoff_sdc.tcl
-	HANDOFF_STAGE=write HANDOFF_ARRIVAL=$(HANDOFF_ARRIVAL) HANDOFF_SDC=$< HANDOFF_SLOW=$(word 2,$^) HANDOFF_FAST=$(word 3,$^) \
-	  HANDOFF_DATABASE=$(patsubst $(CURDIR)/%,%,$(abspath $(HANDOFF_LAYOUT)/6_final.odb)) HANDOFF_OUT=$@ \
+$(HANDOFF_DIR)/renderer_fast.spef: $(HANDOFF_DIR)/renderer_slow.spef
+	cp $< $@
+
+# Constraints by mode and corner
+# The sign-off constraints count port delays from the clock arrival at one
+# register, which the sign-off run names. Its arrival is measured on the
+# delivered SPEF, one corner a session, with the sign-off run's libraries,
+# and each mode's port delays are rewritten against the clock port with it.
+# Each file then holds at its own corner only, since the two corners'
+# arrivals differ by about 100 ps.
+#
+# The check times the delivered netlist and SPEF with each file, one corner
+# a session, and compares every port's worst setup and hold slack with the
+# sign-off run of the same layout, mode and corner. It runs in OpenROAD, the
+# sign-off's timer: the router's own timed the paths from out_ready up to
+# 11.5 ps slower on the same netlist, SPEF and constraints, which is more
+# than the check allows.
+handoff_signed = $(wildcard $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SIGNOFF)/timing/$(1)/$(HANDOFF_SIGNOFF_CORNER_$(2))/sta.tsv)
+HANDOFF_SIGNED_RUN = HANDOFF_SIGNOFF=$(abspath $(HANDOFF_SIGNOFF))
+
+define handoff_sdc_rules
+$(HANDOFF_DIR)/$(1)_$(2).latency: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_DIR)/renderer_$(2).spef \
+  $(call handoff_mode_sdc,$(1)) scripts/handoff_sdc.tcl $(call handoff_signed,$(1),$(2))
+	HANDOFF_STAGE=measure HANDOFF_CORNER=$(2) HANDOFF_ODB=$$(abspath $$<) HANDOFF_SPEF=$$(abspath $$(word 2,$$^)) \
+	  HANDOFF_SDC=$$(abspath $$(word 3,$$^)) HANDOFF_LATENCY=$$(abspath $$@) $$(HANDOFF_SIGNED_RUN) \
+	  HANDOFF_MODE=$(1) HANDOFF_SIGNOFF_CORNER=$(HANDOFF_SIGNOFF_CORNER_$(2)) \
+	  $$(call flow_run,scripts/handoff_sdc.tcl,measure_$(1)_$(2)) CORNERS=$(2) $$(HANDOFF_RUN)
+
+$(HANDOFF_DIR)/renderer_$(1)_$(2).sdc: $(call handoff_mode_sdc,$(1)) $(HANDOFF_DIR)/$(1)_$(2).latency scripts/handoff_sdc.tcl
+	HANDOFF_STAGE=write HANDOFF_CORNER=$(2) HANDOFF_SDC=$$< HANDOFF_LATENCY=$$(word 2,$$^) \
+	  HANDOFF_DATABASE=$$(patsubst $(CURDIR)/%,%,$$(abspath $(HANDOFF_LAYOUT)/6_final.odb)) HANDOFF_OUT=$$@ \
 	  $(TCLSH) scripts/handoff_sdc.tcl
 
+$(HANDOFF_DIR)/check/$(1)_$(2).rpt: $(HANDOFF_DIR)/renderer.v $(HANDOFF_DIR)/renderer_$(2).spef \
+  $(HANDOFF_DIR)/renderer_$(1)_$(2).sdc $(HANDOFF_LAYOUT)/6_final.def scripts/handoff_sdc.tcl \
+  $(call handoff_signed,$(1),$(2))
+	@mkdir -p $$(@D)
+	@HANDOFF_STAGE=check HANDOFF_NETLIST=$$(abspath $$<) HANDOFF_SPEF=$$(abspath $$(word 2,$$^)) \
+	  HANDOFF_SDC=$$(abspath $$(word 3,$$^)) HANDOFF_DEF=$$(abspath $$(word 4,$$^)) $$(HANDOFF_SIGNED_RUN) \
+	  HANDOFF_MODE=$(1) HANDOFF_SIGNOFF_CORNER=$(HANDOFF_SIGNOFF_CORNER_$(2)) \
+	  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_REPORT=$$(abspath $$@).new \
+	  $$(call flow_run,scripts/handoff_sdc.tcl,check_$(1)_$(2)) CORNERS=$(2) $$(HANDOFF_RUN) $$(HANDOFF_OPENROAD) \
+	  > $$(@D)/$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL) handoff_sdc' $$(@D)/$(1)_$(2).log || tail -3 $$(@D)/$(1)_$(2).log; \
+	  test $$$$status -eq 0 && mv $$@.new $$@
+.PRECIOUS: $(HANDOFF_DIR)/$(1)_$(2).latency
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
+
+# The check must fail on A0's slow functional SDC with the max output delay
+# of in_ready 5 ps larger, and name that port.
+HANDOFF_BAD = $(HANDOFF_ROOT)/bad
+.PHONY: handoff-sdc-check-fails
+handoff-sdc-check-fails: $(HANDOFF_ROOT)/a0/renderer_func_slow.sdc $(HANDOFF_ROOT)/a0/renderer.v \
+  $(HANDOFF_ROOT)/a0/renderer_slow.spef $(HANDOFF_A0_LAYOUT)/6_final.def tests/cases/handoff_sdc_port_off.py
+	@mkdir -p $(HANDOFF_BAD)
+	python3 tests/cases/handoff_sdc_port_off.py $< $(HANDOFF_BAD)/renderer_func_slow.sdc in_ready 5
+	@HANDOFF_STAGE=check HANDOFF_NETLIST=$(abspath $(word 2,$^)) HANDOFF_SPEF=$(abspath $(word 3,$^)) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF_BAD)/renderer_func_slow.sdc) HANDOFF_DEF=$(abspath $(word 4,$^)) \
+	  HANDOFF_SIGNOFF=$(abspath $(HANDOFF_SIGNOFF)) HANDOFF_MODE=func HANDOFF_SIGNOFF_CORNER=$(HANDOFF_SIGNOFF_CORNER_slow) \
+	  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) HANDOFF_REPORT=$(abspath $(HANDOFF_BAD))/func_slow.rpt \
+	  $(call flow_run,scripts/handoff_sdc.tcl,check_bad) CORNERS=slow $(HANDOFF_OPENROAD) \
+	  RESULTS_DIR=$(abspath $(HANDOFF_A0_LAYOUT)) LOG_DIR=$(abspath $(HANDOFF_BAD))/logs NUM_CORES=$(HANDOFF_THREADS) \
+	  > $(HANDOFF_BAD)/func_slow.log 2>&1; status=$$?; grep -E '^(PASS|FAIL) handoff_sdc' $(HANDOFF_BAD)/func_slow.log; \
+	  test $$status -ne 0 && grep -qE '^FAIL handoff_sdc: .*worst: in_ready setup -[456]\.[0-9]+ ps' $(HANDOFF_BAD)/func_slow.log
+
 # Spare-cell map
-# A0's lists every group and cell with its place. B0's adds the function
-# that the ECO gave each spare it used, and must hold A0's spares unmoved.
+# A0's and the grade's list every group and cell with its place. B0's adds
+# the function that the ECO gave each spare it used, and must hold A0's
+# spares unmoved.
 $(HANDOFF_DIR)/spares_layout.csv: $(HANDOFF_LAYOUT)/6_final.odb scripts/check_spares.tcl
 	@mkdir -p $(@D)
 	@$(call check_layout,check_spares,handoff_$(HANDOFF_NAME)_spares,CHECK_LAYOUT=$(abspath $<) SPARE_MAP=$(abspath $@))
@@ -100,13 +203,14 @@ $(HANDOFF_DIR)/renderer_spares.csv: $(HANDOFF_DIR)/spares_layout.csv $(HANDOFF_E
 endif
 
 # XOR of the two revisions' GDS
-# Nothing under M1 may change; the report lists the changed area from M1 up.
+# Nothing under M1 may change, and nothing may lie on a layer outside the
+# kit's layer map; the report lists the changed area from M1 up.
 XOR_REFERENCE ?= $(HANDOFF_A0_LAYOUT)/6_final.gds
 XOR_REVISION ?= $(HANDOFF_B0_LAYOUT)/6_final.gds
 XOR_MOVED_CELL ?= $(HANDOFF_ROOT)/bad/b0_cell_moved.gds
 XOR = $(KLAYOUT_PYTHON) scripts/xor_layers.py --threads $(HANDOFF_THREADS)
 
-.PHONY: xor xor-fails
+.PHONY: xor xor-fails xor-unnamed-fails xor-release
 xor: $(XOR_REFERENCE) $(XOR_REVISION)
 	@mkdir -p $(HANDOFF_ROOT)
 	$(XOR) --report $(HANDOFF_ROOT)/xor.rpt $^
@@ -121,3 +225,38 @@ xor-fails: $(XOR_REFERENCE) $(XOR_MOVED_CELL)
 	@$(XOR) --report $(HANDOFF_ROOT)/xor_moved_cell.rpt $^ > /dev/null; status=$$?; \
 	  grep -E '^(PASS|FAIL) ' $(HANDOFF_ROOT)/xor_moved_cell.rpt; \
 	  test $$status -eq 1 && grep -qE '^FAIL xor: .*under M1 or unnamed: .*(fin|Gate) drawing' $(HANDOFF_ROOT)/xor_moved_cell.rpt
+
+# The XOR must fail on A0's and B0's GDS with the same box on 31/0 in both,
+# although the layer does not change between them.
+XOR_UNNAMED = $(HANDOFF_ROOT)/bad/a0_unnamed_layer.gds $(HANDOFF_ROOT)/bad/b0_unnamed_layer.gds
+
+$(HANDOFF_ROOT)/bad/a0_unnamed_layer.gds: $(XOR_REFERENCE) tests/cases/gds_unnamed_layer.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) tests/cases/gds_unnamed_layer.py $< $@
+
+$(HANDOFF_ROOT)/bad/b0_unnamed_layer.gds: $(XOR_REVISION) tests/cases/gds_unnamed_layer.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) tests/cases/gds_unnamed_layer.py $< $@
+
+xor-unnamed-fails: $(XOR_UNNAMED)
+	@mkdir -p $(HANDOFF_ROOT)
+	@$(XOR) --report $(HANDOFF_ROOT)/xor_unnamed_layer.rpt $^ > /dev/null; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(HANDOFF_ROOT)/xor_unnamed_layer.rpt; \
+	  test $$status -eq 1 && grep -qE "^FAIL xor: .*under M1 or unnamed: 31/0 with .* not in the kit's layer map" \
+	    $(HANDOFF_ROOT)/xor_unnamed_layer.rpt
+
+# Release 1.0's GDS still carry the placement regions on 31/0. Against
+# them, the reference may hold that layer and the new GDS must not; every
+# layer of the kit must be equal.
+RELEASE_GDS ?= build/release-1.0
+xor-release: $(XOR_REFERENCE) $(XOR_REVISION)
+	@mkdir -p $(HANDOFF_ROOT)
+	@status=0; \
+	$(XOR) --removed-layer 31/0 --report $(HANDOFF_ROOT)/xor_release_a0.rpt $(RELEASE_GDS)/a0.gds $(XOR_REFERENCE) \
+	  > /dev/null || status=1; \
+	$(XOR) --removed-layer 31/0 --report $(HANDOFF_ROOT)/xor_release_b0.rpt $(RELEASE_GDS)/b0.gds $(XOR_REVISION) \
+	  > /dev/null || status=1; \
+	for revision in a0 b0; do \
+	  echo "$$revision: $$(grep -E '^(PASS|FAIL) ' $(HANDOFF_ROOT)/xor_release_$$revision.rpt)"; \
+	  grep -qE '^PASS xor: .*changed from M1 up: nothing; removed: 31/0' $(HANDOFF_ROOT)/xor_release_$$revision.rpt || status=1; \
+	done; exit $$status
