@@ -1,58 +1,22 @@
 #!/usr/bin/env python3
 # Layer-by-layer XOR of two revisions' GDS
 #
-# Usage: xor_layers.py [--threads N] [--tile UM] [--report FILE] REFERENCE.gds REVISION.gds
+# Usage: xor_layers.py [--threads N] [--tile UM] [--report FILE] [--removed-layer L/D]
+#                      REFERENCE.gds REVISION.gds
 # The two files may also come from XOR_REFERENCE and XOR_REVISION. Any change
-# on a layer under M1, or on a layer that the kit's layer map does not name,
-# fails the check; changes from M1 up are listed with their area.
+# on a layer under M1 fails the check, and so does any shape, changed or not,
+# on a layer that the kit's layer map does not name. Changes from M1 up are
+# listed with their area.
 
 import argparse
 import os
 import re
 import sys
 import threading
-import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-
-class CheckError(Exception):
-    pass
-
-
-def platform_dir():
-    if os.environ.get("PLATFORM_DIR"):
-        return os.environ["PLATFORM_DIR"]
-    if os.environ.get("FLOW_HOME"):
-        return os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    raise CheckError("neither PLATFORM_DIR nor FLOW_HOME is set, so the kit's layer map can't be found")
-
-
-# Layer map
-# The layer properties file names every drawn layer of the kit, and the
-# technology file adds the names that its LEF/DEF reader gives (DIEAREA on
-# 235/0 among them). Both are read, and the first name found stands.
-def read_layer_map(folder):
-    names = {}
-    properties = os.path.join(folder, "KLayout", "asap7.lyp")
-    technology = os.path.join(folder, "KLayout", "asap7.lyt")
-    for path in (properties, technology):
-        if not os.path.isfile(path):
-            raise CheckError(f"no layer map file {path}")
-
-    for entry in ElementTree.parse(properties).getroot().iter("properties"):
-        source = re.match(r"\s*(\d+)\s*/\s*(\d+)", entry.findtext("source", ""))
-        name = re.sub(r"^\s*\d+\s*/\s*\d+\s*", "", entry.findtext("name", "")).strip()
-        if source and name:
-            names.setdefault((int(source.group(1)), int(source.group(2))), name)
-
-    for text in ElementTree.parse(technology).getroot().iter("layer-map"):
-        for name, layer, datatype in re.findall(r"'\s*([\w.]+)\s*:\s*(\d+)/(\d+)\s*'", text.text or ""):
-            names.setdefault((int(layer), int(datatype)), name)
-
-    if not names:
-        raise CheckError(f"no layer names in {properties} or {technology}")
-    return names
+from kit_layer_map import CheckError, parse_layer, read_layer_map
 
 
 # M1 and every metal and via above it belong to the routing stack. Everything
@@ -146,6 +110,17 @@ def texts(layout, top, index):
     return found
 
 
+def count_shapes(layout, top, index):
+    if index is None:
+        return 0
+    shapes = top.begin_shapes_rec(index)
+    count = 0
+    while not shapes.at_end():
+        count += 1
+        shapes.next()
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser(description="Layer-by-layer XOR of two GDS files")
     parser.add_argument("reference", nargs="?", default=os.environ.get("XOR_REFERENCE", ""))
@@ -153,13 +128,21 @@ def main():
     parser.add_argument("--threads", type=int, default=int(os.environ.get("XOR_THREADS", "2")))
     parser.add_argument("--tile", type=float, default=40.0, help="tile edge in um")
     parser.add_argument("--report", default=os.environ.get("XOR_REPORT", ""))
+    parser.add_argument("--removed-layer", action="append", default=[], metavar="LAYER/DATATYPE",
+                        help="a layer outside the kit's layer map that the reference may hold and the revision "
+                             "must not, for a revision whose GDS no longer writes it")
     options = parser.parse_args()
 
     lines = []
     try:
         if not options.reference or not options.revision:
             raise CheckError("give the reference and the revision GDS, by argument or XOR_REFERENCE and XOR_REVISION")
-        names = read_layer_map(platform_dir())
+        names = read_layer_map()
+        removed = sorted({parse_layer(text) for text in options.removed_layer})
+        for key in removed:
+            if key in names:
+                raise CheckError(f"--removed-layer {key[0]}/{key[1]} is the kit's {names[key]}; "
+                                 "only a layer outside the layer map can be removed")
         reference = read_gds(options.reference)
         revision = read_gds(options.revision)
         if abs(reference[0].dbu - revision[0].dbu) > 1e-12:
@@ -169,7 +152,7 @@ def main():
 
         index_a = layer_indexes(reference[0])
         index_b = layer_indexes(revision[0])
-        layers = sorted(set(index_a) | set(index_b))
+        layers = sorted(set(index_a) | set(index_b) | set(removed))
         areas = xor_areas(reference, revision, layers, options.threads, options.tile)
 
         # Table
@@ -178,13 +161,21 @@ def main():
             name = names.get(key, "")
             area, box = areas[key]
             labels = len(texts(*reference, index_a.get(key)) ^ texts(*revision, index_b.get(key)))
-            kind = "routing" if name and is_routing(name) else ("front-end" if name else "unnamed")
-            rows.append((kind != "routing", key, name, kind, area, labels, box))
-        rows.sort()
+            if name:
+                kind = "routing" if is_routing(name) else "front-end"
+                shapes = None
+            else:
+                kind = "removed" if key in removed else "unnamed"
+                shapes = (count_shapes(*reference, index_a.get(key)), count_shapes(*revision, index_b.get(key)))
+            rows.append((kind != "routing", key, name, kind, area, labels, box, shapes))
+        rows.sort(key=lambda row: row[:2])
 
         lines.append(f"XOR of {options.reference} (reference) and {options.revision}, top cell {reference[1].name}")
+        if removed:
+            lines.append(f"Mode --removed-layer {', '.join(f'{key[0]}/{key[1]}' for key in removed)}: the reference may "
+                         "hold these layers, which the kit's layer map does not name; the revision must hold nothing on them")
         lines.append(f"{'layer':>9}  {'name':<17} {'class':<10} {'changed um2':>12} {'labels':>7}  changed area within (um)")
-        for _, key, name, kind, area, labels, box in rows:
+        for _, key, name, kind, area, labels, box, _ in rows:
             where = "" if box.empty() else str(box.to_dtype(reference[0].dbu))
             lines.append(f"{key[0]:>5}/{key[1]:<3}  {name:<17} {kind:<10} {area:>12.4f} {labels:>7}  {where}")
 
@@ -192,19 +183,25 @@ def main():
             text = f"{row[2] or 'unnamed'} {row[1][0]}/{row[1][1]} {row[4]:.4f} um2"
             return text + (f" and {row[5]} labels" if row[5] else "")
 
+        def held(row):
+            return f"{row[7][0]} shapes in the reference and {row[7][1]} in the revision"
+
         changed = [row for row in rows if row[4] > 0 or row[5]]
         routing = [change(row) for row in changed if row[3] == "routing"]
         faults = [change(row) for row in changed if row[3] == "front-end"]
-        # A layer that the map does not name may be a front-end one, so any
-        # change on it fails. The flow's own marks (the placement regions on
-        # 31/0) stand unchanged in both and are only counted.
-        faults += [f"{change(row)} on a layer that is not in the kit's layer map"
-                   for row in changed if row[3] == "unnamed"]
+        # A hand-off GDS holds the kit's layers only, so a layer outside the
+        # map fails even where it is the same in both.
+        faults += [f"{row[1][0]}/{row[1][1]} with {held(row)}, a layer that is not in the kit's layer map"
+                   for row in rows if row[3] == "unnamed" and sum(row[7])]
+        faults += [f"removed layer {row[1][0]}/{row[1][1]} with {held(row)}"
+                   for row in rows if row[3] == "removed" and row[7][1]]
         unnamed = sum(row[3] == "unnamed" for row in rows)
+        gone = [f"{row[1][0]}/{row[1][1]} ({held(row)})" for row in rows if row[3] == "removed"]
+        gone = f"; removed: {', '.join(gone)}" if gone else ""
         summary = (f"{sum(row[3] == 'routing' for row in rows)} layers from M1 up, "
                    f"{sum(row[3] == 'front-end' for row in rows)} under M1"
                    f"{f', {unnamed} unnamed' if unnamed else ''}; "
-                   f"changed from M1 up: {', '.join(routing) if routing else 'nothing'}")
+                   f"changed from M1 up: {', '.join(routing) if routing else 'nothing'}{gone}")
         if faults:
             lines.append(f"FAIL xor: {summary}; under M1 or unnamed: {', '.join(faults)}")
             status = 1
