@@ -65,29 +65,34 @@ early: $(EARLY_DEF)
 power-sources: $(LAYOUT)/6_final.def
 	POWER_DEF=$< POWER_CONFIG=signoff/renderer.toml openroad -exit scripts/power_sources.tcl
 
-# Sign-off: the whole build from a clean checkout, A0 and then respin B0 by
-# its ECO on A0's routed layout, the sign-off command on each level, then our
-# own checks of both. Every step runs to the end, and the target fails if any
-# failed.
+# Sign-off: the whole build from a clean checkout, A0, respin B0 by its ECO
+# on A0's routed layout and the speed grade, the sign-off command on each
+# level, then our own checks of all three. Every step runs to the end, and
+# the target fails if any failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_A0 = signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D synth=$(SYNTH_DIR) -D views=$(VIEWS_DIR)
 SIGNOFF_B0 = signoff run signoff/renderer_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D b0_synth=$(B0_DIR)/synth -D b0_layout=$(B0_LAYOUT) -D a0_layout=$(LAYOUT)
-.PHONY: signoff checks-b0
-signoff: views eco-b0 b0-synth
+SIGNOFF_1G1 = signoff run signoff/renderer_1g1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+  -D g1_synth=$(G1_SYNTH) -D g1_layout=$(G1_LAYOUT)
+.PHONY: signoff checks-b0 checks-1g1
+signoff: views eco-b0 b0-synth gds-1g1
 	@status=0; \
 	$(SIGNOFF_A0) || status=1; \
 	$(SIGNOFF_B0) || status=1; \
+	$(SIGNOFF_1G1) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-b0 || status=1; \
+	$(MAKE) --no-print-directory -k checks-1g1 || status=1; \
 	exit $$status
 
 # Own checks of B0: the A0 set on B0's layout, netlist and RTL (the floorplan
 # and the scan chains are A0's, which the ECO keeps), then the XOR against
-# A0, which must also fail on a B0 with one cell moved, the equivalence of
-# B0's netlist with its RTL, and the B0 bench from random registers.
+# A0, which must also fail on a B0 with one cell moved and on GDS with a
+# layer outside the kit's map, the equivalence of B0's netlist with its RTL,
+# and the B0 bench from random registers.
 checks-b0: b0-sources
 	@status=0; \
 	$(MAKE) --no-print-directory -k checks CHECKS_RESULTS=$(B0_LAYOUT) CHECKS_DIR=build/checks_b0 \
@@ -95,6 +100,7 @@ checks-b0: b0-sources
 	  RTL_FILES="$(B0_RTL)" || status=1; \
 	$(MAKE) --no-print-directory xor || status=1; \
 	$(MAKE) --no-print-directory xor-fails || status=1; \
+	$(MAKE) --no-print-directory xor-unnamed-fails || status=1; \
 	$(MAKE) --no-print-directory equiv-b0 || status=1; \
 	$(MAKE) --no-print-directory check-random-start-b0 || status=1; \
 	exit $$status
@@ -155,14 +161,16 @@ ci-flow:
 	$(MAKE) flow-checks check-floorplan-global
 
 # Speed grade at 1.1 GHz: the B0 RTL synthesized at 909 ps and laid out by
-# A0's flow and hooks in A0's outline, with its own work area
+# A0's flow and hooks in A0's outline, with its own work area. Every setting
+# that names a netlist or folder is given, so that none is inherited from a
+# caller's A0 settings. G1_DIR is relative to the project.
 #
 #   make synth-1g1 | floorplan-1g1 | global-place-1g1 | place-1g1 | cts-1g1 | route-1g1 | final-1g1 | gds-1g1
 G1_DIR ?= build/1g1
 G1_SYNTH = $(G1_DIR)/synth
 G1_FLOW_WORK = $(CURDIR)/$(G1_DIR)/flow
 G1_LAYOUT = $(G1_FLOW_WORK)/results/asap7/renderer/base
-G1_SETTINGS = SYNTH_DIR=$(G1_SYNTH) SYNTH_SDC=constraints/renderer_1g1_func.sdc RTL_FILES="$(B0_RTL)" \
+G1_SETTINGS = SYNTH_DIR=$(G1_SYNTH) FLOW_NETLIST=$(CURDIR)/$(G1_SYNTH)/renderer.v SYNTH_SDC=constraints/renderer_1g1_func.sdc RTL_FILES="$(B0_RTL)" \
   FLOW_WORK=$(G1_FLOW_WORK) FLOW_CONFIG=flow/config_1g1.mk FLOW_GRADE_FILES="$(G1_FLOW_FILES)" \
   FLOW_SDC=$(CURDIR)/constraints/renderer_1g1_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_1g1_func.sdc \
   A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
@@ -184,3 +192,68 @@ $(G1_A0_PINS): $(FLOW_STAMPS)/floorplan.done flow/pins_write.tcl
 	@mkdir -p $(@D)
 	PINS_ODB=$(LAYOUT)/2_floorplan.odb PINS_FILE=$(abspath $@) $(call flow_run,flow/pins_write.tcl,a0_pin_shapes) > $(@D)/a0_pin_shapes.log
 endif
+
+# Own checks of the speed grade: A0's set on the grade's layout, netlist and
+# the B0 RTL, the clock tree against A0's measured in the same run, the
+# grade's abstract against A0's, and the equivalence of its final netlist
+# with the B0 RTL. The grade has no clip nets of A0's respin provisions, so
+# the spare reach is checked for the one kept net it has, credit_low.
+G1_CHECKS_DIR ?= build/checks_1g1
+G1_CHECKS = CHECKS_RESULTS=$(G1_LAYOUT) CHECKS_DIR=$(G1_CHECKS_DIR) FLOW_CONFIG=flow/config_1g1.mk \
+  CHECKS_SDC_func=constraints/renderer_1g1_func.sdc CHECKS_LABEL=grade RTL_FILES="$(B0_RTL)"
+checks-1g1: b0-sources
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-utilization check-spares check-slvt check-scan check-reset \
+	  $(G1_CHECKS) SPARE_KEPT_NETS='*credit_low' || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree-1g1 || status=1; \
+	$(MAKE) --no-print-directory check-lef-1g1 || status=1; \
+	$(MAKE) --no-print-directory check-lef-fails || status=1; \
+	$(MAKE) --no-print-directory equiv-1g1 || status=1; \
+	exit $$status
+
+# The grade's clock tree at every corner and mode, with its mean arrival
+# against A0's, which is measured again in the same run. Then the comparison
+# must fail against a reference 6 ps off.
+check-clock-tree-1g1:
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock-tree CHECKS_DIR=$(G1_CHECKS_DIR)/a0 || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree $(G1_CHECKS) CHECKS_ARRIVAL_REFERENCE=$(G1_CHECKS_DIR)/a0 || status=1; \
+	$(MAKE) --no-print-directory check-clock-arrival-fails CHECKS_DIR=$(G1_CHECKS_DIR)/a0 || status=1; \
+	exit $$status
+
+# The grade's abstract must be A0's: outline, pins and obstructions, shape
+# for shape. The comparison must fail on A0's LEF with one pin moved by one
+# M6 track (64 nm) and on it with one pin renamed, and name the pin each time.
+LEF_REFERENCE ?= $(HANDOFF_ROOT)/a0/renderer.lef
+LEF_BAD_DIR = $(HANDOFF_ROOT)/bad
+COMPARE_LEF = python3 scripts/compare_lef.py --reference-name A0
+.PHONY: check-lef-1g1 check-lef-fails equiv-1g1
+check-lef-1g1: handoff-lef
+	@$(COMPARE_LEF) --name grade $(LEF_REFERENCE) $(HANDOFF_ROOT)/1g1/renderer.lef
+
+check-lef-fails: handoff-lef
+	@mkdir -p $(LEF_BAD_DIR)
+	@python3 tests/cases/lef_pin_changed.py $(LEF_REFERENCE) $(LEF_BAD_DIR)/pin_moved.lef --pin 'in_data[3]' --move 0 0.064
+	@python3 tests/cases/lef_pin_changed.py $(LEF_REFERENCE) $(LEF_BAD_DIR)/pin_renamed.lef --pin 'out_tag[1]' --rename 'out_tag[2]'
+	@$(COMPARE_LEF) --name moved $(LEF_REFERENCE) $(LEF_BAD_DIR)/pin_moved.lef > $(LEF_BAD_DIR)/pin_moved.log; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(LEF_BAD_DIR)/pin_moved.log; \
+	  test $$status -eq 1 && grep -q '^FAIL lef: .*in_data\[3\]' $(LEF_BAD_DIR)/pin_moved.log
+	@$(COMPARE_LEF) --name renamed $(LEF_REFERENCE) $(LEF_BAD_DIR)/pin_renamed.lef > $(LEF_BAD_DIR)/pin_renamed.log; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(LEF_BAD_DIR)/pin_renamed.log; \
+	  test $$status -eq 1 && grep -q '^FAIL lef: .*out_tag\[1\], out_tag\[2\]' $(LEF_BAD_DIR)/pin_renamed.log
+
+# The abstracts of A0 and the grade, as the hand-off writes them
+.PHONY: handoff-lef
+handoff-lef: gds-1g1
+	$(MAKE) --no-print-directory $(HANDOFF_ROOT)/a0/renderer.lef $(HANDOFF_A0)
+	$(MAKE) --no-print-directory $(HANDOFF_ROOT)/1g1/renderer.lef $(HANDOFF_1G1)
+
+# Equivalence of the grade's final netlist with the B0 RTL, with the grade's
+# own synthesis stages as hints
+equiv-1g1: final-1g1
+	$(MAKE) --no-print-directory equiv $(G1_SETTINGS) EQ_NETLIST=$(G1_LAYOUT)/6_final.v EQ_DIR=$(G1_DIR)/equiv_final
+
+# IR drop sources of the grade, from its final layout
+.PHONY: power-sources-1g1
+power-sources-1g1: gds-1g1
+	POWER_DEF=$(G1_LAYOUT)/6_final.def POWER_CONFIG=signoff/renderer_1g1.toml openroad -exit scripts/power_sources.tcl
