@@ -258,3 +258,89 @@ reviewer who had only the requirements and that plan.
      - The interface gives both (3 credits after a stall, the second enabled
        edge after the packet's last beat).
      - Bench ``b0_credits`` credit windows.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The plan of the speed grade ``renderer_1g1`` (Renderer specification, Speed
+grade at 1.1 GHz) was reviewed in the same way by one reviewer who had the
+requirements, that plan and the released figures. Case SG-6 was found while
+laying out the grade. The bench runs named below check ``in_ready`` at the
+exact edge after a swath end, since ``out_ready`` stays high through their
+drains. Credit windows are opened by ``b0_credits`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The plan let the grade's RTL gain a register where synthesis could not
+       close, bounded only by the 36 line times. With one more stage the
+       latency is 4,506 cycles, ``in_ready`` rises 4,506 edges after a swath
+       end where the locked bench expects 4,505, B0's credit window moves,
+       and the comparator's fixed offset puts the margin image one beat off.
+     - medium
+     - The grade is B0 cycle for cycle at its ports, with the latency exactly
+       4,505 cycles and no stage added. A patch of the grade may only move
+       logic between existing registers.
+     - Sign-off bench on ``renderer_1g1`` at 909 ps: the drain check in
+       ``workload``, ``config``, ``malformed``, ``lengths``, ``resets``,
+       ``saturation``, ``b0_credits`` and ``b0_flag``, the credit windows of
+       ``b0_credits``, and ``FIGURE latency_line_times`` of ``workload``
+       (``release-1.1``).
+   * - SG-2
+     - Only the 350 ps insertion cap bound the grade's tree. With its mean
+       arrival at FF 30 ps later than A0's, the grade passes its own
+       sign-off, yet on the unchanged chip an input that changes at A0's edge
+       misses hold by up to 30 ps. Arriving 30 ps early cuts the upstream
+       engine's 450 ps to 420 ps.
+     - medium
+     - The mean clock arrival at the registers stays within 5 ps of A0's at
+       SS and FF (280.6 ps and 178.7 ps), by padding the root of the tree
+       where it comes out early. The grade's tree came out 0.8 ps and
+       3.2 ps early, within the bound, so it has no pad.
+     - Own clock-tree check on the grade's final layout, against A0's
+       figures measured in the same run, at both corners and in both modes
+       (``make check-clock-tree-1g1``; ``release-1.1``).
+   * - SG-3
+     - The plan gave up the 54% starting utilization with no bound. From
+       A0's 53.93%, 5.5% more cell area passes 55%, and 10% from SLVT and
+       upsizing gives 55.9%, which fails the own check or widens it.
+     - medium
+     - Starting utilization stays 54% within the own check's 1%, and the
+       cell area grows only by what the failing paths need.
+     - Own utilization check on the grade's floorplan, and no overflow at
+       the end of global routing (``route-1g1-01``).
+   * - SG-4
+     - The locked bench alone runs A0's cases. Its ``saturation`` run expects
+       the status word 0x00000001, and the grade's sticky flag gives
+       0x80000001, so the bench fails on correct B0 behaviour.
+     - low
+     - The grade's bench is the locked bench with the locked B0 patch on a
+       copy, running B0's twelve runs at 909 ps.
+     - Sign-off bench on ``renderer_1g1`` (``release-1.1``).
+   * - SG-5
+     - The setup gap counted the uncertainty twice. +72.8 ps at 1,000 ps is
+       -18.2 ps at 909 ps, not 48 ps short, and the stall compare's slack was
+       A0's instead of B0's 410.9 ps, which leaves about 320 ps. A gap that
+       large pushes the work toward RTL changes.
+     - low
+     - Gap restated: every path under 91 ps of slack at 1,000 ps fails, and
+       the worst five are 2 to 19 ps short.
+     - Synthesis and placed timing records of the grade (``synth-1g1-01``,
+       ``route-1g1-01``).
+   * - SG-6
+     - A0's floorplan script, run on the grade's netlist, placed 105 of the
+       125 signal pins elsewhere, because ``place_pins`` orders the bits of a
+       bus by the netlist's connections. The grade would not have fitted
+       A0's site on the chip.
+     - high
+     - The grade's hook after the power grid (``flow/pins_1g1.tcl``) places
+       every signal pin with the layer and shape it has in A0's floorplan,
+       and stops on a pin that either netlist lacks.
+     - Own comparison of the grade's LEF with A0's (``release-1.1``).

@@ -10,14 +10,18 @@ and the clocks enter at the southwest corner, where the ASIC's clock spine
 ends. The function is described in the specification (Renderer specification)
 and the port protocol in the interface specification (Renderer interface).
 
-This is release 1.0 of the block. Two revisions are delivered. Respin A0 is the design with its RTL frozen at
-commit e84b01e. Respin B0 is A0's routed layout with two functional changes
-made in metal through spare cells (see Respin B0 below). A0 passed the whole
-sign-off in run ``signoff-02`` and B0 in its ECO run ``eco-01``, and both
-passed again, with the release bars, in ``release-1.0`` from one clean build
-of commit feb4bd3 (records in ``runs/``). The figures below name those runs. The IR drop and power rest
-on SRAM models with a typical view only and are estimates. Unless a section
-says otherwise, everything here holds for both revisions.
+This is release 1.1 of the block. Three parts are delivered. Respin A0 is
+the design with its RTL frozen at commit e84b01e. Respin B0 is A0's routed
+layout with two functional changes made in metal through spare cells (see
+Respin B0 below). The speed grade ``renderer_1g1`` is a drop-in part for A0's
+site at 1.1 GHz with B0's function, and has a section of its own (Speed grade
+at 1.1 GHz). All three passed the whole sign-off, and the grade the release
+bars, in ``release-1.1`` from one clean build of commit 109dec9; A0 and B0
+gave exactly the figures of their earlier runs ``signoff-02``, ``eco-01``
+and ``release-1.0`` (records in ``runs/``). The figures below name those
+runs. The IR drop and power rest on SRAM models with a typical view only and
+are estimates. Unless a section says otherwise, everything here holds for A0
+and B0.
 
 Outline and layers
 ------------------
@@ -130,25 +134,38 @@ have a typical view only). On the routed layout the port registers sit within 8.
 clock arrival, and every port path meets its budget at both corners
 (``signoff-02``).
 
-The delivered SDC of each mode stands alone. It needs no script of this
-machine, and gives every port delay against the clock at its port, with the
-layout's mean clock arrival at the registers added to input delays and taken
-from output delays. Max delays use the mean late arrival at the slow corner
-and min delays the mean early arrival at the fast corner, which gives the
-same budgets as the sign-off constraints to within 0.2 ps.
+The delivered SDC is written for each mode and corner
+(``renderer_MODE_CORNER.sdc``, such as ``renderer_func_slow.sdc``), for every
+part. Each file stands alone. It needs no script of this machine, and gives
+every port delay against the clock at its port. The sign-off constraints
+count the port delays from the clock's arrival at one register whose
+arrival is the mean at the registers, and each file adds that register's
+arrival at its own corner to the input delays and takes it from the output
+delays, the late arrival for max delays and the early arrival for min
+delays. A file therefore holds at its own corner only, since the two
+corners' arrivals differ by about 100 ps. Timing the delivered netlist and
+SPEF with each file gives every port's setup and hold slack within 1 ps of
+the sign-off's (``make handoff``, which checks it for every file).
 
-.. list-table:: Mean clock arrival in the delivered SDC (both revisions)
+.. list-table:: Clock arrival in the delivered SDC, late and early (ps)
    :header-rows: 1
 
-   * - Clock
-     - Slow corner, late (max delays)
-     - Fast corner, early (min delays)
-   * - ``core_clk``
-     - 302.0 ps
-     - 164.7 ps
-   * - ``scan_clk``
-     - 301.0 ps
-     - 163.9 ps
+   * - Part, clock
+     - Slow-corner files
+     - Fast-corner files
+   * - A0, ``core_clk`` / ``scan_clk``
+     - 301.6, 259.8 / 300.7, 258.7
+     - 191.6, 165.8 / 190.8, 165.1
+   * - B0, ``core_clk`` / ``scan_clk``
+     - 304.7, 256.7 / 303.8, 255.6
+     - 191.6, 165.6 / 190.9, 164.9
+   * - Speed grade, ``core_clk`` / ``scan_clk``
+     - 304.9, 254.8 / 303.9, 253.7
+     - 188.8, 162.2 / 188.1, 161.5
+
+A0 and B0 have the same clock tree, but the sign-off picks the reference
+register afresh for each layout, so their files differ by up to 3 ps. Each
+file is exact for its own layout (``release-1.1``).
 
 Clocks
 ------
@@ -337,6 +354,117 @@ to M7. The XOR of the two GDS shows no change under M1 (``eco-01``). B0 is
 signed off against the same targets as A0, with its own netlist, parasitics
 and timing views.
 
+Speed grade at 1.1 GHz
+----------------------
+
+The speed grade ``renderer_1g1`` is a drop-in part for a chip that runs its
+renderers at 1.1 GHz. It carries B0's function in a full-layer layout of its
+own, synthesized from the B0 RTL at 909 ps, and takes A0's place on the chip
+with nothing else changed. Its design is in the specification (Renderer
+specification, Speed grade at 1.1 GHz), and the interface specification gives
+the figures that follow the clock (Renderer interface, Speed grade at 1.1
+GHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Speed grade
+   * - Outline
+     - A0's, die 275.616 x 173.88 um
+   * - Pins
+     - A0's positions, layers, shapes and bus order, with both clocks at the
+       southwest corner
+   * - Layers
+     - signals on M1 to M7, A0's power grid with its M9 supply pins
+   * - LEF
+     - equal to A0's (outline, pins and obstructions) by the own comparison
+   * - Ports, cycle for cycle
+     - B0's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
+       after a swath end, B0's credit window and status bit 31
+   * - Core clock
+     - 909 ps (1.1 GHz), ``scan_clk`` at 100 MHz
+   * - Port budgets
+     - 450 ps in and 500 ps out from the mean clock arrival at the
+       registers, with A0's driver and load
+   * - Scan
+     - 16 chains on A0's ports, in an order of its own
+
+The chip can therefore place A0, B0 or the grade at the same site, and only
+its clock changes. The comparator keeps its offset of 4,505 cycles, which is
+4.095 us at 909 ps.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The chip balances the renderers' neighbours against A0's clock arrival, so
+the grade's mean arrival at the registers must be within 5 ps of A0's at
+both corners. The grade's tree, built by A0's hooks, came out 0.8 ps early at
+SS and 3.2 ps early at FF by the sign-off's figures, so its root needed no
+pad. The insertion and skew come from the grade's own clock-tree check on
+its final layout, over every register and macro clock pin, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (``signoff-02``)
+     - Speed grade (``release-1.1``)
+   * - Mean arrival at the registers, SS
+     - 280.6 ps
+     - 279.8 ps
+   * - Mean arrival at the registers, FF
+     - 178.7 ps
+     - 175.5 ps
+   * - Insertion delay and skew, SS
+     - 311.3 ps, 51.9 ps
+     - 326.3 ps, 67.1 ps
+   * - Insertion delay and skew, FF
+     - 200.6 ps, 38.7 ps
+     - 203.3 ps, 46.9 ps
+
+IR drop
+~~~~~~~
+
+The grade has A0's grid and A0's supply pins, and the chip's bumps land on
+its M9 as on A0's, so the whole 2% static-drop budget per rail is again the
+block's. The analysis scales the macro powers with the clock, to 3.3 mW for
+each 256x128 macro and 1.65 mW for each 128x64 macro (47.85 mW for the 21
+macros), with the cells at the activity of the workload run at 909 ps. With
+the same bump model as A0, the drop is 1.06% on VDD and
+1.22% on VSS at a block power of 146.1 mW. These are estimates
+for the same reason as A0's.
+
+Views
+~~~~~
+
+The grade's views are written into a folder of their own
+(``build/handoff/1g1``), with the file names of the revisions' views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Speed grade
+   * - GDS
+     - its own layout in every layer, with the SRAM macros as empty cells,
+       as in A0
+   * - LEF
+     - equal to A0's
+   * - Liberty
+     - its own, slow and fast, each corner in a session of its own
+   * - Netlist
+     - its own final, scanned netlist
+   * - SPEF
+     - its own, slow and fast
+   * - SDC
+     - its own for each mode and corner, the functional mode at 909 ps, with
+       the grade's measured clock arrival in every port delay
+   * - Spare-cell map
+     - its own spare groups and places
+   * - Scan chain order
+     - its own, from its global placement
+
 Hand-off views
 --------------
 
@@ -369,9 +497,10 @@ two GDS.
      - the final layout (the kit has one set of extraction rules, so the two
        are equal)
    * - SDC
-     - ``renderer_func.sdc``, ``renderer_shift.sdc``
-     - the constraints of each mode, with the layout's measured clock
-       arrival in every port delay
+     - ``renderer_func_slow.sdc``, ``renderer_func_fast.sdc``,
+       ``renderer_shift_slow.sdc``, ``renderer_shift_fast.sdc``
+     - the constraints of each mode, with the layout's clock arrival
+       measured at each corner in every port delay
    * - Spare-cell map
      - ``renderer_spares.csv``
      - every spare group and cell with its place (instance, cell, x, y in

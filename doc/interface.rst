@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      - south, at the southwest corner
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz (1.1 GHz in the speed grade)
    * - ``scan_clk``
      - in
      - 1
@@ -527,3 +527,58 @@ stall B0 where A0 needs three. A stall with a beat pushed in every cycle lasts
 at least two cycles, since the push of the cycle in which the compare trips
 keeps the count at the threshold. The latency stays the 4,505 cycles of A0, well within the 36
 line times allowed.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The speed grade ``renderer_1g1`` has B0's ports, stream formats,
+configuration registers, reset, credits and status word, and everything
+above holds for it cycle for cycle. Only the figures that are times change,
+because the core clock runs at 909 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - A0 and B0 (1,000 ps)
+     - Speed grade (909 ps)
+   * - Line time
+     - 128
+     - 128 ns
+     - 116.4 ns
+   * - Latency, continuous stream with ``out_ready`` high
+     - 4,505
+     - 4.505 us
+     - 4.095 us
+   * - Latency limit (36 line times)
+     - 4,608
+     - 4.608 us
+     - 4.189 us
+   * - ``in_ready`` low after a swath end, ``out_ready`` high
+     - 4,504
+     - 4.504 us
+     - 4.094 us
+   * - Throughput within a swath
+     - 4 pixels
+     - 4.0 Gpixel/s
+     - 4.4 Gpixel/s
+   * - Shortest reset
+     - 4
+     - 4 ns
+     - 3.64 ns
+   * - Input delay budget
+     - 
+     - 450 ps
+     - 450 ps
+   * - Output delay budget
+     - 
+     - 500 ps
+     - 500 ps
+
+Counts in cycles stay as they are: the latency and the comparator's offset,
+the drain, the credit table, the reset lengths, and the cycle that a tag-2
+beat in mid-line costs. The port budgets stay in ps against ``core_clk``,
+counted from the mean clock arrival at the registers, so the 91 ps that the
+period loses come off the block's side of every port path. ``scan_clk``
+stays at 100 MHz.

@@ -7,7 +7,8 @@ a density map of a provisional print gives the etch loading, and each output
 pixel is the resist signal plus the loading term, minus the print threshold.
 One renderer serves one sensor swath segment, and the inspector's ASIC holds
 eight copies. The block is hardened flat at 1.0 GHz in ASAP7 and has 21 SRAM
-macros.
+macros. A speed grade at 1.1 GHz carries the function of respin B0 in a
+layout of its own (see Speed grade at 1.1 GHz).
 
 The ports, the stream format, the configuration registers and the outcome of
 malformed input are given in the interface specification (Renderer
@@ -1167,3 +1168,211 @@ the previous status beat or reset.
 A clip in the cycle of a clear cannot be reached from the ports (Renderer
 interface, Respin B0), so the equivalence of the B0 netlist with the B0 RTL is
 what covers it.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The speed grade ``renderer_1g1`` is the renderer for an inspector that scans
+faster. It carries the function of respin B0 with the core clock at 1.1 GHz.
+Its netlist is synthesized at 909 ps from the B0 RTL (the A0 RTL with B0's
+patch) and laid out as a full-layer design of its own by A0's flow and hooks
+in A0's outline, so no ECO is involved. The grade must take A0's place on the
+chip unchanged. At its ports it therefore behaves as B0 does, and at its pins
+it is A0. A0 and B0 rebuild exactly as released whatever the grade needs.
+
+Clock and targets
+~~~~~~~~~~~~~~~~~
+
+Every target of this specification holds for the grade, with the core clock
+at 909 ps. The table gives what changes and what stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Speed grade
+     - A0 and B0
+   * - ``core_clk``
+     - 909 ps (1.1 GHz)
+     - 1,000 ps
+   * - ``scan_clk``
+     - 10 ns (100 MHz)
+     - the same
+   * - Uncertainty, setup and hold
+     - 30 ps, 8 ps
+     - the same
+   * - On-chip variation
+     - 5% (10% on the SRAM macros)
+     - the same
+   * - Input and output delay, from the mean clock arrival at the registers
+     - 450 ps, 500 ps
+     - the same
+   * - Insertion delay and skew, registers and macro clock pins
+     - at most 350 ps and 80 ps
+     - the same
+   * - Mean clock arrival at the registers, SS and FF
+     - A0's, within 5 ps
+     - 280.6 ps and 178.7 ps (A0, ``signoff-02``)
+   * - Starting utilization
+     - 54%, within the own check's 1%
+     - 53.93% (A0)
+   * - SLVT share
+     - at most 25% of cells
+     - 9.08% (A0)
+   * - Macro power for the IR drop, 256x128 and 128x64
+     - 3.3 mW and 1.65 mW
+     - 3 mW and 1.5 mW
+
+The macro powers are the specification's, scaled by 1.1 with the clock. The
+port budgets count from the mean clock arrival at the registers as in A0, and
+the arrival itself must stay within 5 ps of A0's. The chip balances the
+neighbours of every renderer against A0's arrival, and the upstream engine
+and the comparator were given their 450 ps and 500 ps against it. A tree that
+arrives 30 ps late at FF would pass its own sign-off, but an input that
+changes at A0's edge would then miss hold by up to 30 ps on the chip. The
+grade's tree is therefore held to A0's arrival, and its root is padded where
+it comes out early. Built by A0's hooks, it came out 0.8 ps early at SS and
+3.2 ps early at FF, so it has no pad.
+
+Same as B0 at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port behaves cycle for cycle as B0's does (Renderer interface, Respin
+B0), in particular:
+
+* the latency is exactly 4,505 cycles, the comparator's fixed offset
+* ``in_ready`` rises 4,505 edges after the edge that takes a swath's tag-2
+  beat, with ``out_ready`` high
+* ``in_ready`` follows B0's credit window (stall at fewer than two credits)
+* bit 31 of each status beat is B0's saturation flag
+
+No pipeline stage is added. One more register would make the latency 4,506
+cycles and move the margin image by one beat against the comparator's offset,
+even though it stays well within 36 line times.
+
+Same as A0 at the pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps A0's physical plan (see Physical plan):
+
+* the outline, a core of 271.296 x 169.56 um in a die of 275.616 x 173.88 um
+* every pin's position, layer and shape, and the order of the buses, with
+  both clock pins at the southwest corner
+* signals on M1 to M7, and the power grid with its M9 supply pins
+* the place and orientation of all 21 macros
+* the clock-tree structure, rooted at the corner
+* the scan plan (16 chains stitched by location to the same ports) and the
+  spare plan
+
+The grade places and stitches its own cells, so its chain order and its spare
+cells are its own. The spares serve the grade's own later changes.
+
+The pins need a hook of their own. A0's floorplan script, run on the grade's
+netlist, placed 105 of the 125 signal pins elsewhere, because ``place_pins``
+orders the bits of a bus by the netlist's connections. After the power grid,
+``flow/pins_1g1.tcl`` therefore gives every signal pin the layer and shape it
+has in A0's floorplan, and stops on a pin that either netlist lacks. The hook
+before the floorplan keeps only the clock mux untouched, since A0's
+provisions for the ECO (the kept clip nets and the tie cell of the reserved
+status bit) have no object in a netlist that carries B0's function.
+
+Why the clock closes
+~~~~~~~~~~~~~~~~~~~~
+
+Taking 91 ps off the period takes 91 ps off every setup slack, because the
+uncertainty, the derates and the clock arrivals stay as they are. In A0's
+final layout the worst setup path has +72.8 ps at 1,000 ps, so it would have
+-18.2 ps at 909 ps, and every path with less than 91 ps of slack at 1,000 ps
+fails. The worst paths are the along-scan filter's pre-add and first
+coefficient product in one lane (21 and 22 cell levels of full-adder
+ripple), and after them the level-3 weight product in the lanes. The five
+worst fall short by 2 to 19 ps. That is a gap for synthesis, which has room
+in SLVT (A0 uses 9.08% of the 25% allowed), and not for new registers.
+
+Two paths that could worry us keep a wide margin:
+
+* The SRAM read path has 218 ps of access at SS. With the 10% derate of the
+  typical-only view that is about 240 ps, which leaves about 640 ps of the
+  909 ps for the capture logic after the 30 ps uncertainty.
+* B0's stall compare had +410.9 ps of setup slack at 1,000 ps (``eco-01``),
+  so it keeps about 320 ps.
+
+Hold at FF does not depend on the period, so hold repair is the same task as
+in A0.
+
+The utilization bounds how much the cells may grow. A0's floorplan holds
+8,874 um2 of standard cells, spares included, and 15,931 um2 of macros in
+46,001 um2 of core. The own check allows up to 55%, which is 25,300 um2, so
+the cells may grow by about 495 um2 (5.5%) before it fails. Growth of 10%
+from SLVT and upsizing would give 55.9%. Global routing must also still end
+without overflow, which A0 reached only with the read-capture regions under
+the delay store.
+
+The order of work follows from this. Synthesis at 909 ps comes first, with
+SLVT allowed up to the 25% cap, and the worst paths are read there and after
+placement. The cell area may grow only by what those paths need. Only where
+the timing report shows that a path cannot meet 909 ps by synthesis and
+placement does the RTL change, as a patch of the grade's own on top of B0's.
+Such a patch moves logic between existing registers and adds none, and it
+gets its written reason and a review of its own. In the event synthesis at
+909 ps closed every path (``synth-1g1-01``, ``route-1g1-01``), so the grade
+has no patch of its own and its registers are B0's exactly.
+
+.. list-table:: Figures of the grade
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Speed grade
+     - Run
+   * - Cells at synthesis
+     - estimate
+     - 56,147
+     - ``synth-1g1-01``
+   * - Setup slack at synthesis, SS
+     - no negative slack
+     - +2 ps (synthesis's own estimate)
+     - ``synth-1g1-01``
+   * - SLVT share
+     - 25%
+     - 10.45%
+     - ``release-1.1``
+   * - Starting utilization
+     - 54%, within 1%
+     - 54.20%
+     - ``route-1g1-01``
+   * - Cells placed
+     - estimate
+     - 63,357
+     - ``release-1.1``
+   * - Setup slack, SS, final layout
+     - no negative slack
+     - +55.3 ps
+     - ``release-1.1``
+   * - Hold slack, FF, final layout
+     - no negative slack
+     - +10.4 ps
+     - ``release-1.1``
+   * - Mean clock arrival at the registers, SS and FF
+     - 280.6 ps and 178.7 ps, within 5 ps
+     - 279.8 ps, 175.5 ps
+     - ``release-1.1``
+
+Sign-off and bench
+~~~~~~~~~~~~~~~~~~
+
+The grade is signed off as a level of its own, ``renderer_1g1``
+(``signoff/renderer_1g1.toml``), with the grade's locked limits: the clocks
+and port budgets above, the scaled macro powers, signals up to M7 and A0's
+die area of 47,924 um2 as a goal. The functional mode reads the grade's
+constraints at 909 ps, and the shift mode reads A0's. The design file
+(``grade/design.json``) names the B0 sources, which make builds from the
+frozen RTL and B0's patch.
+
+The bench is the locked testbench with the locked B0 patch applied to a copy,
+as for B0, running B0's twelve runs (Respin B0, Tests). The sign-off command
+runs each with the core clock at 909 ps. The bench counts in cycles, so its
+checks of the drain and the credit windows and its latency figure hold
+unchanged. A0's
+cases alone would not serve, because the grade's sticky flag sets bit 31 of
+status beats that A0 expects at 0.
