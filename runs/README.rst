@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, against the
-1,000 ps period, unless the record says otherwise. Each run has a record
+1,000 ps period, unless the record says otherwise; the speed grade's rows
+(``1g1``) are against its 909 ps period. Each run has a record
 beside this file.
 
 .. list-table::
@@ -119,3 +120,63 @@ beside this file.
      - 0
      - 61,437 placed, 0 added
      - 9,352
+   * - ``synth-1g1-01``
+     - e84b01e with eco/rtl.patch (B0), at 909 ps
+     - synthesis
+     - +2 (estimate of synthesis)
+     - not read
+     - not run
+     - n/a
+     - n/a
+     - 56,147
+     - 7,592
+   * - ``route-1g1-01``
+     - the same
+     - GDS
+     - +50.2 (router's extraction)
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 63,357 placed
+     - 9,528
+   * - ``signoff-1g1-01``
+     - the same
+     - whole sign-off, all passed but the first record
+     - +55.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 63,357 placed
+     - 9,528
+   * - ``release-1.1`` (A0)
+     - e84b01e (frozen)
+     - whole sign-off, SIGNOFF PASS
+     - +72.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 61,437 placed
+     - 9,352
+   * - ``release-1.1`` (B0)
+     - e84b01e with eco/rtl.patch
+     - whole sign-off, SIGNOFF PASS
+     - +72.8
+     - 0
+     - +10.1
+     - 0 (incremental)
+     - 0
+     - 61,437 placed, 0 added
+     - 9,352
+   * - ``release-1.1`` (grade)
+     - e84b01e with eco/rtl.patch, at 909 ps
+     - whole sign-off and release bars, SIGNOFF PASS
+     - +55.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 63,357 placed
+     - 9,528

@@ -14,6 +14,21 @@ renderer,setup_slack_ns,0.072767
 renderer,synth_cells,54896
 renderer,timed_endpoints,47268
 renderer,wire_length_um,545379
+renderer_1g1,bench_cycles,43216
+renderer_1g1,bench_latency_line_times,35.1953
+renderer_1g1,bench_pixels_per_lane_cycle,1
+renderer_1g1,cell_area_um2,9528.34
+renderer_1g1,core_area_um2,46000.9
+renderer_1g1,die_area_um2,47924.1
+renderer_1g1,excepted_endpoints,0
+renderer_1g1,exceptions,4
+renderer_1g1,hold_slack_ns,0.0104
+renderer_1g1,period_ns,0.909
+renderer_1g1,power_mw,146.148
+renderer_1g1,setup_slack_ns,0.055286
+renderer_1g1,synth_cells,56126
+renderer_1g1,timed_endpoints,47284
+renderer_1g1,wire_length_um,553068
 renderer_b0,bench_cycles,43216
 renderer_b0,bench_latency_line_times,35.1953
 renderer_b0,bench_pixels_per_lane_cycle,1
