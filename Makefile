@@ -20,6 +20,13 @@ $(FLOW_WORK)/placed.png: $(LAYOUT)/3_place.def flow/picture.tcl
 $(FLOW_WORK)/routed.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_ROUTES=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
+# Congestion map after the clock tree
+.PHONY: congestion-map
+congestion-map: $(FLOW_WORK)/congestion.png
+
+$(FLOW_WORK)/congestion.png: $(LAYOUT)/4_cts.def flow/congestion_map.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/congestion_map.tcl > $(FLOW_WORK)/congestion.log 2>&1
+
 # B0: the nets that the ECO rerouted and the spares that it used
 .PHONY: picture-eco
 picture-eco: $(FLOW_WORK)/eco.png
@@ -66,9 +73,12 @@ power-sources: $(LAYOUT)/6_final.def
 	POWER_DEF=$< POWER_CONFIG=signoff/renderer.toml openroad -exit scripts/power_sources.tcl
 
 # Sign-off: the whole build from a clean checkout, A0, respin B0 by its ECO
-# on A0's routed layout and the speed grade, the sign-off command on each
-# level, then our own checks of all three. Every step runs to the end, and
-# the target fails if any failed.
+# on A0's routed layout, the speed grade and the compact derivative, the
+# sign-off command on each level, then our own checks of all four, the
+# stops of the flow (a stage in a foreign work area, detailed routing after
+# overflow), and the GDS of A0, B0 and the speed grade against release
+# 1.1's per-layer digests. Every step runs to the end, and the target fails
+# if any failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_A0 = signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
@@ -77,15 +87,23 @@ SIGNOFF_B0 = signoff run signoff/renderer_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOF
   -D b0_synth=$(B0_DIR)/synth -D b0_layout=$(B0_LAYOUT) -D a0_layout=$(LAYOUT)
 SIGNOFF_1G1 = signoff run signoff/renderer_1g1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D g1_synth=$(G1_SYNTH) -D g1_layout=$(G1_LAYOUT)
+SIGNOFF_COMPACT = signoff run signoff/renderer_compact.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+  -D compact_synth=$(COMPACT_SYNTH) -D compact_layout=$(COMPACT_LAYOUT)
 .PHONY: signoff checks-b0 checks-1g1
-signoff: views eco-b0 b0-synth gds-1g1
+signoff: views eco-b0 b0-synth gds-1g1 gds-compact
 	@status=0; \
 	$(SIGNOFF_A0) || status=1; \
 	$(SIGNOFF_B0) || status=1; \
 	$(SIGNOFF_1G1) || status=1; \
+	$(SIGNOFF_COMPACT) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-b0 || status=1; \
 	$(MAKE) --no-print-directory -k checks-1g1 || status=1; \
+	$(MAKE) --no-print-directory -k checks-compact || status=1; \
+	$(MAKE) --no-print-directory check-work-area-fails || status=1; \
+	$(MAKE) --no-print-directory check-route-stop-fails || status=1; \
+	$(MAKE) --no-print-directory check-release-gds || status=1; \
+	$(MAKE) --no-print-directory check-release-gds-fails || status=1; \
 	exit $$status
 
 # Own checks of B0: the A0 set on B0's layout, netlist and RTL (the floorplan
@@ -138,10 +156,12 @@ B0_RTL = $(patsubst rtl/%,$(B0_DIR)/rtl/%,$(sort $(wildcard rtl/*.v)))
 .PHONY: b0-sources b0-synth
 b0-sources: $(B0_DIR)/sources.done
 
+# The key is written under a name of its own shell, because make calls that
+# run side by side in CI all check it.
 $(B0_DIR)/sources.key: $(B0_PATCHES) $(wildcard rtl/*.v tb/*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(B0_PATCHES) $(wildcard rtl/*.v tb/*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(B0_PATCHES) $(wildcard rtl/*.v tb/*) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(B0_DIR)/sources.done: $(B0_DIR)/sources.key
 	rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb
@@ -170,7 +190,7 @@ G1_DIR ?= build/1g1
 G1_SYNTH = $(G1_DIR)/synth
 G1_FLOW_WORK = $(CURDIR)/$(G1_DIR)/flow
 G1_LAYOUT = $(G1_FLOW_WORK)/results/asap7/renderer/base
-G1_SETTINGS = SYNTH_DIR=$(G1_SYNTH) FLOW_NETLIST=$(CURDIR)/$(G1_SYNTH)/renderer.v SYNTH_SDC=constraints/renderer_1g1_func.sdc RTL_FILES="$(B0_RTL)" \
+G1_SETTINGS = FLOW_LEVEL=renderer_1g1 SYNTH_DIR=$(G1_SYNTH) FLOW_NETLIST=$(CURDIR)/$(G1_SYNTH)/renderer.v SYNTH_SDC=constraints/renderer_1g1_func.sdc RTL_FILES="$(B0_RTL)" \
   FLOW_WORK=$(G1_FLOW_WORK) FLOW_CONFIG=flow/config_1g1.mk FLOW_GRADE_FILES="$(G1_FLOW_FILES)" \
   FLOW_SDC=$(CURDIR)/constraints/renderer_1g1_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_1g1_func.sdc \
   A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
@@ -257,3 +277,183 @@ equiv-1g1: final-1g1
 .PHONY: power-sources-1g1
 power-sources-1g1: gds-1g1
 	POWER_DEF=$(G1_LAYOUT)/6_final.def POWER_CONFIG=signoff/renderer_1g1.toml openroad -exit scripts/power_sources.tcl
+
+# Compact derivative: the B0 RTL synthesized at 1,000 ps with A0's
+# constraints, laid out in its own outline and floorplan by A0's flow with
+# the derivative's own settings and hooks, in its own work area.
+#
+#   make synth-compact | floorplan-compact | global-place-compact | place-compact
+#        | cts-compact | route-compact | final-compact | eco-hold-compact (gds-compact)
+COMPACT_DIR ?= build/compact
+COMPACT_SYNTH = $(COMPACT_DIR)/synth
+COMPACT_FLOW_WORK = $(CURDIR)/$(COMPACT_DIR)/flow
+COMPACT_BASE = $(COMPACT_FLOW_WORK)/results/asap7/renderer/base
+# The final layout is the hold variant's, after the ECO on the routed layout.
+COMPACT_LAYOUT = $(COMPACT_FLOW_WORK)/results/asap7/renderer/hold
+COMPACT_CONFIG = flow/config_compact.mk
+COMPACT_FLOW_FILES = $(COMPACT_CONFIG) flow/pre_floorplan_compact.tcl flow/outline_compact.tcl flow/floorplan_compact.tcl
+COMPACT_SETTINGS = FLOW_LEVEL=renderer_compact SYNTH_DIR=$(COMPACT_SYNTH) FLOW_NETLIST=$(CURDIR)/$(COMPACT_SYNTH)/renderer.v \
+  SYNTH_SDC=constraints/renderer_func.sdc RTL_FILES="$(B0_RTL)" \
+  FLOW_WORK=$(COMPACT_FLOW_WORK) FLOW_CONFIG=$(COMPACT_CONFIG) FLOW_GRADE_FILES="$(COMPACT_FLOW_FILES)" \
+  FLOW_SDC=$(CURDIR)/constraints/renderer_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_func.sdc
+COMPACT_STAGES = synth floorplan global-place place cts route final eco-hold
+
+# gds-compact is the hold variant's GDS, after the last stage.
+.PHONY: $(addsuffix -compact,$(COMPACT_STAGES)) gds-compact
+$(addsuffix -compact,$(COMPACT_STAGES)): b0-sources
+	$(MAKE) --no-print-directory $(@:-compact=) $(COMPACT_SETTINGS)
+
+gds-compact: eco-hold-compact
+
+# Floorplan targets of the derivative: 64% at the floorplan and two
+# line-bank columns. The check must fail on the derivative's floorplan with
+# one east-column line bank turned and moved against the west column, and
+# with the core clock pin moved off the corner.
+CHECK_FLOORPLAN_COMPACT = CHECK_CONFIG="flow/config.mk $(COMPACT_CONFIG)" CHECK_UTILIZATION=64 CHECK_LINE_COLUMNS=2 \
+  CHECK_CHAINS=$(COMPACT_BASE)/scan_chains.txt openroad -exit scripts/check_floorplan.tcl
+COMPACT_BAD_FLOORPLAN = $(COMPACT_DIR)/bad/floorplan.def
+.PHONY: check-floorplan-compact check-floorplan-global-compact check-floorplan-compact-fails
+check-floorplan-compact: place-compact
+	CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_BASE)/2_floorplan.def $(CHECK_FLOORPLAN_COMPACT)
+	CHECK_STAGE=placed CHECK_DEF=$(COMPACT_BASE)/3_place.def $(CHECK_FLOORPLAN_COMPACT)
+
+check-floorplan-global-compact: global-place-compact
+	CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_BASE)/2_floorplan.def $(CHECK_FLOORPLAN_COMPACT)
+	CHECK_STAGE=global CHECK_DEF=$(COMPACT_BASE)/3_3_place_gp.def $(CHECK_FLOORPLAN_COMPACT)
+
+check-floorplan-compact-fails: floorplan-compact
+	@mkdir -p $(dir $(COMPACT_BAD_FLOORPLAN))
+	CASE_SOURCE=$(COMPACT_BASE)/2_floorplan.def CASE_OUT=$(COMPACT_BAD_FLOORPLAN) \
+	  openroad -exit tests/cases/floorplan_compact_bad.tcl > $(COMPACT_DIR)/bad/case.log 2>&1
+	@CHECK_STAGE=floorplan CHECK_DEF=$(COMPACT_BAD_FLOORPLAN) $(CHECK_FLOORPLAN_COMPACT) > $(COMPACT_DIR)/bad/floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(COMPACT_DIR)/bad/floorplan.log; \
+	  test $$status -ne 0 && grep -q 'FAIL macros line_banks: .*g_bank.*6.*is turned (R90).*less than 14 um of rows to the west column' $(COMPACT_DIR)/bad/floorplan.log \
+	    && grep -q 'FAIL pins:.*core_clk is not at the southwest corner' $(COMPACT_DIR)/bad/floorplan.log
+
+# Pictures of the derivative: floorplan, placement, congestion map after the
+# clock tree, and the final layout with its wires
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > /dev/null
+.PHONY: pictures-compact
+pictures-compact: gds-compact
+	$(MAKE) --no-print-directory congestion-map $(COMPACT_SETTINGS)
+	cp $(COMPACT_FLOW_WORK)/congestion.png $(COMPACT_DIR)/congestion.png
+	PICTURE_DEF=$(COMPACT_BASE)/2_floorplan.def PICTURE_PNG=$(COMPACT_DIR)/floorplan.png $(PICTURE)
+	PICTURE_DEF=$(COMPACT_BASE)/3_place.def PICTURE_PNG=$(COMPACT_DIR)/placed.png $(PICTURE)
+	PICTURE_DEF=$(COMPACT_LAYOUT)/6_final.def PICTURE_PNG=$(COMPACT_DIR)/routed.png PICTURE_ROUTES=1 $(PICTURE)
+
+# Equivalence of the derivative's final netlist with the B0 RTL, with its
+# own synthesis stages as hints
+.PHONY: equiv-compact early-compact power-sources-compact
+equiv-compact: gds-compact
+	$(MAKE) --no-print-directory equiv $(COMPACT_SETTINGS) EQ_NETLIST=$(COMPACT_LAYOUT)/6_final.v EQ_DIR=$(COMPACT_DIR)/equiv_final
+
+early-compact: global-place-compact
+	signoff run signoff/renderer_compact.toml --early $(COMPACT_BASE)/3_3_place_gp.def --out build/signoff/renderer_compact.early
+
+# IR drop sources of the derivative, from its final layout
+power-sources-compact: gds-compact
+	POWER_DEF=$(COMPACT_LAYOUT)/6_final.def POWER_CONFIG=signoff/renderer_compact.toml openroad -exit scripts/power_sources.tcl
+
+# Own checks of the derivative: A0's set on its layout, netlist and the B0
+# RTL, at its own utilization target, with the spares' reach held to
+# credit_low, the one kept net it has; the floorplan targets, which must
+# also fail on a bad floorplan; and the equivalence of its final netlist
+# with the B0 RTL. It is not a drop-in part, so its clock arrival is
+# measured but compared with no reference.
+COMPACT_CHECKS_DIR ?= build/checks_compact
+COMPACT_CHECKS = CHECKS_RESULTS=$(COMPACT_LAYOUT) CHECKS_DIR=$(COMPACT_CHECKS_DIR) FLOW_CONFIG=$(COMPACT_CONFIG) \
+  CHECKS_FLOORPLAN=$(COMPACT_BASE)/2_floorplan.odb CHECKS_CHAINS=$(COMPACT_BASE)/scan_chains.txt \
+  CHECKS_LABEL=compact RTL_FILES="$(B0_RTL)" UTILIZATION_TARGET=64 SPARE_KEPT_NETS='*credit_low'
+.PHONY: checks-compact
+checks-compact: b0-sources gds-compact
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-compact || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-compact-fails || status=1; \
+	$(MAKE) --no-print-directory equiv-compact || status=1; \
+	exit $$status
+
+# Release equality: the GDS of A0, B0 and the speed grade against the
+# per-layer digests of release 1.1's GDS in release/1.1, layer by layer. The
+# layouts are built first. To compare GDS built elsewhere, give
+# RELEASE_GDS_BUILD= with LAYOUT, B0_LAYOUT and G1_LAYOUT.
+#
+#   make check-release-gds        the three GDS against their digests
+#   make check-release-gds-fails  the check must fail on A0's GDS with one M3 shape moved by 1 nm,
+#                                 and name M3 alone
+#   make release-digests          the digests again, from RELEASE_A0_GDS, RELEASE_B0_GDS and RELEASE_1G1_GDS
+RELEASE ?= 1.1
+RELEASE_DIGESTS = release/$(RELEASE)
+RELEASE_CHECK_DIR ?= build/release_gds
+RELEASE_GDS_BUILD ?= gds eco-b0 gds-1g1
+RELEASE_THREADS ?= 2
+GDS_DIGESTS = $(KLAYOUT_PYTHON) scripts/gds_digests.py
+
+# $(call release_compare,part,digest file stem,GDS): the whole table into a
+# report, and on screen every line that is not equal, with the verdict
+release_compare = { $(GDS_DIGESTS) compare --threads $(RELEASE_THREADS) --name $(1) \
+  $(RELEASE_DIGESTS)/$(2).gds.digests $(3) > $(RELEASE_CHECK_DIR)/$(2).rpt; \
+  result=$$?; grep -v ': equal$$' $(RELEASE_CHECK_DIR)/$(2).rpt; test $$result -eq 0; }
+
+.PHONY: check-release-gds check-release-gds-fails release-digests
+check-release-gds: $(RELEASE_GDS_BUILD)
+	@mkdir -p $(RELEASE_CHECK_DIR)
+	@status=0; \
+	$(call release_compare,A0,renderer,$(LAYOUT)/6_final.gds) || status=1; \
+	$(call release_compare,B0,renderer_b0,$(B0_LAYOUT)/6_final.gds) || status=1; \
+	$(call release_compare,grade,renderer_1g1,$(G1_LAYOUT)/6_final.gds) || status=1; \
+	exit $$status
+
+# The bad GDS is written in the recipe, not by a rule of its own, so that a
+# check of GDS built elsewhere never asks for A0's GDS to be rebuilt.
+RELEASE_BAD_GDS = $(RELEASE_CHECK_DIR)/renderer_m3_moved.gds
+check-release-gds-fails: $(filter gds,$(RELEASE_GDS_BUILD))
+	@mkdir -p $(RELEASE_CHECK_DIR)
+	@$(KLAYOUT_PYTHON) tests/cases/gds_shape_moved.py $(LAYOUT)/6_final.gds $(RELEASE_BAD_GDS) --layer 30/0 --move 0.001 0
+	@$(GDS_DIGESTS) compare --threads $(RELEASE_THREADS) --name A0 $(RELEASE_DIGESTS)/renderer.gds.digests \
+	  $(RELEASE_BAD_GDS) > $(RELEASE_CHECK_DIR)/renderer_m3_moved.rpt; \
+	  status=$$?; grep -v ': equal$$' $(RELEASE_CHECK_DIR)/renderer_m3_moved.rpt; \
+	  test $$status -eq 1 \
+	    && grep -qE '^FAIL release_gds: A0 differs from release $(RELEASE) on 1 of [0-9]+ layers: 30/0 M3 drawing \(digest\) \(' \
+	      $(RELEASE_CHECK_DIR)/renderer_m3_moved.rpt \
+	    && test $$(grep -cE ': (changed|added|removed)' $(RELEASE_CHECK_DIR)/renderer_m3_moved.rpt) -eq 1
+
+# Digests of a release's three GDS, each the final GDS of its part from that
+# release's clean build
+RELEASE_A0_GDS ?=
+RELEASE_B0_GDS ?=
+RELEASE_1G1_GDS ?=
+RELEASE_AGAIN = make release-digests RELEASE=$(RELEASE) with RELEASE_A0_GDS, RELEASE_B0_GDS and \
+  RELEASE_1G1_GDS set to the final GDS of the three parts from the release's clean build
+release_digests = $(GDS_DIGESTS) write --threads $(RELEASE_THREADS) --source "$(2) of release $(RELEASE)" \
+  --command "$(RELEASE_AGAIN)" $(1) $(RELEASE_DIGESTS)/$(3).gds.digests
+
+release-digests:
+	@test -n "$(RELEASE_A0_GDS)" -a -n "$(RELEASE_B0_GDS)" -a -n "$(RELEASE_1G1_GDS)" || \
+	  { echo "release-digests: give RELEASE_A0_GDS, RELEASE_B0_GDS and RELEASE_1G1_GDS"; exit 2; }
+	@mkdir -p $(RELEASE_DIGESTS)
+	$(call release_digests,$(RELEASE_A0_GDS),the final GDS of respin A0 (level renderer),renderer)
+	$(call release_digests,$(RELEASE_B0_GDS),the final GDS of respin B0 (level renderer_b0),renderer_b0)
+	$(call release_digests,$(RELEASE_1G1_GDS),the final GDS of the speed grade (level renderer_1g1),renderer_1g1)
+
+# Work-area guard. Both cases must stop before the flow runs: a stage of an
+# A0 work area whose netlist is the grade's, and A0's settings on a work
+# area that the grade owns. The work areas are scratch copies.
+GUARD_WORK = $(CURDIR)/build/guard
+GUARD_LAYOUT = results/asap7/renderer/base
+.PHONY: check-work-area-fails
+check-work-area-fails: $(FLOW_STAMPS)/import.done synth-1g1
+	@rm -rf $(GUARD_WORK)
+	@mkdir -p $(GUARD_WORK)/a0/stamps $(GUARD_WORK)/a0/$(GUARD_LAYOUT) $(GUARD_WORK)/grade
+	@cp -p $(FLOW_STAMPS)/import.key $(FLOW_STAMPS)/import.done $(GUARD_WORK)/a0/stamps/
+	@echo "renderer $(FLOW_NETLIST)" > $(GUARD_WORK)/a0/level
+	@cp $(G1_SYNTH)/renderer.v $(GUARD_WORK)/a0/$(GUARD_LAYOUT)/1_2_yosys.v
+	@echo "renderer_1g1 $(CURDIR)/$(G1_SYNTH)/renderer.v" > $(GUARD_WORK)/grade/level
+	@$(MAKE) --no-print-directory floorplan FLOW_WORK=$(GUARD_WORK)/a0 > $(GUARD_WORK)/a0.log 2>&1; status=$$?; \
+	  grep '^Error: ' $(GUARD_WORK)/a0.log; \
+	  test $$status -ne 0 && grep -q '^Error: the netlist in work area .* is not the one of renderer' $(GUARD_WORK)/a0.log \
+	    && ! grep -q 'do-floorplan' $(GUARD_WORK)/a0.log
+	@$(MAKE) --no-print-directory floorplan FLOW_WORK=$(GUARD_WORK)/grade > $(GUARD_WORK)/grade.log 2>&1; status=$$?; \
+	  grep '^Error: ' $(GUARD_WORK)/grade.log; \
+	  test $$status -ne 0 && grep -q '^Error: work area .* belongs to renderer_1g1' $(GUARD_WORK)/grade.log \
+	    && ! grep -q 'do-1_synth' $(GUARD_WORK)/grade.log

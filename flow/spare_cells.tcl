@@ -85,15 +85,51 @@ set group_area [expr {$::spare_width * double($::spare_row_height) / $dbu / $dbu
 set group_count [expr {int(ceil($share * $cell_area * $growth / (1.0 - $share) / $group_area))}]
 
 # Row pieces wide enough for a group, by row
+# With SPARE_AVOID_REGIONS set, the parts of rows under a placement region
+# are left out, because the placer keeps every cell outside a group out of
+# a region and moves a spare group planned there far away.
 set core [$block getCoreArea]
+set region_boxes {}
+if { [info exists ::env(SPARE_AVOID_REGIONS)] && $::env(SPARE_AVOID_REGIONS) } {
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 set ::spare_rows [dict create]
 set free_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box dx] >= $::spare_width } {
-    set index [expr {([$box yMin] - [$core yMin]) / $::spare_row_height}]
-    dict lappend ::spare_rows $index [list [$box xMin] [$box xMax] [$box yMin] [$row getOrient]]
-    set free_area [expr {$free_area + [$box dx] * double([$box dy])}]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach region_box $region_boxes {
+    lassign $region_box region_left region_bottom region_right region_top
+    if { $region_bottom >= [$box yMax] || $region_top <= [$box yMin] } {
+      continue
+    }
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if { $region_right <= $left || $region_left >= $right } {
+        lappend cut $piece
+        continue
+      }
+      if { $region_left > $left } {
+        lappend cut [list $left $region_left]
+      }
+      if { $region_right < $right } {
+        lappend cut [list $region_right $right]
+      }
+    }
+    set pieces $cut
+  }
+  foreach piece $pieces {
+    lassign $piece left right
+    if { $right - $left >= $::spare_width } {
+      set index [expr {([$box yMin] - [$core yMin]) / $::spare_row_height}]
+      dict lappend ::spare_rows $index [list $left $right [$box yMin] [$row getOrient]]
+      set free_area [expr {$free_area + ($right - $left) * double([$box dy])}]
+    }
   }
 }
 set ::spare_row_last [tcl::mathfunc::max {*}[dict keys $::spare_rows]]

@@ -2,7 +2,11 @@
 #
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF (the layout),
 # CHECK_STAGE (floorplan, global or placed), CHECK_CONFIG (the flow's
-# config.mk) and, after global placement, CHECK_CHAINS (the chain file).
+# settings files, a level's own after the ones it includes) and, after global
+# placement, CHECK_CHAINS (the chain file). A level with its own floorplan
+# gives CHECK_UTILIZATION (percent, default 54) and CHECK_LINE_COLUMNS (1, or
+# 2 for line banks in a west column of four and a column of three east of a
+# strip of rows).
 
 set stage $::env(CHECK_STAGE)
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
@@ -64,9 +68,20 @@ proc source_of { net } {
   return [list NULL 0]
 }
 
-set config [open $::env(CHECK_CONFIG)]
-set settings [read $config]
-close $config
+set settings ""
+foreach name $::env(CHECK_CONFIG) {
+  set config [open $name]
+  append settings [read $config]
+  close $config
+}
+set utilization_target [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 54.0}]
+set line_columns [expr {[info exists ::env(CHECK_LINE_COLUMNS)] ? $::env(CHECK_LINE_COLUMNS) : 1}]
+
+# The last setting of a name counts, as in make.
+proc setting_of { settings pattern } {
+  set values [regexp -all -inline -line $pattern $settings]
+  return [lindex $values end]
+}
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -114,8 +129,8 @@ if { $stage == "floorplan" } {
   set used [expr {[area_of $cells] + $spares + [area_of $macros]}]
   set utilization [expr {100.0 * $used / $core_area}]
   set with_taps [expr {100.0 * ($used + [area_of $taps]) / $core_area}]
-  result utilization [expr {[llength $cells] > 0 && abs($utilization - 54.0) <= 0.5}] \
-    [format "%.2f%% cells, spares and macros over the core (%.2f%% with taps), target 54%%" $utilization $with_taps]
+  result utilization [expr {[llength $cells] > 0 && abs($utilization - $utilization_target) <= 0.5}] \
+    [format "%.2f%% cells, spares and macros over the core (%.2f%% with taps), target %.0f%%" $utilization $with_taps $utilization_target]
 }
 
 # Macros
@@ -127,6 +142,26 @@ set groups {
 set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set track_origin [lindex $m4_tracks 0]
 set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
+
+set halo_x [ord::microns_to_dbu [setting_of $settings {^export MACRO_ROWS_HALO_X = ([0-9.]+)$}]]
+set halo_y [ord::microns_to_dbu [setting_of $settings {^export MACRO_ROWS_HALO_Y = ([0-9.]+)$}]]
+
+# With two line-bank columns, the first four banks by name stand against the
+# west edge, and the right edge of that column sets the other's place.
+set west_banks {}
+set west_right [$core xMin]
+if { $line_columns == 2 } {
+  set names {}
+  foreach inst $macros {
+    if { [string match u_line_bank_ring.* [$inst getName]] } {
+      lappend names [$inst getName]
+    }
+  }
+  set west_banks [lrange [lsort -dictionary $names] 0 3]
+  foreach name $west_banks {
+    set west_right [expr {max($west_right, [[[$block findInst $name] getBBox] xMax])}]
+  }
+}
 
 foreach {group unit master_name count} $groups {
   set found {}
@@ -164,8 +199,14 @@ foreach {group unit master_name count} $groups {
     set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
     switch $group {
       line_banks {
-        if { [$box xMin] != [$core xMin] } {
-          lappend problems "$name is not against the west edge"
+        if { $line_columns == 1 || [lsearch -exact $west_banks $name] >= 0 } {
+          if { [$box xMin] != [$core xMin] } {
+            lappend problems "$name is not against the west edge"
+          }
+        } elseif { [$box xMin] - $west_right < 2 * $halo_x + [ord::microns_to_dbu 14.0] } {
+          lappend problems "$name leaves less than 14 um of rows to the west column"
+        } elseif { [$box xMin] - $west_right > 2 * $halo_x + [ord::microns_to_dbu 20.0] } {
+          lappend problems "$name is not in the column beside the west one"
         }
         if { $pin_x < $centre_x } {
           lappend problems "$name has its pins facing west"
@@ -206,10 +247,6 @@ result "macro overlaps" [expr {[llength $overlaps] == 0}] "[llength $overlaps] [
 # Rows and keep-outs
 # Rows keep a halo from every macro, and a piece of row beside a macro is
 # at least 14 um wide, so that it gets taps.
-regexp -line {^export MACRO_ROWS_HALO_X = ([0-9.]+)$} $settings -> halo_x
-regexp -line {^export MACRO_ROWS_HALO_Y = ([0-9.]+)$} $settings -> halo_y
-set halo_x [ord::microns_to_dbu $halo_x]
-set halo_y [ord::microns_to_dbu $halo_y]
 set short 0
 set in_halo 0
 foreach row [$block getRows] {
@@ -297,8 +334,8 @@ result pins [expr {[llength $misplaced] == 0}] \
   "[llength [$block getBTerms]] ports [join [lrange $misplaced 0 9] {; }]"
 
 # Routing layers
-set layers_ok [expr {[regexp -line {^export MAX_ROUTING_LAYER = M7$} $settings]
-                     && [regexp -line {^export MIN_ROUTING_LAYER = M[12]$} $settings]}]
+set layers_ok [expr {[setting_of $settings {^export MAX_ROUTING_LAYER = (M[0-9])$}] == "M7"
+                     && [lsearch {M1 M2} [setting_of $settings {^export MIN_ROUTING_LAYER = (M[0-9])$}]] >= 0}]
 set high_wires 0
 foreach net [$block getNets] {
   if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
