@@ -19,11 +19,16 @@ CI_G1 = G1_DIR=$(CI_RELATIVE)/1g1
 CI_G1_LAYOUT = $(CURDIR)/$(CI_RELATIVE)/1g1/flow/results/asap7/renderer/base
 CI_SIGNOFF_G1 = signoff run signoff/renderer_1g1.toml -j $(CI_THREADS)
 
-# The function checks and the layout run side by side, each with
-# CI_THREADS threads. Every step that needs the B0 sources comes after the
-# first group, which makes them, and every later make call that could remake
-# them stands in the layout group, so that no two calls write them at once.
-.PHONY: ci ci-placed-netlist ci-flow-1g1 ci-equiv-1g1
+# Compact derivative
+CI_COMPACT = COMPACT_DIR=$(CI_RELATIVE)/compact
+CI_COMPACT_LAYOUT = $(CURDIR)/$(CI_RELATIVE)/compact/flow/results/asap7/renderer/base
+CI_SIGNOFF_COMPACT = signoff run signoff/renderer_compact.toml -j $(CI_THREADS)
+
+# The function checks, the layout of A0 and the grade, and the layout of the
+# derivative run side by side, each with CI_THREADS threads. Every step that
+# needs the B0 sources comes after the first group, which makes them, and
+# no later step remakes them, so that no two calls write them at once.
+.PHONY: ci ci-placed-netlist ci-flow-1g1 ci-equiv-1g1 ci-flow-compact ci-equiv-compact
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
@@ -37,6 +42,7 @@ ci:
 	  "occupancy assertion fires on a broken buffer" "$(MAKE) --no-print-directory check-occupancy-fails RANDOM_START_DIR=$(CI_DIR)/random_start" \
 	  "respin B0 sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF_B0) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_b0" \
 	  "grade sign-off: lock, design, bench at 909 ps, coverage, mutants" "$(CI_SIGNOFF_G1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_1g1" \
+	  "derivative sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF_COMPACT) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_compact" \
 	  -- \
 	  "flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow $(CI_FLOW) $(CI_THREAD_SETTINGS)" \
 	  "floorplan check fails on a bad floorplan" "$(MAKE) --no-print-directory check-floorplan-fails $(CI_FLOW)" \
@@ -46,7 +52,14 @@ ci:
 	  "grade synthesis at 909 ps" "$(MAKE) --no-print-directory synth-1g1 $(CI_G1) $(CI_THREAD_SETTINGS)" \
 	  "grade flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow-1g1 $(CI_FLOW) $(CI_G1) $(CI_THREAD_SETTINGS)" \
 	  "grade equivalence of the placed netlist with the B0 RTL" "$(MAKE) --no-print-directory ci-equiv-1g1 $(CI_G1) $(CI_THREAD_SETTINGS) EQ_DIR=$(CI_DIR)/eqcheck_1g1" \
-	  "grade early sign-off on the placed layout" "$(CI_SIGNOFF_G1) --early $(CI_G1_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_1g1"
+	  "grade early sign-off on the placed layout" "$(CI_SIGNOFF_G1) --early $(CI_G1_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_1g1" \
+	  -- \
+	  "detailed routing stops after a global route with overflow" "$(MAKE) --no-print-directory check-route-stop-fails" \
+	  "derivative synthesis" "$(MAKE) --no-print-directory synth-compact $(CI_COMPACT) $(CI_THREAD_SETTINGS)" \
+	  "derivative flow through global placement with its floorplan check" "$(MAKE) --no-print-directory ci-flow-compact $(CI_COMPACT) $(CI_THREAD_SETTINGS)" \
+	  "derivative floorplan check fails on a bad floorplan" "$(MAKE) --no-print-directory check-floorplan-compact-fails $(CI_COMPACT) $(CI_THREAD_SETTINGS)" \
+	  "derivative equivalence of the placed netlist with the B0 RTL" "$(MAKE) --no-print-directory ci-equiv-compact $(CI_COMPACT) $(CI_THREAD_SETTINGS) EQ_DIR=$(CI_DIR)/eqcheck_compact" \
+	  "derivative early sign-off on the placed layout" "$(CI_SIGNOFF_COMPACT) --early $(CI_COMPACT_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_compact"
 
 ci-placed-netlist: $(FLOW_WORK)/stamps/global_place.done
 	ODB_FILE=$(LAYOUT)/3_3_place_gp.odb VERILOG_FILE=$(LAYOUT)/3_3_place_gp.v \
@@ -60,3 +73,10 @@ ci-flow-1g1:
 
 ci-equiv-1g1:
 	$(MAKE) --no-print-directory ci-placed-netlist equiv $(G1_SETTINGS) EQ_NETLIST=$(G1_LAYOUT)/3_3_place_gp.v
+
+ci-flow-compact:
+	$(MAKE) --no-print-directory flow-checks $(COMPACT_SETTINGS)
+	$(MAKE) --no-print-directory check-floorplan-global-compact
+
+ci-equiv-compact:
+	$(MAKE) --no-print-directory ci-placed-netlist equiv $(COMPACT_SETTINGS) EQ_NETLIST=$(COMPACT_BASE)/3_3_place_gp.v

@@ -94,3 +94,40 @@ equiv-b0: $(B0_LAYOUT)/6_final.v
 	python3 tools/eco_hints.py $(SYNTH_DIR)/stages $(B0_HINTS)/stages $(B0_LAYOUT)/eco_b0_spares.csv
 	@$(MAKE) --no-print-directory equiv SYNTH_DIR=$(B0_HINTS) EQ_NETLIST=$(B0_LAYOUT)/6_final.v \
 	  EQ_DIR=$(B0_EQ_DIR) RTL_FILES="$(B0_RTL)"
+
+# Hold repair by ECO on the routed layout of a full-layer part, into the
+# variant hold of its work area, then the final report and GDS of that
+# variant. The compact derivative's final layout comes from here.
+#
+#   make eco-hold        the variant's 6_final.odb, .def, .v, .spef and .gds
+
+HOLD_VARIANT = hold
+HOLD_LAYOUT = $(FLOW_WORK)/results/asap7/renderer/$(HOLD_VARIANT)
+
+$(eval $(call b0_key,hold_eco,$(LAYOUT)/6_final.odb $(LAYOUT)/6_final.sdc flow/eco_hold.tcl flow/config.mk $(FLOW_GRADE_FILES) flow/parasitics.tcl flow/global_route_pre.tcl,))
+$(eval $(call b0_key,hold_final,,hold_eco))
+
+$(B0_STAMPS)/hold_eco.done: $(B0_STAMPS)/hold_eco.key
+	$(flow_guard)
+	mkdir -p $(HOLD_LAYOUT)
+	ECO_START=$(abspath $(LAYOUT)/6_final.odb) ECO_START_SDC=$(abspath $(LAYOUT)/6_final.sdc) \
+	  $(call flow_run,flow/eco_hold.tcl,eco_hold) FLOW_VARIANT=$(HOLD_VARIANT)
+	cp $(LAYOUT)/6_final.sdc $(HOLD_LAYOUT)/6_1_fill.sdc
+	touch $@
+
+$(B0_STAMPS)/hold_final.done: $(B0_STAMPS)/hold_final.key $(B0_STAMPS)/hold_eco.done
+	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) do-6_report
+	cp $(HOLD_LAYOUT)/6_1_fill.sdc $(HOLD_LAYOUT)/6_final.sdc
+	touch $@
+
+$(HOLD_LAYOUT)/6_final.odb $(HOLD_LAYOUT)/6_final.def $(HOLD_LAYOUT)/6_final.v $(HOLD_LAYOUT)/6_final.spef: $(B0_STAMPS)/hold_final.done
+
+$(HOLD_LAYOUT)/6_1_merged.gds: $(B0_STAMPS)/hold_final.done
+	$(ORFS) FLOW_VARIANT=$(HOLD_VARIANT) do-gds
+	rm -f $(HOLD_LAYOUT)/6_final.gds
+
+$(HOLD_LAYOUT)/6_final.gds: $(HOLD_LAYOUT)/6_1_merged.gds $(HOLD_LAYOUT)/6_final.def scripts/final_gds.py scripts/kit_layer_map.py
+	$(call final_gds,$<,$(HOLD_LAYOUT)/6_final.def)
+
+.PHONY: eco-hold
+eco-hold: $(HOLD_LAYOUT)/6_final.gds

@@ -17,9 +17,9 @@ FLOW_SDC ?= $(CURDIR)/constraints/renderer_flow.sdc
 TIMING_SDC ?= $(CURDIR)/constraints/renderer_func.sdc
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_THREADS ?= 8
-# A speed grade gives its own settings file, which includes the base one,
-# and lists it with its own hooks in FLOW_GRADE_FILES, so that a change of
-# any of them reruns every stage.
+# A speed grade or a derivative gives its own settings file, which includes
+# the base one, and lists it with its own hooks in FLOW_GRADE_FILES, so that
+# a change of any of them reruns every stage.
 FLOW_CONFIG ?= flow/config.mk
 FLOW_GRADE_FILES ?=
 VIEWS_DIR ?= build/views
@@ -64,25 +64,50 @@ $(eval $(call flow_key,cts,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl,deta
 $(eval $(call flow_key,route,flow/global_route_pre.tcl,cts))
 $(eval $(call flow_key,final,,route))
 
+# Work area of one level
+# A work area belongs to the level that first imported a netlist into it,
+# and a record there names that level and its netlist. Before another
+# level's settings overwrote the speed grade's work area with A0's netlist;
+# now the import stops when the record names another level or netlist, and
+# every later stage stops when the netlist in the work area differs in
+# content from its level's own.
+FLOW_LEVEL ?= renderer
+FLOW_RECORD = $(FLOW_WORK)/level
+
+define flow_guard_import
+	@if [ -f $(FLOW_RECORD) ] && [ "$$(cat $(FLOW_RECORD))" != "$(FLOW_LEVEL) $(FLOW_NETLIST)" ]; then \
+	  echo "Error: work area $(FLOW_WORK) belongs to $$(cat $(FLOW_RECORD)), not to $(FLOW_LEVEL) $(FLOW_NETLIST)"; exit 1; fi
+endef
+
+define flow_guard
+	@if ! cmp -s $(LAYOUT)/1_2_yosys.v $(FLOW_NETLIST); then \
+	  echo "Error: the netlist in work area $(FLOW_WORK) is not the one of $(FLOW_LEVEL) ($(FLOW_NETLIST))"; exit 1; fi
+endef
+
 # Netlist and constraints into the flow's first database
 $(FLOW_STAMPS)/import.done: $(FLOW_STAMPS)/import.key
+	$(flow_guard_import)
 	mkdir -p $(LAYOUT)
 	cp $(FLOW_NETLIST) $(LAYOUT)/1_2_yosys.v
 	cp $(FLOW_SDC) $(LAYOUT)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
+	echo "$(FLOW_LEVEL) $(FLOW_NETLIST)" > $(FLOW_RECORD)
 	touch $@
 
 $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.key $(FLOW_STAMPS)/import.done
+	$(flow_guard)
 	$(ORFS) do-floorplan
 	$(call flow_def,2_floorplan)
 	touch $@
 
 $(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/global_place.key $(FLOW_STAMPS)/floorplan.done
+	$(flow_guard)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call flow_def,3_3_place_gp)
 	touch $@
 
 $(FLOW_STAMPS)/detail_place.done: $(FLOW_STAMPS)/detail_place.key $(FLOW_STAMPS)/global_place.done
+	$(flow_guard)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call flow_def,3_place)
 	TIMING_SDC=$(TIMING_SDC) $(call flow_run,flow/place_timing.tcl,3_place_timing)
@@ -91,19 +116,36 @@ $(FLOW_STAMPS)/detail_place.done: $(FLOW_STAMPS)/detail_place.key $(FLOW_STAMPS)
 # The builder may leave skew on purpose where it pays, and the repair after
 # the tree may change the tree; both stay within the specification's 80 ps.
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key $(FLOW_STAMPS)/detail_place.done
+	$(flow_guard)
 	$(ORFS) do-4_1_cts do-4_cts
 	STAGE_ODB=4_cts STAGE_PARASITICS=placement TIMING_SDC=$(TIMING_SDC) \
 	  $(call flow_run,flow/stage_timing.tcl,4_cts_timing)
 	touch $@
 
+# Detailed routing starts only from a global route without overflow, which
+# the last congestion table of its log shows. A log without one fails too.
+grt_overflow_check = overflow=$$(grep -E '^Total +[0-9]+' $(1) | tail -1 | awk '{ print $$NF }'); \
+  if [ "$$overflow" != 0 ]; then \
+    echo "Error: global routing ends with '$$overflow' gcell edges over capacity, so detailed routing does not start"; exit 1; fi
+
+# The stop must act on route-compact-01's log, which ended with overflow.
+.PHONY: check-route-stop-fails
+check-route-stop-fails:
+	@if ( $(call grt_overflow_check,tools/grt_overflow.log) ); then \
+	  echo "FAIL route stop: detailed routing would start after the overflow of tools/grt_overflow.log"; exit 1; \
+	else echo "PASS route stop: it stops on tools/grt_overflow.log"; fi
+
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/cts.done
+	$(flow_guard)
 	$(ORFS) do-5_1_grt
 	STAGE_ODB=5_1_grt STAGE_PARASITICS=global_routing TIMING_SDC=$(TIMING_SDC) \
 	  $(call flow_run,flow/stage_timing.tcl,5_1_grt_timing)
+	@$(call grt_overflow_check,$(LAYOUT_LOGS)/5_1_grt.log)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
+	$(flow_guard)
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	STAGE_ODB=6_final STAGE_PARASITICS=extracted TIMING_SDC=$(TIMING_SDC) \
 	  $(call flow_run,flow/stage_timing.tcl,6_final_timing)
@@ -125,6 +167,8 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/6_1_merged.gds $(LAYOUT)/6_final.def scripts/fi
 $(LAYOUT)/2_floorplan.def: $(FLOW_STAMPS)/floorplan.done
 $(LAYOUT)/3_3_place_gp.def: $(FLOW_STAMPS)/global_place.done
 $(LAYOUT)/3_place.def: $(FLOW_STAMPS)/detail_place.done
+$(LAYOUT)/4_cts.def: $(FLOW_STAMPS)/cts.done
+	$(call flow_def,4_cts)
 $(LAYOUT)/6_final.def $(LAYOUT)/6_final.v $(LAYOUT)/6_final.odb $(LAYOUT)/6_final.spef: $(FLOW_STAMPS)/final.done
 
 .PHONY: floorplan global-place place cts route final gds flow-checks
