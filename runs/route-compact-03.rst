@@ -1,5 +1,5 @@
 route-compact-03: narrow line capture regions, spares off the regions, hold ECO
-==============================================================================
+===============================================================================
 
 ``route-compact-02`` with two fixes for its spare check, and a hold repair on
 the routed layout. This is the derivative's layout as ``make`` builds it.
