@@ -344,3 +344,158 @@ drains. Credit windows are opened by ``b0_credits`` alone.
        every signal pin with the layer and shape it has in A0's floorplan,
        and stops on a pin that either netlist lacks.
      - Own comparison of the grade's LEF with A0's (``release-1.1``).
+
+Compact derivative
+------------------
+
+The plan of the compact derivative ``renderer_compact`` (Renderer
+specification, Compact derivative) was reviewed in the same way by one
+reviewer who had the requirements, that plan and the released figures.
+Cases CD-5 to CD-8 were found while laying out the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - The first outline broke its own ceiling. A core of 249.7 x 156.1 um
+       with A0's margin of 2.16 um gives a die of 254.02 x 160.42 um, or
+       40,750 um2, over the 40,735 um2 allowed, and even the nearest whole
+       rows (578) give 40,739 um2. A floorplan at that size would have been
+       frozen over its limit.
+     - medium
+     - A core of 577 rows by 4,616 sites (249.264 x 155.79 um) in a die of
+       253.584 x 160.11 um, 40,601 um2, at 63.87%. It is also the largest
+       core at 1.6:1 under the ceiling, so an overflow is fixed inside it.
+     - Sign-off goal ``die_area_um2`` (at most 40,735 um2) on
+       ``renderer_compact``, and the own utilization check at 64% within 1%
+       (``make checks-compact``).
+   * - CD-2
+     - The plan put the rows at about 21,000 um2. Rows stop at the macro
+       halos and the 8 um pin channels hold none, so they cover about
+       17,500 to 18,000 um2, a fill of 0.49 at global placement and 0.53 at
+       the end (A0: 0.37). A density of 0.45 lies below the fill, and the
+       placer stops.
+     - medium
+     - The derivative sets its own placement density of 0.55, derived from
+       the row area in its settings, and its setup is judged at placement.
+       The rows came out at 17,746 um2, a fill of 0.495.
+     - Placement figures of ``route-compact-01`` to ``-03``: fill 0.495,
+       density 0.55, setup at placement +75.1, +38.7 and +59.8 ps.
+   * - CD-3
+     - Both line-bank arrangements in the plan broke the pin rule. Back to
+       back, the west column's pins face the die edge. Facing a shared 8 um
+       channel with no rows, the east column's pins face west, and the
+       capture of all seven banks sits outside the channel, so 448 read
+       nets cross the east column on M6, as in A0's overflow in
+       ``route-01``.
+     - low
+     - Both columns mirrored with their pins east, and a strip of rows
+       14.58 um wide between them for the west column's capture. About 320
+       nets cross the east column on M6, against about 930 free tracks.
+     - Floorplan check with two columns (orientation, pins facing east,
+       west column against the edge, the strip, pin sides), and no overflow
+       at the end of global routing, with the congestion map
+       (``make congestion-map``) in ``route-compact-02``.
+   * - CD-4
+     - Nothing showed that the speed grade stays as released. The
+       derivative had to change what the grade also runs (the outline, the
+       floorplan script that stops on a core under 164.16 um, the placement
+       density in A0's settings), and the XOR against the release covered
+       A0 and B0 alone, by hand. An edit that acts only on a B0 netlist
+       would change the grade with every check passing.
+     - medium
+     - Every setting and hook of the derivative stands in files of its own,
+       and the shared scripts act on the released parts as before. The GDS
+       of A0, B0 and the grade are compared layer by layer with release
+       1.1's, from the clean checkout.
+     - ``make signoff``: ``make check-release-gds`` compares the three GDS
+       with the per-layer digests of release 1.1's GDS in ``release/1.1``,
+       and ``make check-release-gds-fails`` must fail on A0's GDS with one
+       M3 shape moved by 1 nm, naming M3 alone.
+   * - CD-5
+     - With the capture regions under the delay-store pin channels filled
+       at 0.5, near the placement density, they were 5 to 10 um high, and
+       global routing ended with 8 gcell edges over capacity, horizontal,
+       at x = 180 and 208 um and y = 60 to 67 um, right of and inside the
+       capture regions (``route-compact-01``).
+     - medium
+     - The regions are filled at A0's 0.35 and reach 7.3 to 14.6 um down
+       into the 48.6 um strip.
+     - No overflow at the end of global routing in ``route-compact-02``,
+       which the route stage now requires (CD-6).
+   * - CD-6
+     - Detailed routing started even when global routing ended with
+       overflow. ``route-compact-01`` went on to detailed routing with 8
+       edges over capacity, so a layout that the specification does not
+       allow could reach GDS, and its time was lost.
+     - low
+     - The route stage stops before detailed routing when the last total of
+       global routing shows any gcell edge over capacity.
+     - The stop in the route stage of every level, which
+       ``route-compact-02`` passed with 0, and ``make
+       check-route-stop-fails`` (in CI and ``make signoff``), which must
+       stop on the congestion table of ``route-compact-01``'s log.
+   * - CD-7
+     - A make call with another level's settings could overwrite a work
+       area. With A0's settings, the grade's work area was overwritten with
+       A0's netlist, and nothing would have stopped a later stage of the
+       grade from running on it.
+     - medium
+     - A record in each work area names its level and netlist. The import
+       stops when the record names another level or netlist, and every
+       later stage stops when the work area's netlist differs in content
+       from its level's own.
+     - ``make check-work-area-fails`` in ``make signoff``: a stage of an A0
+       work area that holds the grade's netlist, and A0's settings on the
+       grade's work area, must both stop before the flow runs.
+   * - CD-8
+     - The floorplan check knew only A0's utilization target (54%) and
+       A0's line-bank rule (every bank against the west edge), so it would
+       fail the derivative's correct floorplan, or pass one with the
+       columns wrong once those rules were loosened.
+     - low
+     - The check takes the target (``CHECK_UTILIZATION``, 64 for the
+       derivative) and the number of line-bank columns
+       (``CHECK_LINE_COLUMNS``, 2). With two, the first four banks by name
+       must stand against the west edge, and the others 14 to 20 um of rows
+       plus halos east of them, all with their pins east.
+     - ``make check-floorplan-compact``, and
+       ``make check-floorplan-compact-fails`` (in CI and
+       ``make checks-compact``): the derivative's floorplan with bank 6
+       turned and moved 2 um from the west column, and ``core_clk`` off the
+       corner, must fail on both.
+   * - CD-9
+     - One placement region over the whole strip between the line-bank
+       columns held the west column's capture, 141.7 um2 in about
+       1,360 um2 of rows. The placer keeps every cell outside a region's
+       group out of the region, so the spare groups planned in the strip
+       were moved 15 to 36 um east across the east column, and the west
+       banks' hold registers were left 33.5 um from the nearest group
+       (``route-compact-02``).
+     - medium
+     - One region a west bank, against its pins and as high as the bank,
+       4.6 um wide (its cells at 0.35). The derivative's settings set
+       ``SPARE_AVOID_REGIONS``, so its spare groups are planned outside every
+       region; without it the spare script plans as before.
+     - Own spare check on ``route-compact-03``: farthest flop 18.2 um.
+       The release-equality check shows A0's and the grade's layouts
+       unchanged.
+   * - CD-10
+     - Detailed routing left two scan-in ports' first flops 0.6 ps (the
+       flow's report) and -2.2 ps (extracted again) from hold at FF, after
+       the last hold repair at global routing had left them above the
+       flow's 10 ps margin (``route-compact-03``). No stage after detailed
+       routing repairs hold.
+     - medium
+     - A scripted ECO stage on the routed database (``flow/eco_hold.tcl``)
+       extracts it and puts a buffer in front of every endpoint under the
+       margin, with every other cell locked, and routes the touched nets
+       again, until the margin holds.
+     - ``route-compact-03``: three buffers, hold +10.7 ps by the stage's
+       own extraction, +10.3 ps at sign-off.

@@ -21,7 +21,9 @@ gave exactly the figures of their earlier runs ``signoff-02``, ``eco-01``
 and ``release-1.0`` (records in ``runs/``). The figures below name those
 runs. The IR drop and power rest on SRAM models with a typical view only and
 are estimates. Unless a section says otherwise, everything here holds for A0
-and B0.
+and B0. A fourth part, the compact derivative ``renderer_compact``, carries
+B0's function in a smaller outline as a new hard macro, not a drop-in, and
+has a section of its own (Compact derivative).
 
 Outline and layers
 ------------------
@@ -166,6 +168,31 @@ the sign-off's (``make handoff``, which checks it for every file).
 A0 and B0 have the same clock tree, but the sign-off picks the reference
 register afresh for each layout, so their files differ by up to 3 ps. Each
 file is exact for its own layout (``release-1.1``).
+
+The Liberty views are written for each mode and corner too
+(``renderer_MODE_CORNER.lib``, such as ``renderer_shift_fast.lib``), so the
+chip also has a timing model of scan shift. Each view is written by the
+sign-off's timer (OpenROAD) from the delivered netlist, SPEF and SDC of its
+mode and corner, with the sign-off's libraries of that corner, one corner a
+session. The port drivers are taken out of the constraints, since the model
+would count them into every arc, and the slew that each driver gives its
+port is measured first and set on the port instead. The model alone was
+11 to 30 ps optimistic on input setup and hold at SS, since it drops the
+derates, and up to 39 ps on output hold, since one table cannot give both
+the late and the early delay of an output. Each arc is therefore moved by
+what the view, timed alone, misses against the flat timing of the block
+with the same SDC, and each view comes with a second file for early paths
+(``renderer_MODE_CORNER_min.lib``), which must be read with it
+(``read_liberty -min``); read alone, the view shows hold at the outputs up
+to 40 ps better than it is. Check arcs carry the block's 5% derates, and
+delay tables carry none, so the chip's derates act on them. The views hold
+for the SDC's driver (``BUFx4_ASAP7_75t_R``) and its 5 fF load. Timing the
+block through each view alone, with the delivered SDC of the same mode and
+corner, gives every port's worst setup and hold slack within 2 ps of the
+sign-off's, and ``make handoff`` checks it for every view (within 0.11 ps
+on the release-1.1 layouts of A0, B0 and the grade). Where the sign-off
+keeps no path of its own for a port, the check compares with the flat
+timing instead. As with the SDC, a view holds at its own corner only.
 
 Clocks
 ------
@@ -452,7 +479,7 @@ The grade's views are written into a folder of their own
    * - LEF
      - equal to A0's
    * - Liberty
-     - its own, slow and fast, each corner in a session of its own
+     - its own, for each mode and corner, as A0's
    * - Netlist
      - its own final, scanned netlist
    * - SPEF
@@ -465,12 +492,147 @@ The grade's views are written into a folder of their own
    * - Scan chain order
      - its own, from its global placement
 
+Compact derivative
+------------------
+
+The compact derivative ``renderer_compact`` is a new part for a version of
+the ASIC that gives each of its eight renderers less area. It carries B0's
+function at 1.0 GHz in a full-layer layout of its own, synthesized from the
+B0 RTL, in a smaller outline with pin positions of its own. It is not a
+drop-in for A0's site, so the chip places it as a macro of its own, from its
+own LEF. Its design is in the specification (Renderer specification, Compact
+derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+   * - Outline
+     - core 249.264 x 155.79 um in a die of 253.584 x 160.11 um
+       (40,601 um2, 84.7% of A0's), eight rows of margin on every side
+   * - Placement on the chip
+     - unrotated, as A0, with the west edge toward the aerial-image engine
+       and the southwest corner at the end of the clock spine
+   * - Pins
+     - A0's edges, order and layers, at positions of its own
+   * - Layers
+     - signals on M1 to M7, A0's grid plan with its M9 straps as supply
+       pins
+   * - Ports, cycle for cycle
+     - B0's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
+       after a swath end, B0's credit window and status bit 31
+   * - Core clock
+     - 1,000 ps (1.0 GHz), ``scan_clk`` at 100 MHz
+   * - Port budgets
+     - 450 ps in and 500 ps out from the mean clock arrival at its own
+       registers, with A0's driver and load
+   * - Scan
+     - 16 chains on A0's ports, in an order of its own
+
+The comparator keeps its offset of 4,505 cycles, and the upstream engine and
+the comparator see the same handshakes as with B0.
+
+Pins
+~~~~
+
+``core_clk``, ``scan_clk`` and ``rst_n`` sit in that order on the south
+edge, 2 to 8 um from the west end of the core. ``in_*`` are on the west edge
+and ``out_*`` on the east edge below the delay-store macros, both on M6.
+``test_mode``, ``scan_en`` and the scan pins run along the south edge on M5
+from 10 um east of the west end, with the pins of chains 14 and 15 east of
+the pyramid banks. The positions follow from the shorter edges and are given
+by the derivative's LEF (``renderer.lef`` in
+``build/handoff/compact``). In the final layout (``route-compact-03``) the
+input pins lie between y = 33.3 and 49.9 um and the output pins between
+y = 48.1 and 55.7 um.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The derivative is not a drop-in, so its clock arrival is not tied to A0's.
+The chip balances the derivative's neighbours against its own mean arrival
+at the registers, and its port budgets count from that arrival, as A0's do
+from A0's. The insertion and skew come from the own clock-tree check on the
+final layout, over every register and macro clock pin, in both modes. The
+delivered SDC of each mode and corner counts the port delays from the
+derivative's own arrival (see Port timing budgets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Compact derivative (``release-1.2``)
+   * - Mean arrival at the registers, SS
+     - its own
+     - 278.8 ps
+   * - Mean arrival at the registers, FF
+     - its own
+     - 174.6 ps
+   * - Insertion delay and skew, SS
+     - 350 ps, 80 ps
+     - 322.8 ps, 65.0 ps
+   * - Insertion delay and skew, FF
+     - 350 ps, 80 ps
+     - 204.7 ps, 44.2 ps
+
+Before sign-off, the router's own report on ``route-compact-03`` gave 285.9
+to 297.8 ps of latency and 11.9 ps of skew at the slow corner, over the
+registers alone.
+
+IR drop
+~~~~~~~
+
+The chip's bumps land on the derivative's M9 straps as on A0's, so the whole
+2% static-drop budget per rail belongs to the block. The analysis takes the
+specification's 3 mW for each 256x128 macro and 1.5 mW for each 128x64
+macro (43.5 mW for the 21 macros), with the cells at the activity of the
+workload run at 1,000 ps, and A0's bump model of 16 um pads on a 50 um grid.
+On the smaller die that model gives 45 VDD pad contacts on the straps,
+against 64 on A0. The drop is 1.34% on VDD and
+1.15% on VSS at a block power of 132.5 mW. These are
+estimates for the same reason as A0's, and the chip's bump map must be at
+least as dense as the model for them to hold.
+
+Views
+~~~~~
+
+The derivative's views are written into a folder of their own
+(``build/handoff/compact``), with the file names of the other parts' views
+(see Hand-off views) but for the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Compact derivative
+   * - GDS
+     - its own layout in every layer, with the SRAM macros as empty cells,
+       as in A0
+   * - LEF
+     - its own outline, pins and obstructions (``renderer.lef``)
+   * - Liberty
+     - its own, for each mode and corner, as A0's
+   * - Netlist
+     - its own final, scanned netlist
+   * - SPEF
+     - its own, slow and fast
+   * - SDC
+     - its own for each mode and corner, at 1,000 ps, with its own measured
+       clock arrival in every port delay
+   * - Spare-cell map
+     - its own spare groups and places
+   * - Scan chain order
+     - its own, from its global placement
+
 Hand-off views
 --------------
 
-``make handoff`` writes each revision's views into a folder of its own
-(``build/handoff/a0`` and ``build/handoff/b0``) and then the XOR between the
-two GDS.
+``make handoff`` writes each part's views into a folder of its own
+(``build/handoff/a0``, ``b0``, ``1g1`` and ``compact``), checks each SDC and
+each Liberty view against the sign-off's port slacks, and then runs the XOR
+between A0's and B0's GDS.
 
 .. list-table::
    :header-rows: 1
@@ -486,9 +648,12 @@ two GDS.
      - ``renderer.lef``
      - the final layout's outline, pins and obstructions
    * - Liberty
-     - ``renderer_slow.lib``, ``renderer_fast.lib``
-     - the final layout with its extracted parasitics, functional mode, each
-       corner in a session of its own
+     - ``renderer_func_slow.lib``, ``renderer_func_fast.lib``,
+       ``renderer_shift_slow.lib``, ``renderer_shift_fast.lib``, each with
+       its ``_min.lib`` for early paths
+     - the delivered netlist, SPEF and SDC of each mode and corner, by the
+       sign-off's timer, one corner a session, and checked against the
+       sign-off's port slacks within 2 ps
    * - Netlist
      - ``renderer.v``
      - the final, scanned layout (B0: after the ECO)

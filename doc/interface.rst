@@ -582,3 +582,21 @@ beat in mid-line costs. The port budgets stay in ps against ``core_clk``,
 counted from the mean clock arrival at the registers, so the 91 ps that the
 period loses come off the block's side of every port path. ``scan_clk``
 stays at 100 MHz.
+
+Compact derivative
+------------------
+
+The compact derivative ``renderer_compact`` has B0's ports, stream formats,
+configuration registers, reset, credits and status word, and everything
+above holds for it cycle for cycle. Its core clock runs at 1,000 ps, so every
+figure in time is that of A0 and B0 in the table above, the latency of
+4.505 us and the line time of 128 ns included.
+
+Its port timing is also B0's. In functional mode each data port has 450 ps
+of input delay or 500 ps of output delay against ``core_clk``, counted from
+the mean clock arrival at the registers, with the same driver and load, and
+in shift mode 4.0 ns on each side against ``scan_clk``. Only the arrival
+itself is the derivative's own, since it has its own clock tree and is not
+tied to A0's arrival. The figure that the chip balances against is given in
+the integration notes (Renderer integration notes, Compact derivative). The
+pins stand on A0's edges in A0's order, at positions of their own.

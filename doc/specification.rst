@@ -8,7 +8,8 @@ pixel is the resist signal plus the loading term, minus the print threshold.
 One renderer serves one sensor swath segment, and the inspector's ASIC holds
 eight copies. The block is hardened flat at 1.0 GHz in ASAP7 and has 21 SRAM
 macros. A speed grade at 1.1 GHz carries the function of respin B0 in a
-layout of its own (see Speed grade at 1.1 GHz).
+layout of its own (see Speed grade at 1.1 GHz), and a compact derivative
+carries it at 1.0 GHz in a smaller outline (see Compact derivative).
 
 The ports, the stream format, the configuration registers and the outcome of
 malformed input are given in the interface specification (Renderer
@@ -1327,8 +1328,8 @@ has no patch of its own and its registers are B0's exactly.
      - Run
    * - Cells at synthesis
      - estimate
-     - 56,147
-     - ``synth-1g1-01``
+     - 56,126 (the sign-off's count of standard cells)
+     - ``release-1.1``
    * - Setup slack at synthesis, SS
      - no negative slack
      - +2 ps (synthesis's own estimate)
@@ -1376,3 +1377,262 @@ checks of the drain and the credit windows and its latency figure hold
 unchanged. A0's
 cases alone would not serve, because the grade's sticky flag sets bit 31 of
 status beats that A0 expects at 0.
+
+Compact derivative
+------------------
+
+The compact derivative ``renderer_compact`` is the renderer for a version of
+the inspector's ASIC that gives each of its eight renderers less area. It
+carries the function of respin B0 at 1.0 GHz. Its netlist is synthesized at
+1,000 ps from the B0 RTL with A0's constraints, and A0's flow lays it out in
+an outline, a floorplan and pin positions of its own, so it is a new hard
+macro and not a drop-in for A0. A0, B0 and the speed grade must rebuild
+exactly as released, so the derivative's settings, outline and floorplan
+stand in files of its own (``flow/*_compact.*``), and its make targets end
+in ``-compact``.
+
+Targets
+~~~~~~~
+
+Every target of this specification holds for the derivative, A0's clocks,
+derates and port budgets included. Only the outline's targets change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+     - A0 and B0
+   * - Die area
+     - at most 40,735 um2 (85% of A0's)
+     - 47,924 um2
+   * - Outline
+     - 1.6:1 core, wider than tall
+     - the same
+   * - Starting utilization
+     - 64%, within the own check's 1%
+     - 54%
+
+Outline
+~~~~~~~
+
+At the floorplan the derivative's netlist takes 8,696 um2 of cells with
+every flop counted as a scan flop, 177 um2 of spare cells (2% of the
+standard-cell area) and 15,931 um2 of macros, 24,804 um2 in all. At 64% this
+needs 38,756 um2 of core, which at 1.6:1 is 155.64 um tall. Rounded up to
+whole rows of 0.27 um that gives 577 rows, and the width at 1.6:1 is then
+exactly 4,616 sites of 0.054 um. The margin is A0's, eight rows on every
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core, 577 rows of 4,616 sites
+     - 249.264
+     - 155.79
+     - 38,833
+   * - Die
+     - 253.584
+     - 160.11
+     - 40,601
+   * - Die with one row more (578 rows, 4,624 sites)
+     - 254.016
+     - 160.38
+     - 40,739
+
+Starting utilization is then 63.87%, and the die is 84.7% of A0's. One row
+more already breaks the ceiling of 40,735 um2, so this is also the largest
+core at 1.6:1 that the ceiling allows (Design review, CD-1). A floorplan that
+overflows is fixed inside this outline, never by growing it. The outline is
+frozen with the first floorplan that routes without overflow, which was
+``route-compact-02``, and it stands in the derivative's limits as the goal
+``die_area_um2`` of at most 40,735 um2.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows A0's data flow: line banks at the west edge, the delay
+store along the north edge against the east edge, the pyramid banks along
+the south edge, the lanes and the output at the east edge. Only the line
+banks need a new arrangement. Seven banks of 21.6 um, 2.16 um apart so that
+their M4 pins stay on tracks, take 164.16 um, and the core is 155.79 um tall.
+They stand in two columns stacked down from the north edge in steps of
+23.76 um, banks 0 to 3 against the west edge (x = 2.16 um) and banks 4 to 6
+east of them (x = 37.48 um). Both columns are mirrored as in A0, so every
+bank's pins face east toward the along-scan datapath. Between the columns
+runs a strip of rows 14.58 um wide, with a halo of 2 um on either side.
+Each west bank's read capture (202 cells, 35.4 um2) is held in a placement
+region against its pins, as high as the bank and 4.6 um wide, so that the
+rest of the strip stays free for other cells. A first region over the whole
+strip kept every other cell out of it, because the placer keeps cells that
+are not in a region's group out of the region, and the spare groups planned
+there were pushed across the east column (Design review, CD-9). With the
+east column's halo the pair takes about 54 um of the core's width.
+
+Two simpler arrangements fail (Design review, CD-3). Back to back, the west
+column's pins face the die edge. Across a shared 8 um pin channel, which
+holds no rows, the east column's pins face west and the capture of all seven
+banks lands outside the channel, so 448 read nets would cross the east
+column on M6, as in the overflow of A0's ``route-01``. With the strip, about
+320 nets cross it on M6 (the registered reads of the three west banks level
+with it, the write bus, the controls and the input bus), against about 930
+free M6 tracks over its 69 um. The input pins came out below the west
+column, so in fact the input bus crosses neither column.
+
+The delay store keeps A0's four back-to-back pairs with five 8 um pin
+channels, 175.92 um wide and 84 um tall, flipped about x so that clock and
+control pins face the middle of the core. It stands at y = 72.36 um from
+x = 75.5 um to the east edge, and the six pyramid banks (133.94 um with
+their channels) are centred under it on the south edge. The middle strip
+between the two rows of macros falls from 63.7 um in A0 to 48.6 um.
+
+As in A0, the read capture of each delay-store pin channel is held in a
+placement region 28 um wide right under the channel, which reaches down from
+the last row under the store as far as its density asks. We sized these
+regions again for the shallower strip. Filled at 0.5, close to the placement
+density, they were 5.1 to 10.3 um high, and global routing ended with 8 gcell
+edges over capacity, all horizontal, at x = 180 and 208 um and y = 60 to
+67 um, right of and inside the capture regions, where the read data leaves
+them eastward (``route-compact-01``). At A0's 0.35 they are 7.3 to 14.6 um
+high, which leaves about 32 um of the strip under the deepest of them to
+the pyramid logic and the lanes, and global routing ends without overflow
+(``route-compact-02``). They therefore stay at 0.35 (Design review, CD-5).
+
+The pins are placed by A0's pin constraints, so they keep A0's edges, order
+and layers, and their positions follow from the shorter edges (Renderer
+integration notes, Compact derivative).
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+Rows stop a halo short of every macro, and the 8 um pin channels hold none,
+because a piece of row under 14 um gets no taps. After ``cut_rows`` the rows
+cover 17,746 um2, against 25,281 um2 in A0, and the cells with their tap
+cells take 8,787 um2 at the floorplan. That is a fill of 0.495, against
+0.348 in A0, and the repairs and the clock tree raise it further. A0's
+density of 0.40, or the 0.45 that a first estimate of about 21,000 um2 of
+rows suggested, would lie below the fill, where the placer stops (Design
+review, CD-2). The derivative's own density of 0.55 keeps A0's headroom of
+about 0.05 over the fill, so the cells still spread over every row. At
+global placement the placer reported a minimum feasible density of 0.562 in
+``route-compact-02`` (0.547 in ``route-compact-01``), close to the setting,
+so the density cannot go lower. Setup is judged at placement, because a denser target packed
+A0's cells into its western half and cost about 100 ps there (``place-01``).
+The derivative placed with +59.8 ps of setup slack at SS with an ideal clock
+(``route-compact-03``; +38.7 ps in ``route-compact-02``).
+
+Power grid
+~~~~~~~~~~
+
+The derivative keeps A0's strap plan and bump model (see Power grid). The
+same power in a smaller core reaches the grid through fewer pads,
+45 VDD pad contacts on the straps instead of A0's 64, and the rows are 43%
+fuller. Together these raise the drop by about 40%, which from A0's 0.97% on
+VDD and 1.11% on VSS gives about 1.4% and 1.6%, under the 2% limit. This is
+an estimate, and the drop was to be run on the placed database first. The
+sign-off's IR check needs routed nets, and on the placed DEF it stopped
+with "extraction found no routed net", so the first figure came from the
+first routed layout: 1.31% on VDD at line bank 0 and 1.15% on VSS
+(``route-compact-02``), below the estimate. The strap pitch over the line
+banks is kept.
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold with a margin of 10 ps after the clock tree and after
+global routing, and no stage after detailed routing repairs it. In
+``route-compact-03`` detailed routing left the first flops of two scan
+chains, reached from ``scan_in[3]`` and ``scan_in[4]``, with 0.6 ps at FF.
+The derivative's final layout therefore comes from an ECO stage on the
+routed database (``flow/eco_hold.tcl``), which puts a buffer in front of
+every endpoint under the margin, legalizes it with every other cell locked
+and routes the touched nets again (Design review, CD-10). It added three
+buffers, and hold at FF came back to +10.3 ps at sign-off.
+
+Same as B0 at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port behaves cycle for cycle as B0's does (Renderer interface, Respin
+B0), in particular:
+
+* the latency is exactly 4,505 cycles, the comparator's fixed offset
+* ``in_ready`` rises 4,505 edges after the edge that takes a swath's tag-2
+  beat, with ``out_ready`` high
+* ``in_ready`` follows B0's credit window (stall at fewer than two credits)
+* bit 31 of each status beat is B0's saturation flag
+
+No pipeline stage is added, and the derivative has no RTL change of its own,
+so its registers are B0's exactly. The port budgets are A0's, 450 ps in and
+500 ps out at 1,000 ps, counted from the mean clock arrival at the
+derivative's own registers.
+
+What differs
+~~~~~~~~~~~~
+
+The outline, the pin positions, the floorplan and so the LEF are the
+derivative's own. Its clock arrival is measured but tied to no reference,
+because it is not a drop-in and the chip balances its neighbours against its
+own figures. Its spare cells and chain order are its own, by A0's plans. The
+netlist carries B0's function, so A0's provisions for the ECO (the kept clip
+nets and the tie of status bit 31) have no object in it. The hook before the
+floorplan keeps only the clock mux, and the spares' reach is held to
+``credit_low``, the one kept net that the derivative has.
+
+.. list-table:: Figures of the derivative
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Compact derivative
+     - Run
+   * - Die area, starting utilization
+     - 40,735 um2, 64% within 1%
+     - 40,601 um2, 63.87%
+     - ``route-compact-01``
+   * - Setup slack at SS at placement (ideal clock) and after routing, hold
+       slack at FF after routing and after the hold ECO, by the router's
+       timer
+     - no negative slack
+     - +59.8 ps and +52.1 ps, +0.6 ps and +10.7 ps
+     - ``route-compact-03``
+   * - Global-route overflow
+     - none
+     - 0
+     - ``route-compact-03``
+   * - Cells at synthesis, placed
+     - estimate
+     - 54,946 at synthesis, 61,446 placed
+     - ``release-1.2``
+   * - SLVT share
+     - 25%
+     - 8.28%
+     - ``release-1.2``
+   * - Setup slack at SS, hold slack at FF, final layout
+     - no negative slack
+     - +60.6 ps, +10.3 ps
+     - ``release-1.2``
+   * - Static IR drop, VDD and VSS (estimates)
+     - 2%
+     - 1.34%, 1.15%
+     - ``release-1.2``
+   * - Spare cells, farthest flop from a group
+     - 2%, 30 um
+     - 2.06%, 18.2 um
+     - ``release-1.2``
+
+Sign-off and bench
+~~~~~~~~~~~~~~~~~~
+
+The derivative is signed off as a level of its own, ``renderer_compact``
+(``signoff/renderer_compact.toml``), with A0's limits and a die of at most
+40,735 um2 as a goal. Both modes read A0's constraints, and the design file
+(``compact/design.json``) names the B0 sources. The bench is the locked
+testbench with the locked B0 patch on a copy, running B0's twelve runs
+(Respin B0, Tests) at 1,000 ps. The own checks (``make checks-compact``) run
+A0's set at a utilization target of 64%, the floorplan check with two
+line-bank columns and its bad case, and the equivalence of the final netlist
+with the B0 RTL.

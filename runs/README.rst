@@ -180,3 +180,33 @@ beside this file.
      - 0
      - 63,357 placed
      - 9,528
+   * - ``route-compact-01``
+     - e84b01e with eco/rtl.patch, compact outline
+     - global route (detailed routing ran on)
+     - +50.7 (global route)
+     - 0
+     - +11.0
+     - 8 edges
+     - 0
+     - not counted
+     - not counted
+   * - ``route-compact-02``
+     - the same
+     - GDS, whole sign-off not recorded
+     - +58.5
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 61,497 placed
+     - 9,349
+   * - ``route-compact-03``
+     - the same
+     - GDS after the hold ECO, whole sign-off not recorded
+     - +60.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 61,446 placed
+     - 9,367
