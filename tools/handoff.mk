@@ -1,15 +1,22 @@
 # Hand-off of every level, the check of its constraints, and the XOR of the GDS
 #
-#   make handoff                 A0, B0 and the speed grade (HANDOFF_REVISIONS), each into
-#                                its own folder with its constraint check, then the XOR
-#   make handoff-a0 | handoff-b0 | handoff-1g1
-#                                one of them; handoff-1g1 first brings the grade's layout up to date
+#   make handoff                 A0, B0, the speed grade and the compact derivative
+#                                (HANDOFF_REVISIONS), each into its own folder with its
+#                                constraint and Liberty checks, then the XOR
+#   make handoff-a0 | handoff-b0 | handoff-1g1 | handoff-compact
+#                                one of them; handoff-1g1 and handoff-compact first bring
+#                                that part's layout up to date
 #   make handoff-revision        one revision: HANDOFF_LAYOUT (its results folder) into HANDOFF_DIR,
 #                                with its constraints HANDOFF_FUNC_SDC and HANDOFF_SHIFT_SDC;
 #                                for B0 also HANDOFF_ECO_MAP (the ECO's map of the spares it used)
 #   make handoff-sdc-check       that revision's SDC of each mode and corner, timed with its
 #                                netlist and SPEF, against HANDOFF_SIGNOFF (a sign-off run's folder)
 #   make handoff-sdc-check-fails the check must fail on an SDC with one port delay 5 ps off
+#   make handoff-liberty-check   that revision's Liberty view of each mode and corner, timed
+#                                alone with the SDC of the same mode and corner, against
+#                                HANDOFF_SIGNOFF
+#   make handoff-liberty-check-fails
+#                                the check must fail on a view with one output arc 5 ps slower
 #   make xor                     B0's GDS against A0's, layer by layer
 #   make xor-fails               the XOR must fail on B0's GDS with one cell moved
 #   make xor-unnamed-fails       the XOR must fail on GDS that hold a layer outside the kit's map
@@ -18,7 +25,7 @@
 
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_REVISIONS ?= a0 b0 1g1
+HANDOFF_REVISIONS ?= a0 b0 1g1 compact
 
 # Each revision's layout, constraints and sign-off run
 HANDOFF_A0_LAYOUT ?= $(LAYOUT)
@@ -28,6 +35,8 @@ HANDOFF_1G1_LAYOUT ?= $(G1_LAYOUT)
 HANDOFF_A0_SIGNOFF ?= build/signoff/renderer
 HANDOFF_B0_SIGNOFF ?= build/signoff/renderer_b0
 HANDOFF_1G1_SIGNOFF ?= build/signoff/renderer_1g1
+HANDOFF_COMPACT_LAYOUT ?= $(COMPACT_LAYOUT)
+HANDOFF_COMPACT_SIGNOFF ?= build/signoff/renderer_compact
 
 HANDOFF_A0 = HANDOFF_LAYOUT=$(HANDOFF_A0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/a0 HANDOFF_SIGNOFF=$(HANDOFF_A0_SIGNOFF)
 HANDOFF_B0 = HANDOFF_LAYOUT=$(HANDOFF_B0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/b0 HANDOFF_SIGNOFF=$(HANDOFF_B0_SIGNOFF) \
@@ -36,6 +45,9 @@ HANDOFF_B0 = HANDOFF_LAYOUT=$(HANDOFF_B0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/b0 
 # reach only to the one kept net it has.
 HANDOFF_1G1 = HANDOFF_LAYOUT=$(HANDOFF_1G1_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/1g1 HANDOFF_SIGNOFF=$(HANDOFF_1G1_SIGNOFF) \
   HANDOFF_FUNC_SDC=constraints/renderer_1g1_func.sdc SPARE_KEPT_NETS='*credit_low'
+# The derivative runs on A0's constraints, and has credit_low alone as well.
+HANDOFF_COMPACT = HANDOFF_LAYOUT=$(HANDOFF_COMPACT_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/compact \
+  HANDOFF_SIGNOFF=$(HANDOFF_COMPACT_SIGNOFF) SPARE_KEPT_NETS='*credit_low'
 
 # One revision
 HANDOFF_LAYOUT ?= $(HANDOFF_A0_LAYOUT)
@@ -52,31 +64,41 @@ HANDOFF_CORNERS = slow fast
 HANDOFF_SIGNOFF_CORNER_slow = SS
 HANDOFF_SIGNOFF_CORNER_fast = FF
 HANDOFF_TOLERANCE ?= 1
+HANDOFF_LIBERTY_TOLERANCE ?= 2
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/renderer,.gds .lef .v _spares.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc _$(mode)_$(corner).lib _$(mode)_$(corner)_min.lib)))
 HANDOFF_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check/$(mode)_$(corner).rpt))
+HANDOFF_LIBERTY_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_DIR)/check/liberty_$(mode)_$(corner).rpt))
 handoff_mode_sdc = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),$(HANDOFF_SHIFT_SDC))
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1g1 handoff-revision handoff-sdc-check
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1g1 handoff-compact handoff-revision handoff-sdc-check handoff-liberty-check
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	$(MAKE) --no-print-directory xor
 
 handoff-a0:
-	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check $(HANDOFF_A0)
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_A0)
 
 handoff-b0:
-	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check $(HANDOFF_B0)
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_B0)
 
-# The grade's stages run in a make with its own settings, so its layout is
-# brought up to date there first.
+# The grade's and the derivative's stages run in a make with their own
+# settings, so their layouts are brought up to date there first.
 handoff-1g1:
 	$(MAKE) --no-print-directory gds-1g1
-	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check $(HANDOFF_1G1)
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_1G1)
+
+handoff-compact:
+	$(MAKE) --no-print-directory gds-compact
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_COMPACT)
 
 handoff-revision: $(HANDOFF_FILES)
 
 handoff-sdc-check: $(HANDOFF_CHECKS)
+
+handoff-liberty-check: $(HANDOFF_LIBERTY_CHECKS)
 
 $(HANDOFF_DIR)/renderer.gds: $(HANDOFF_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
@@ -86,32 +108,14 @@ $(HANDOFF_DIR)/renderer.v: $(HANDOFF_LAYOUT)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# LEF and Liberty, one corner a session
-# The timing model reads the functional constraints without set_driving_cell,
-# which would add the port driver's delay to every arc. The views script
-# writes its own SPEF beside them, so it writes into a folder of its own.
-$(HANDOFF_DIR)/views.sdc: $(HANDOFF_FUNC_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-HANDOFF_MODEL = $(HANDOFF_DIR)/model
-HANDOFF_VIEWS = VIEW_SDC=$(abspath $(HANDOFF_DIR)/views.sdc) VIEW_DIR=$(abspath $(HANDOFF_MODEL))
 HANDOFF_RUN = RESULTS_DIR=$(abspath $(HANDOFF_LAYOUT)) LOG_DIR=$(abspath $(HANDOFF_DIR))/logs NUM_CORES=$(HANDOFF_THREADS)
 # Steps that the sign-off's own tools must run, in the flow setting
 HANDOFF_OPENROAD = OPENROAD_EXE=$(shell command -v openroad)
 
-$(HANDOFF_DIR)/renderer.lef $(HANDOFF_DIR)/renderer_slow.lib &: \
-  $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_DIR)/views.sdc flow/views.tcl
-	@mkdir -p $(HANDOFF_MODEL)
-	VIEW_CORNER=slow VIEW_LEF=1 $(HANDOFF_VIEWS) \
-	  $(call flow_run,flow/views.tcl,views_slow) CORNERS=slow $(HANDOFF_RUN)
-	cp $(HANDOFF_MODEL)/renderer.lef $(HANDOFF_MODEL)/renderer_slow.lib $(HANDOFF_DIR)/
-
-$(HANDOFF_DIR)/renderer_fast.lib: $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_DIR)/views.sdc flow/views.tcl
-	@mkdir -p $(HANDOFF_MODEL)
-	VIEW_CORNER=fast $(HANDOFF_VIEWS) \
-	  $(call flow_run,flow/views.tcl,views_fast) CORNERS=fast $(HANDOFF_RUN)
-	cp $(HANDOFF_MODEL)/renderer_fast.lib $@
+# Abstract of the final layout
+$(HANDOFF_DIR)/renderer.lef: $(HANDOFF_LAYOUT)/6_final.odb scripts/handoff_lef.tcl
+	@mkdir -p $(@D)
+	HANDOFF_LEF=$(abspath $@) $(call flow_run,scripts/handoff_lef.tcl,lef) $(HANDOFF_RUN)
 
 # SPEF, extracted from the final DEF as the sign-off extracts it, in
 # OpenROAD. The kit has one set of extraction rules, so the fast corner's
@@ -170,6 +174,66 @@ $(HANDOFF_DIR)/check/$(1)_$(2).rpt: $(HANDOFF_DIR)/renderer.v $(HANDOFF_DIR)/ren
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(mode),$(corner)))))
 
+# Liberty by mode and corner
+# Each view is made by the sign-off's timer from the delivered netlist, SPEF
+# and SDC of its mode and corner, with the sign-off run's libraries of that
+# corner, one corner a session: with both loaded, the fast view gets the slow
+# clock-to-output. A first session times the block flat with that SDC. The
+# timer's model is then written from the SDC without its port drivers, which
+# it would count into every arc, and with the slew that each driver gave its
+# port. A third session times the model alone with the SDC and moves each arc
+# by what it misses against the flat timing. Each view comes with a second
+# file for early paths (read_liberty -min), since one table can't give both
+# delays of an output.
+#
+# The check times each view alone, in a top that holds one instance of it,
+# with the SDC of the same mode and corner, and compares every port's worst
+# setup and hold slack with the sign-off run of the same layout.
+HANDOFF_MODEL = $(HANDOFF_DIR)/model
+handoff_liberty_signed = $(HANDOFF_SIGNED_RUN) HANDOFF_MODE=$(1) HANDOFF_SIGNOFF_CORNER=$(HANDOFF_SIGNOFF_CORNER_$(2))
+handoff_liberty_run = $(call flow_run,scripts/handoff_liberty.tcl,liberty_$(1)) CORNERS=$(2) $(HANDOFF_RUN) $(HANDOFF_OPENROAD)
+
+define handoff_liberty_rules
+$(HANDOFF_MODEL)/$(1)_$(2).flat: $(HANDOFF_DIR)/renderer.v $(HANDOFF_DIR)/renderer_$(2).spef \
+  $(HANDOFF_DIR)/renderer_$(1)_$(2).sdc scripts/handoff_liberty.tcl $(call handoff_signed,$(1),$(2))
+	@mkdir -p $$(@D)
+	HANDOFF_STAGE=flat HANDOFF_NETLIST=$$(abspath $$<) HANDOFF_SPEF=$$(abspath $$(word 2,$$^)) \
+	  HANDOFF_SDC=$$(abspath $$(word 3,$$^)) HANDOFF_FLAT=$$(abspath $$@) $$(call handoff_liberty_signed,$(1),$(2)) \
+	  $$(call handoff_liberty_run,flat_$(1)_$(2),$(2))
+
+$(HANDOFF_MODEL)/renderer_$(1)_$(2).model: $(HANDOFF_DIR)/renderer.v $(HANDOFF_DIR)/renderer_$(2).spef \
+  $(HANDOFF_DIR)/renderer_$(1)_$(2).sdc $(HANDOFF_MODEL)/$(1)_$(2).flat scripts/handoff_liberty.tcl \
+  $(call handoff_signed,$(1),$(2))
+	HANDOFF_STAGE=model HANDOFF_NETLIST=$$(abspath $$<) HANDOFF_SPEF=$$(abspath $$(word 2,$$^)) \
+	  HANDOFF_SDC=$$(abspath $$(word 3,$$^)) HANDOFF_FLAT=$$(abspath $$(word 4,$$^)) \
+	  HANDOFF_LIBRARY=renderer_$(1)_$(2) HANDOFF_MODEL=$$(abspath $$@) $$(call handoff_liberty_signed,$(1),$(2)) \
+	  $$(call handoff_liberty_run,model_$(1)_$(2),$(2))
+
+$(HANDOFF_DIR)/renderer_$(1)_$(2).lib $(HANDOFF_DIR)/renderer_$(1)_$(2)_min.lib &: \
+  $(HANDOFF_MODEL)/renderer_$(1)_$(2).model $(HANDOFF_DIR)/renderer.lef $(HANDOFF_DIR)/renderer_$(1)_$(2).sdc \
+  $(HANDOFF_MODEL)/$(1)_$(2).flat scripts/handoff_liberty.tcl $(call handoff_signed,$(1),$(2))
+	HANDOFF_STAGE=write HANDOFF_MODEL=$$(abspath $$<) HANDOFF_LEF=$$(abspath $$(word 2,$$^)) \
+	  HANDOFF_SDC=$$(abspath $$(word 3,$$^)) HANDOFF_FLAT=$$(abspath $$(word 4,$$^)) \
+	  HANDOFF_TOP=$$(abspath $(HANDOFF_MODEL))/$(1)_$(2)_top.v \
+	  HANDOFF_LIBERTY=$$(abspath $(HANDOFF_DIR))/renderer_$(1)_$(2).lib \
+	  HANDOFF_LIBERTY_MIN=$$(abspath $(HANDOFF_DIR))/renderer_$(1)_$(2)_min.lib $$(call handoff_liberty_signed,$(1),$(2)) \
+	  $$(call handoff_liberty_run,write_$(1)_$(2),$(2))
+
+$(HANDOFF_DIR)/check/liberty_$(1)_$(2).rpt: $(HANDOFF_DIR)/renderer_$(1)_$(2).lib $(HANDOFF_DIR)/renderer_$(1)_$(2)_min.lib \
+  $(HANDOFF_DIR)/renderer.lef $(HANDOFF_DIR)/renderer_$(1)_$(2).sdc $(HANDOFF_MODEL)/$(1)_$(2).flat \
+  scripts/handoff_liberty.tcl $(call handoff_signed,$(1),$(2))
+	@mkdir -p $$(@D)
+	@HANDOFF_STAGE=check HANDOFF_LIBERTY=$$(abspath $$<) HANDOFF_LIBERTY_MIN=$$(abspath $$(word 2,$$^)) \
+	  HANDOFF_LEF=$$(abspath $$(word 3,$$^)) HANDOFF_SDC=$$(abspath $$(word 4,$$^)) HANDOFF_FLAT=$$(abspath $$(word 5,$$^)) \
+	  HANDOFF_TOP=$$(abspath $$(@D))/liberty_$(1)_$(2)_top.v HANDOFF_TOLERANCE=$(HANDOFF_LIBERTY_TOLERANCE) \
+	  HANDOFF_REPORT=$$(abspath $$@).new $$(call handoff_liberty_signed,$(1),$(2)) \
+	  $$(call handoff_liberty_run,check_$(1)_$(2),$(2)) > $$(@D)/liberty_$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep -E '^(PASS|FAIL) handoff_liberty' $$(@D)/liberty_$(1)_$(2).log || tail -3 $$(@D)/liberty_$(1)_$(2).log; \
+	  test $$$$status -eq 0 && mv $$@.new $$@
+.PRECIOUS: $(HANDOFF_MODEL)/$(1)_$(2).flat $(HANDOFF_MODEL)/renderer_$(1)_$(2).model
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rules,$(mode),$(corner)))))
+
 # The check must fail on A0's slow functional SDC with the max output delay
 # of in_ready 5 ps larger, and name that port.
 HANDOFF_BAD = $(HANDOFF_ROOT)/bad
@@ -186,6 +250,26 @@ handoff-sdc-check-fails: $(HANDOFF_ROOT)/a0/renderer_func_slow.sdc $(HANDOFF_ROO
 	  RESULTS_DIR=$(abspath $(HANDOFF_A0_LAYOUT)) LOG_DIR=$(abspath $(HANDOFF_BAD))/logs NUM_CORES=$(HANDOFF_THREADS) \
 	  > $(HANDOFF_BAD)/func_slow.log 2>&1; status=$$?; grep -E '^(PASS|FAIL) handoff_sdc' $(HANDOFF_BAD)/func_slow.log; \
 	  test $$status -ne 0 && grep -qE '^FAIL handoff_sdc: .*worst: in_ready setup -[456]\.[0-9]+ ps' $(HANDOFF_BAD)/func_slow.log
+
+# The view check must fail on A0's slow functional view with the
+# clock-to-output arc of out_valid 5 ps slower, and name that port.
+.PHONY: handoff-liberty-check-fails
+handoff-liberty-check-fails: $(HANDOFF_ROOT)/a0/renderer_func_slow.lib $(HANDOFF_ROOT)/a0/renderer_func_slow_min.lib \
+  $(HANDOFF_ROOT)/a0/renderer.lef $(HANDOFF_ROOT)/a0/renderer_func_slow.sdc $(HANDOFF_ROOT)/a0/model/func_slow.flat \
+  tests/cases/handoff_liberty_arc_slow.py
+	@mkdir -p $(HANDOFF_BAD)
+	python3 tests/cases/handoff_liberty_arc_slow.py $< $(HANDOFF_BAD)/renderer_func_slow.lib out_valid 5
+	@HANDOFF_STAGE=check HANDOFF_LIBERTY=$(abspath $(HANDOFF_BAD))/renderer_func_slow.lib \
+	  HANDOFF_LIBERTY_MIN=$(abspath $(word 2,$^)) HANDOFF_LEF=$(abspath $(word 3,$^)) HANDOFF_SDC=$(abspath $(word 4,$^)) \
+	  HANDOFF_FLAT=$(abspath $(word 5,$^)) HANDOFF_TOP=$(abspath $(HANDOFF_BAD))/liberty_func_slow_top.v \
+	  HANDOFF_TOLERANCE=$(HANDOFF_LIBERTY_TOLERANCE) HANDOFF_REPORT=$(abspath $(HANDOFF_BAD))/liberty_func_slow.rpt \
+	  HANDOFF_SIGNOFF=$(abspath $(HANDOFF_A0_SIGNOFF)) HANDOFF_MODE=func HANDOFF_SIGNOFF_CORNER=$(HANDOFF_SIGNOFF_CORNER_slow) \
+	  $(call flow_run,scripts/handoff_liberty.tcl,check_liberty_bad) CORNERS=slow $(HANDOFF_OPENROAD) \
+	  RESULTS_DIR=$(abspath $(HANDOFF_A0_LAYOUT)) LOG_DIR=$(abspath $(HANDOFF_BAD))/logs NUM_CORES=$(HANDOFF_THREADS) \
+	  > $(HANDOFF_BAD)/liberty_func_slow.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) handoff_liberty' $(HANDOFF_BAD)/liberty_func_slow.log || tail -3 $(HANDOFF_BAD)/liberty_func_slow.log; \
+	  test $$status -ne 0 && grep -qE '^FAIL handoff_liberty: .*; 1 off: out_valid setup -[456]\.[0-9]+ ps$$' \
+	    $(HANDOFF_BAD)/liberty_func_slow.log
 
 # Spare-cell map
 # A0's and the grade's list every group and cell with its place. B0's adds
