@@ -210,3 +210,13 @@ beside this file.
      - 0
      - 61,446 placed
      - 9,367
+   * - ``release-1.2`` (compact)
+     - e84b01e with eco/rtl.patch, compact outline
+     - whole sign-off and release bars, SIGNOFF PASS
+     - +60.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 61,446 placed
+     - 9,367

@@ -44,3 +44,18 @@ renderer_b0,setup_slack_ns,0.072767
 renderer_b0,synth_cells,54946
 renderer_b0,timed_endpoints,47270
 renderer_b0,wire_length_um,545739
+renderer_compact,bench_cycles,43216
+renderer_compact,bench_latency_line_times,35.1953
+renderer_compact,bench_pixels_per_lane_cycle,1
+renderer_compact,cell_area_um2,9366.6
+renderer_compact,core_area_um2,38832.8
+renderer_compact,die_area_um2,40601.3
+renderer_compact,excepted_endpoints,0
+renderer_compact,exceptions,4
+renderer_compact,hold_slack_ns,0.010344
+renderer_compact,period_ns,1
+renderer_compact,power_mw,132.537
+renderer_compact,setup_slack_ns,0.060578
+renderer_compact,synth_cells,54946
+renderer_compact,timed_endpoints,47272
+renderer_compact,wire_length_um,503547
