@@ -10,20 +10,23 @@ and the clocks enter at the southwest corner, where the ASIC's clock spine
 ends. The function is described in the specification (Renderer specification)
 and the port protocol in the interface specification (Renderer interface).
 
-This is release 1.1 of the block. Three parts are delivered. Respin A0 is
+This is release 1.2 of the block. Four parts are delivered. Respin A0 is
 the design with its RTL frozen at commit e84b01e. Respin B0 is A0's routed
 layout with two functional changes made in metal through spare cells (see
 Respin B0 below). The speed grade ``renderer_1g1`` is a drop-in part for A0's
 site at 1.1 GHz with B0's function, and has a section of its own (Speed grade
-at 1.1 GHz). All three passed the whole sign-off, and the grade the release
-bars, in ``release-1.1`` from one clean build of commit 109dec9; A0 and B0
-gave exactly the figures of their earlier runs ``signoff-02``, ``eco-01``
-and ``release-1.0`` (records in ``runs/``). The figures below name those
+at 1.1 GHz). The compact derivative ``renderer_compact`` carries B0's
+function at 1.0 GHz in a smaller outline as a new hard macro, not a drop-in,
+and has a section of its own (Compact derivative). All four passed the whole
+sign-off in ``release-1.2`` from one clean build of commit 3f7ccaa, and the
+derivative the release bars. A0, B0 and the grade gave exactly the figures
+of their earlier runs (``signoff-02``, ``eco-01``, ``release-1.0`` and
+``release-1.1``), and their GDS equal release 1.1's on every layer, so their
+views differ from release 1.1's only in the Liberty views, now written for
+each mode and corner (records in ``runs/``). The figures below name those
 runs. The IR drop and power rest on SRAM models with a typical view only and
 are estimates. Unless a section says otherwise, everything here holds for A0
-and B0. A fourth part, the compact derivative ``renderer_compact``, carries
-B0's function in a smaller outline as a new hard macro, not a drop-in, and
-has a section of its own (Compact derivative).
+and B0.
 
 Outline and layers
 ------------------

@@ -70,6 +70,10 @@ edges) and 208.1 um (two), between y = 59.9 and 67.3 um::
     Total          4221592        886103           20.99%             3 /  0 /  8
     [INFO GRT-9011] Tightest area (181.3, 65.0) (183.5, 67.3) um: 96% of what detailed routing can fill
 
+No congestion map was drawn of this layout: its clock-tree DEF was not
+written before the next run replaced the work area, so the report's list of
+overflowed edges stands in for it.
+
 The nets on those edges are almost all the delay store's read data and
 capture logic (``u_delay_store._3042_`` and the like). At 0.5 the capture
 regions were 5.1 to 10.3 um high, so the read data left them eastward in few
