@@ -1,5 +1,5 @@
 release-1.2: four levels signed off from one clean build, the derivative's release run
-=====================================================================================
+======================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_THREADS=8 FLOW_THREADS=8`` in a
 clean clone of commit 3f7ccaa with the locked limits beside it, 81 minutes on
