@@ -22,6 +22,9 @@ FLOW_THREADS ?= 8
 # a change of any of them reruns every stage.
 FLOW_CONFIG ?= flow/config.mk
 FLOW_GRADE_FILES ?=
+# A level with clock-tree hooks of its own lists them here, so that a change
+# of them reruns the tree and the stages after it alone.
+FLOW_CTS_FILES ?=
 VIEWS_DIR ?= build/views
 
 LAYOUT ?= $(FLOW_WORK)/results/asap7/renderer/base
@@ -60,7 +63,7 @@ $(eval $(call flow_key,import,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOW_
 $(eval $(call flow_key,floorplan,flow/pre_floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/grid_check.tcl,import))
 $(eval $(call flow_key,global_place,flow/global_place_post.tcl flow/spare_cells.tcl flow/scan_stitch.tcl,floorplan))
 $(eval $(call flow_key,detail_place,flow/place_repair.tcl flow/place_timing.tcl $(TIMING_SDC),global_place))
-$(eval $(call flow_key,cts,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl,detail_place))
+$(eval $(call flow_key,cts,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(FLOW_CTS_FILES),detail_place))
 $(eval $(call flow_key,route,flow/global_route_pre.tcl,cts))
 $(eval $(call flow_key,final,,route))
 
