@@ -44,6 +44,8 @@ ci:
 	  "grade sign-off: lock, design, bench at 909 ps, coverage, mutants" "$(CI_SIGNOFF_G1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_1g1" \
 	  "derivative sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF_COMPACT) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_compact" \
 	  -- \
+	  "documents parse without a warning" "$(MAKE) --no-print-directory check-docs" \
+	  "document check fails on a broken record" "$(MAKE) --no-print-directory check-docs-fails DOCS_CHECK_DIR=$(CI_DIR)/docs" \
 	  "flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow $(CI_FLOW) $(CI_THREAD_SETTINGS)" \
 	  "floorplan check fails on a bad floorplan" "$(MAKE) --no-print-directory check-floorplan-fails $(CI_FLOW)" \
 	  "equivalence of the placed netlist with the RTL" "$(MAKE) --no-print-directory ci-placed-netlist equiv $(CI_FLOW) $(CI_THREAD_SETTINGS) EQ_NETLIST=$(CI_LAYOUT)/3_3_place_gp.v EQ_DIR=$(CI_DIR)/eqcheck" \

@@ -32,7 +32,7 @@ b0_force:
 # A0's final constraints come with its final stage, as its database does.
 $(LAYOUT)/6_final.sdc: $(B0_STAMPS)/final.done
 
-$(eval $(call b0_key,b0_eco,$(ECO_START) $(ECO_START_SDC) flow/eco_b0.tcl flow/config.mk flow/parasitics.tcl flow/global_route_pre.tcl,))
+$(eval $(call b0_key,b0_eco,$(ECO_START) $(ECO_START_SDC) flow/eco_b0.tcl tools/flow_messages.tcl flow/config.mk flow/parasitics.tcl flow/global_route_pre.tcl,))
 $(eval $(call b0_key,b0_final,,b0_eco))
 
 # Edit and route, into the variant's 6_1_fill.odb with A0's constraints
