@@ -180,6 +180,24 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) flow-checks check-floorplan-global
 
+# Documents: the README and every document of doc/, runs/ and tools/ parse
+# without a warning, and every image they name exists. The second target
+# must fail on a record whose image option runs into the next sentence, and
+# name the option's line.
+DOCS = README.rst $(wildcard doc/*.rst runs/*.rst tools/*.rst)
+DOCS_BAD = tests/cases/record_option_run_on.rst
+DOCS_CHECK_DIR ?= build/docs
+.PHONY: check-docs check-docs-fails
+check-docs:
+	@python3 scripts/check_docs.py $(DOCS)
+
+check-docs-fails:
+	@mkdir -p $(DOCS_CHECK_DIR)
+	@python3 scripts/check_docs.py $(DOCS_BAD) > $(DOCS_CHECK_DIR)/bad_record.log 2>&1; \
+	  status=$$?; cat $(DOCS_CHECK_DIR)/bad_record.log; \
+	  test $$status -eq 1 && grep -q '^$(DOCS_BAD):64: error: Error in "image" directive: invalid option value: (option: "width"' \
+	    $(DOCS_CHECK_DIR)/bad_record.log
+
 # Speed grade at 1.1 GHz: the B0 RTL synthesized at 909 ps and laid out by
 # A0's flow and hooks in A0's outline, with its own work area. Every setting
 # that names a netlist or folder is given, so that none is inherited from a

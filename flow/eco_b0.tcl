@@ -9,6 +9,7 @@ read_db $::env(ECO_START)
 read_sdc $::env(ECO_START_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] .. tools flow_messages.tcl]
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -347,9 +348,9 @@ attach $gate Y $next
 attach $flag D $next
 
 # Routing of the touched nets
-# The router may stop on a pin that it can no longer reach (DRT-1231), also
-# on a net that the edit did not touch. The wires of the nets that the
-# message names are then taken out too, and the route is run again.
+# The router may stop on a pin that it can no longer reach, also on a net
+# that the edit did not touch. The wires of the nets that the message names
+# are then taken out too, and the route is run again.
 proc net_of_word { word } {
   set block [ord::get_db_block]
   set word [string trim $word {.,;:'"()[]}]
@@ -393,7 +394,7 @@ proc route_touched { } {
     if { ![catch { detailed_route {*}$route_args } message] } {
       break
     }
-    if { $attempt >= 3 || ![string match *DRT-1231* $message] } {
+    if { $attempt >= 3 || ![string match *$::flow_message(pin_unreachable)* $message] } {
       error $message
     }
     set blocked {}
@@ -408,7 +409,7 @@ proc route_touched { } {
     if { $blocked eq {} } {
       error $message
     }
-    utl::warn FLW 912 "DRT-1231 on nets the edit did not touch; their wires are taken out and routed again: [join $blocked {, }]"
+    utl::warn FLW 912 "$::flow_message(pin_unreachable) on nets the edit did not touch; their wires are taken out and routed again: [join $blocked {, }]"
   }
   if { ![design_is_routed] } {
     utl::error FLW 913 "Nets are left unrouted after the edit."
@@ -466,7 +467,7 @@ for { set round 0 } { 1 } { incr round } {
   }
   foreach name [dict keys $::rerouted] {
     tee -variable limits -quiet [list report_check_types -max_slew -max_capacitance -violators -net [get_nets $name]]
-    if { [string match *VIOLATED* $limits] } {
+    if { [string match *$::flow_message(limit_violated)* $limits] } {
       dict set fixes $name [list halfway [net_loads [$block findNet $name]]]
       utl::report "Slew or load over its limit on $name"
     }

@@ -33,9 +33,9 @@ lassign [worst_hold] slack endpoint
 utl::report [format "Hold before the repair: %.1f ps at %s, margin %.1f ps" $slack $endpoint $margin]
 
 # Repair
-# The repair of the flow leaves these endpoints as they are (RSZ-0064), so
-# each endpoint under the margin gets a buffer in front of it, and the
-# round repeats on the routed and extracted result. Cells already placed
+# The repair of the flow reports these endpoints and leaves them as they
+# are, so each endpoint under the margin gets a buffer in front of it, and
+# the round repeats on the routed and extracted result. Cells already placed
 # are locked while the new buffers are legalized, and every net with a new
 # pin loses its wires and is routed again.
 set buffer_cell BUFx2_ASAP7_75t_R

@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] .. tools flow_messages.tcl]
 set failures 0
 
 # Constraints that match nothing
@@ -11,7 +12,7 @@ set failures 0
 # left with an empty list.
 tee -variable messages [list read_sdc $::env(SDC_FILE)]
 foreach line [split $messages "\n"] {
-  if { [regexp {not found|does nothing} $line] } {
+  if { [regexp $flow_message(constraint_unmatched) $line] } {
     puts "FAIL constraint: $line"
     incr failures
   }
@@ -19,7 +20,7 @@ foreach line [split $messages "\n"] {
 
 # Unconstrained endpoints
 tee -variable messages -quiet {check_setup -verbose -unconstrained_endpoints}
-if { [regexp {There are (\d+) unconstrained endpoints} $messages -> count] } {
+if { [regexp $flow_message(unconstrained_endpoints) $messages -> count] } {
   puts "FAIL $count unconstrained endpoints, such as:"
   puts [join [lrange [split $messages "\n"] 1 20] "\n"]
   incr failures

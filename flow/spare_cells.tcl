@@ -244,7 +244,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
 
 # Cells
 # Logic spares and their tie cells are dont_touch. The spare flops are
-# not, because the tree builder stops at a dont_touch flop (ODB-0370).
+# not, because the tree builder stops at a dont_touch flop.
 # The map holds the places before legalization; the spare check writes the
 # final one.
 # The scan tie net is dont_touch against repair, so it is opened while the

@@ -66,12 +66,11 @@ the next free group (84) rather than an AOI22 with its pairs joined. The A0
 driver of ``credit_low`` and the tie of bit 31 stay in place with their
 outputs open (the tie on a net of its own with no load, since a cell with no
 net drops out of the netlist and would count as removed). No hold or slew
-repair was needed, so no spare inverter pair was used.
-
-::
+repair was needed, so no spare inverter pair was used. Detailed routing of
+the touched nets ended with no violation (the router's line is in
+``tools/log_excerpts.rst``, eco-01), and the script reports::
 
     Nets rerouted: 29 (28 in the sign-off's count)
-    [INFO DRT-0199]   Number of violations = 0.
     Instances: 170356 before and after; cells, places, orientations, clock nets
     and supply shapes unchanged
 
@@ -121,9 +120,9 @@ Checks
 ------
 
 * Equivalence of B0's netlist with the B0 RTL (``make equiv-b0``):
-  EQUIVALENT in 29 s. Without hints the check was inconclusive; A0's
+  proved equal in 29 s. Without hints the check was inconclusive; A0's
   synthesis stages with both changes written in lead it through. A0's
-  netlist against the B0 RTL gives NOT-EQUIVALENT.
+  netlist against the B0 RTL is found not equivalent.
 * XOR against A0 (``make xor``): PASS, nothing changed under M1; changed
   area on M2 1.83, M3 1.89, M4 3.88, M5 0.77, M6 6.49 and M7 0.51 um2, and
   on the vias between them. With one NAND2x1 moved by 1 um in B0's GDS
@@ -142,5 +141,6 @@ Not checked
 -----------
 
 The script's hold and slew repair with spare inverter pairs and its retry
-after DRT-1231 were not needed here. The repair was only tried on a scratch
-copy with a raised hold margin, and the retry path has never run.
+after the router stops on a pin it can no longer reach were not needed
+here. The repair was only tried on a scratch copy with a raised hold
+margin, and the retry path has never run.

@@ -22,14 +22,11 @@ Worst setup slack -139.7 ps, TNS -3,410 ps (``3_place_timing.rpt``). At the
 flow's default placement density of 0.60 the cells packed into the western
 half and slack read -241 ps; 0.40 spread them over the middle strip.
 
-::
-
-    Startpoint: u_diffusion_along.g_lane[3].u_lane.low_sum[5]
-    Endpoint:   u_diffusion_along.g_lane[3].u_lane.result[0]
-    ... 15 FAx1 carry stages, then the saturation and a rebuffered select
-    1068.0   data arrival time
-     928.3   data required time
-    -139.7   slack (VIOLATED)
+The worst path runs in lane 3 of the along-scan filter, from
+``u_diffusion_along.g_lane[3].u_lane.low_sum[5]`` to ``result[0]``, through
+15 FAx1 carry stages, then the saturation and a rebuffered select. Its data
+arrive at 1,068.0 ps, against a required time of 928.3 ps. The report's
+lines are in ``tools/log_excerpts.rst`` (place-01).
 
 Diagnosis and fix
 -----------------

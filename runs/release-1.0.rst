@@ -106,12 +106,13 @@ B0 only::
          V1 to V6 0.0227 to 0.0554
     FAIL xor: ... under M1 or unnamed: well 1/0 0.0437 um2, fin 2/0 0.0227 um2,
          Gate 7/0 0.0650 um2, ...     (the bad case: B0 with one NAND2x1 moved)
-    Verdict: EQUIVALENT (exit 0)      (B0's netlist against the B0 RTL)
     PASS random start: 48 runs from random registers (seeds 1 2 3 4)
 
 The unnamed layer 31/0 holds the outlines of the five read-capture regions
 that the flow writes into the GDS. It is the same in both revisions, and a
-change on it would fail the check.
+change on it would fail the check. The equivalence check proved B0's
+netlist equal to the B0 RTL, with exit code 0 (its verdict line is in
+``tools/log_excerpts.rst``, release-1.0).
 
 Not checked or open
 -------------------
@@ -123,5 +124,6 @@ Not checked or open
 * The mutant survivors change no port in any cycle: two in A0's RTL
   (design review V-2) and, in B0, the enable of the flag's clear, which no
   status beat can exercise (B0-2). Equivalence covers the latter.
-* The ECO's repair with spare inverter pairs and its retry after DRT-1231
-  were not needed and have not run on this layout.
+* The ECO's repair with spare inverter pairs and its retry after the router
+  stops on a pin it can no longer reach were not needed and have not run on
+  this layout.

@@ -134,7 +134,10 @@ the grade's::
     PASS clock arrival shift slow: grade 278.48 ps, A0 278.92 ps, difference -0.43 ps (max 5) over 10922 registers of scan_clk
     PASS clock arrival shift fast: grade 174.17 ps, A0 177.06 ps, difference -2.89 ps (max 5) over 10922 registers of scan_clk
     PASS lef: grade equals A0 in outline, 127 pins with 225 shapes, and obstructions on 15 layers
-    Verdict: EQUIVALENT (exit 0)
+
+The equivalence check proved the grade's final netlist equal to the B0 RTL,
+with exit code 0 (its verdict line is in ``tools/log_excerpts.rst``,
+release-1.1).
 
 The bad cases failed as they must: the clock arrival against a reference
 6 ps off, the LEF with a pin moved by one track and with a pin renamed, the

@@ -242,7 +242,7 @@ The shift-mode clock tree gave 321.6 ps and 65.0 ps at SS, 203.8 ps and
 44.2 ps at FF. The floorplan check passed at the floorplan and after
 placement, and failed on the bad derivative floorplan on the turned and
 moved bank and on ``core_clk``; the equivalence of the final netlist with
-the B0 RTL gave EQUIVALENT. The work-area stops and the route stop acted::
+the B0 RTL passed. The work-area stops and the route stop acted::
 
     Error: the netlist in work area .../build/guard/a0 is not the one of renderer (.../build/synth/renderer.v)
     Error: work area .../build/guard/grade belongs to renderer_1g1 .../build/1g1/synth/renderer.v, not to renderer .../build/synth/renderer.v

@@ -169,19 +169,12 @@ Results
      - 0
      - 0
 
-Lines from the global-route log (``5_1_grt.log``) of route-01::
-
-    M2              784066        111948           14.28%             1 /  0 /  9
-    M6              746384        212230           28.43%             1 /  0 / 45
-    Total          5288071       1023117           19.35%             2 /  0 / 54
-    [INFO GRT-9011] Tightest area (137.9, 83.2) (140.2, 85.5) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
-
-and of route-02::
-
-    M2              784411        100367           12.80%             0 /  0 /  0
-    M6              746384        159109           21.32%             0 /  0 /  0
-    Total          5288416        955876           18.07%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (196.1, 80.9) (198.4, 83.2) um: 89% of what detailed routing can fill; 0.0% of the die is above 100%.
+In the global-route log (``5_1_grt.log``) of route-01, M2 used 14.28% of
+its routing resource and M6 28.43%, and the fullest gcell, at (137.9, 83.2)
+um, was at 102% of what detailed routing can fill. In route-02 M2 uses
+12.80% and M6 21.32%, and the fullest gcell, at (196.1, 80.9) um, is at 89%.
+In both logs 0.0% of the die is above 100%. The router's lines are in
+``tools/log_excerpts.rst`` (route-02).
 
 The floorplan script reports the regions::
 

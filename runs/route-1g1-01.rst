@@ -62,15 +62,31 @@ Slack is from ``flow/stage_timing.tcl`` under the functional constraints at
 At the final stage the five endpoints that failed in A0's layout at 909 ps
 (synth-1g1-01) have +61.1 to +69.0 ps, or are not among the 200 worst. The
 five worst setup endpoints are now the along-scan side sums of lane 0 and
-one lane's level-1 term, all within 2 ps::
+one lane's level-1 term, all within 2 ps. The first three:
 
-    u_diffusion_along.g_lane[0].u_lane.side1_low[15]$_DFFE_PP_/D   1133.0 1082.8   50.2 (MET)
-    g_lane[3].u_lane.level1_term[15]$_DFFE_PP_/D                   1105.2 1054.0   51.2 (MET)
-    u_diffusion_along.g_lane[0].u_lane.side2_high[15]$_DFFE_PP_/D  1122.3 1070.7   51.6 (MET)
+.. list-table::
+   :header-rows: 1
 
-Global routing::
+   * - Endpoint (D pin)
+     - Required (ps)
+     - Arrival (ps)
+     - Slack (ps)
+   * - ``u_diffusion_along.g_lane[0].u_lane.side1_low[15]``
+     - 1,133.0
+     - 1,082.8
+     - +50.2
+   * - ``g_lane[3].u_lane.level1_term[15]``
+     - 1,105.2
+     - 1,054.0
+     - +51.2
+   * - ``u_diffusion_along.g_lane[0].u_lane.side2_high[15]``
+     - 1,122.3
+     - 1,070.7
+     - +51.6
 
-    Total          5289416        966171           18.27%             0 /  0 /  0
+Global routing ends with no gcell edge over capacity, and 18.27% of the
+routing resource is used. The router's lines are in
+``tools/log_excerpts.rst`` (route-1g1-01).
 
 Area and cells
 --------------
@@ -109,8 +125,8 @@ SS and 174.9 ps at FF, against A0's 279.9 ps and 177.8 ps from the same
 extraction. Both are within 5 ps of A0's, so the root was not padded. The own
 clock-tree check and the sign-off give the figures that count (signoff-1g1-01).
 
-The final netlist is equivalent to the B0 RTL (``make equiv-1g1``, EQUIVALENT
-after 23 s).
+The final netlist is equivalent to the B0 RTL (``make equiv-1g1``, proved
+in 23 s).
 
 A first run of this record's layout was overwritten in the shared work area
 by another make call that had respin A0's netlist and no grade settings, and

@@ -65,10 +65,11 @@ Global routing
 --------------
 
 Every overflowed edge is horizontal, one track over, at x = 180.1 um (six
-edges) and 208.1 um (two), between y = 59.9 and 67.3 um::
-
-    Total          4221592        886103           20.99%             3 /  0 /  8
-    [INFO GRT-9011] Tightest area (181.3, 65.0) (183.5, 67.3) um: 96% of what detailed routing can fill
+edges) and 208.1 um (two), between y = 59.9 and 67.3 um. Three of them are
+on M2, three on M4 and two on M6. Over all layers 20.99% of the routing
+resource is used, and the fullest gcell, at (181.3, 65.0) um, is at 96% of
+what detailed routing can fill. The router's lines are in
+``tools/log_excerpts.rst`` (route-compact-01).
 
 No congestion map was drawn of this layout: its clock-tree DEF was not
 written before the next run replaced the work area, so the report's list of

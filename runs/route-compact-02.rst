@@ -48,15 +48,15 @@ back, and the final layout has +54.0 ps.
 Global routing and congestion
 -----------------------------
 
-::
+Global routing ends with no gcell edge over capacity, and 20.74% of the
+routing resource is used. The tightest area moved from under the delay
+store to the east column's pins, where the fullest gcell, at (59.3, 101.5)
+um, is at 94% of what detailed routing can fill. The router's lines are in
+``tools/log_excerpts.rst`` (route-compact-02).
 
-    Total          4221799        875471           20.74%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (59.3, 101.5) (61.6, 103.7) um: 94% of what detailed routing can fill
-
-The tightest area moved from under the delay store to the east column's
-pins. The map below is a global route of the clock-tree DEF by OpenROAD with
-the flow's layers and adjustment (``flow/congestion_map.tcl``), which also
-ends without overflow. The macros read as full, because their obstructions
+The map below is a global route of the clock-tree DEF by OpenROAD with the
+flow's layers and adjustment (``flow/congestion_map.tcl``), which also ends
+without overflow. The macros read as full, because their obstructions
 take M1 to M4. Between them the middle strip and the column between the east
 line banks and the delay store are the most used, at about 70 to 80%.
 

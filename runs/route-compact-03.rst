@@ -56,13 +56,14 @@ Stages
      - +10.3
      - +58.5 / +11.0
 
-The global route ends without overflow (``0 /  0 /  0``), and detailed
+The worst setup path at placement is now the lanes' level-3 weight product
+(``g_lane[3].u_lane.weights[17]`` to ``level3_term[23]``), as in A0.
+
+The global route ends with no gcell edge over capacity, and detailed
 routing with no violation.
 
 .. image:: route-compact-03-congestion.png
-   :width: 640 The worst setup path at placement is now the
-lanes' level-3 weight product (``g_lane[3].u_lane.weights[17]`` to
-``level3_term[23]``), as in A0.
+   :width: 640
 
 Hold ECO
 --------
@@ -78,7 +79,7 @@ the flops' clock arrives about 25 ps after it at FF::
     Hold buffers added: 3
 
 The flow's own repair (``repair_timing -hold``) found the two endpoints and
-left them (RSZ-0064), so the stage inserts the buffers itself. Its own
+left them as they were, so the stage inserts the buffers itself. Its own
 extraction reads 2.8 ps less than the flow's final report on the same path.
 
 Own checks

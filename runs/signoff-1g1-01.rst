@@ -164,7 +164,7 @@ Not checked or open
 * The sign-off's equivalence passed with a note that 1,714 of 34,207 compare
   points rest on 20,000 random cycles rather than a proof (the lanes'
   level-1 terms). Our own ``make equiv-1g1`` proves the final netlist equal to
-  the B0 RTL in full (EQUIVALENT).
+  the B0 RTL in full.
 * The IR drop and power rest on the specification's macro powers and on
   SRAM models with a typical view only, so they are estimates.
 * The mutant survivors are B0's three (design review V-2 and B0-2).

@@ -39,10 +39,10 @@ Result
 Synthesis reports the period met with 2 ps to spare by its own estimate of
 wires, tree and port buffers (A0's netlist at 1,000 ps: 1 ps; B0's: 5 ps). The
 netlist grows by 1.6% in cell area over B0's synthesis at 1,000 ps, and SLVT
-goes from 2.8% to 5.5% of the cells. Lines from ``cell_counts.txt`` and the
-log::
+goes from 2.8% to 5.5% of the cells. The log reports 56,147 cells, 10,648
+of them registers, in an area of 23,523.3 um2 (its line is in
+``tools/log_excerpts.rst``, synth-1g1-01), and ``cell_counts.txt`` gives::
 
-    Note: [FLOW-040] 56147 cells, 10648 of them registers, area 23523.3; the clock of 909 ps is met with 2 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
     SLVT share: 5.5% of 56126 cells
 
 .. list-table::
@@ -80,7 +80,7 @@ to 310 per lane). The registers are B0's exactly, so no stage was added and
 the ports keep B0's cycle timing.
 
 The synthesized netlist is equivalent to the B0 RTL (``make equiv`` with the
-grade's settings, EQUIVALENT after 28 s). The layout record route-1g1-01 takes
+grade's settings, proved in 28 s). The layout record route-1g1-01 takes
 this netlist to GDS. No RTL change was needed, so the grade has no patch of
 its own.
 
