@@ -60,7 +60,7 @@ $(FLOW_NETLIST): $(SYNTH_DIR)/renderer.v
 endif
 
 $(eval $(call flow_key,import,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk $(FLOW_GRADE_FILES) flow/parasitics.tcl,))
-$(eval $(call flow_key,floorplan,flow/pre_floorplan.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/grid_check.tcl,import))
+$(eval $(call flow_key,floorplan,flow/pre_floorplan.tcl flow/outline.tcl flow/floorplan_procs.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/grid_check.tcl,import))
 $(eval $(call flow_key,global_place,flow/global_place_post.tcl flow/spare_cells.tcl flow/scan_stitch.tcl,floorplan))
 $(eval $(call flow_key,detail_place,flow/place_repair.tcl flow/place_timing.tcl $(TIMING_SDC),global_place))
 $(eval $(call flow_key,cts,flow/clock_tree_pre.tcl flow/clock_tree_post.tcl $(FLOW_CTS_FILES),detail_place))
