@@ -391,35 +391,42 @@ checks-compact: b0-sources gds-compact
 	$(MAKE) --no-print-directory equiv-compact || status=1; \
 	exit $$status
 
-# Release equality: the GDS of A0, B0 and the speed grade against the
-# per-layer digests of release 1.1's GDS in release/1.1, layer by layer. The
-# layouts are built first. To compare GDS built elsewhere, give
-# RELEASE_GDS_BUILD= with LAYOUT, B0_LAYOUT and G1_LAYOUT.
+# Release equality: the GDS of every released part against the per-layer
+# digests of the release that last changed it, layer by layer. Release
+# 1.2 kept the GDS of A0, B0 and the speed grade from release 1.1 and added
+# the compact derivative, so the first three are held to release/1.1 and the
+# derivative to release/1.2. The layouts are built first. To compare GDS
+# built elsewhere, give RELEASE_GDS_BUILD= with LAYOUT, B0_LAYOUT, G1_LAYOUT
+# and COMPACT_LAYOUT.
 #
-#   make check-release-gds        the three GDS against their digests
+#   make check-release-gds        the four GDS against their digests
 #   make check-release-gds-fails  the check must fail on A0's GDS with one M3 shape moved by 1 nm,
 #                                 and name M3 alone
-#   make release-digests          the digests again, from RELEASE_A0_GDS, RELEASE_B0_GDS and RELEASE_1G1_GDS
-RELEASE ?= 1.1
-RELEASE_DIGESTS = release/$(RELEASE)
+#   make release-digests          the digests of the parts that RELEASE added, from their GDS
+#                                 (1.1: RELEASE_A0_GDS, RELEASE_B0_GDS, RELEASE_1G1_GDS; 1.2: RELEASE_COMPACT_GDS)
+A0_RELEASE = 1.1
+B0_RELEASE = 1.1
+G1_RELEASE = 1.1
+COMPACT_RELEASE = 1.2
 RELEASE_CHECK_DIR ?= build/release_gds
-RELEASE_GDS_BUILD ?= gds eco-b0 gds-1g1
+RELEASE_GDS_BUILD ?= gds eco-b0 gds-1g1 gds-compact
 RELEASE_THREADS ?= 2
 GDS_DIGESTS = $(KLAYOUT_PYTHON) scripts/gds_digests.py
 
-# $(call release_compare,part,digest file stem,GDS): the whole table into a
-# report, and on screen every line that is not equal, with the verdict
+# $(call release_compare,part,release,digest file stem,GDS): the whole table
+# into a report, and on screen every line that is not equal, with the verdict
 release_compare = { $(GDS_DIGESTS) compare --threads $(RELEASE_THREADS) --name $(1) \
-  $(RELEASE_DIGESTS)/$(2).gds.digests $(3) > $(RELEASE_CHECK_DIR)/$(2).rpt; \
-  result=$$?; grep -v ': equal$$' $(RELEASE_CHECK_DIR)/$(2).rpt; test $$result -eq 0; }
+  release/$(2)/$(3).gds.digests $(4) > $(RELEASE_CHECK_DIR)/$(3).rpt; \
+  result=$$?; grep -v ': equal$$' $(RELEASE_CHECK_DIR)/$(3).rpt; test $$result -eq 0; }
 
 .PHONY: check-release-gds check-release-gds-fails release-digests
 check-release-gds: $(RELEASE_GDS_BUILD)
 	@mkdir -p $(RELEASE_CHECK_DIR)
 	@status=0; \
-	$(call release_compare,A0,renderer,$(LAYOUT)/6_final.gds) || status=1; \
-	$(call release_compare,B0,renderer_b0,$(B0_LAYOUT)/6_final.gds) || status=1; \
-	$(call release_compare,grade,renderer_1g1,$(G1_LAYOUT)/6_final.gds) || status=1; \
+	$(call release_compare,A0,$(A0_RELEASE),renderer,$(LAYOUT)/6_final.gds) || status=1; \
+	$(call release_compare,B0,$(B0_RELEASE),renderer_b0,$(B0_LAYOUT)/6_final.gds) || status=1; \
+	$(call release_compare,grade,$(G1_RELEASE),renderer_1g1,$(G1_LAYOUT)/6_final.gds) || status=1; \
+	$(call release_compare,compact,$(COMPACT_RELEASE),renderer_compact,$(COMPACT_LAYOUT)/6_final.gds) || status=1; \
 	exit $$status
 
 # The bad GDS is written in the recipe, not by a rule of its own, so that a
@@ -428,31 +435,45 @@ RELEASE_BAD_GDS = $(RELEASE_CHECK_DIR)/renderer_m3_moved.gds
 check-release-gds-fails: $(filter gds,$(RELEASE_GDS_BUILD))
 	@mkdir -p $(RELEASE_CHECK_DIR)
 	@$(KLAYOUT_PYTHON) tests/cases/gds_shape_moved.py $(LAYOUT)/6_final.gds $(RELEASE_BAD_GDS) --layer 30/0 --move 0.001 0
-	@$(GDS_DIGESTS) compare --threads $(RELEASE_THREADS) --name A0 $(RELEASE_DIGESTS)/renderer.gds.digests \
+	@$(GDS_DIGESTS) compare --threads $(RELEASE_THREADS) --name A0 release/$(A0_RELEASE)/renderer.gds.digests \
 	  $(RELEASE_BAD_GDS) > $(RELEASE_CHECK_DIR)/renderer_m3_moved.rpt; \
 	  status=$$?; grep -v ': equal$$' $(RELEASE_CHECK_DIR)/renderer_m3_moved.rpt; \
 	  test $$status -eq 1 \
-	    && grep -qE '^FAIL release_gds: A0 differs from release $(RELEASE) on 1 of [0-9]+ layers: 30/0 M3 drawing \(digest\) \(' \
+	    && grep -qE '^FAIL release_gds: A0 differs from release $(A0_RELEASE) on 1 of [0-9]+ layers: 30/0 M3 drawing \(digest\) \(' \
 	      $(RELEASE_CHECK_DIR)/renderer_m3_moved.rpt \
 	    && test $$(grep -cE ': (changed|added|removed)' $(RELEASE_CHECK_DIR)/renderer_m3_moved.rpt) -eq 1
 
-# Digests of a release's three GDS, each the final GDS of its part from that
-# release's clean build
+# Digests of the parts that a release added, each the final GDS of its part
+# from that release's clean build. Each release writes only its own files,
+# so the digests of 1.2's derivative leave 1.1's files as they are.
+RELEASE ?= 1.2
+RELEASE_DIGESTS = release/$(RELEASE)
 RELEASE_A0_GDS ?=
 RELEASE_B0_GDS ?=
 RELEASE_1G1_GDS ?=
-RELEASE_AGAIN = make release-digests RELEASE=$(RELEASE) with RELEASE_A0_GDS, RELEASE_B0_GDS and \
+RELEASE_COMPACT_GDS ?=
+RELEASE_AGAIN_1.1 = make release-digests RELEASE=1.1 with RELEASE_A0_GDS, RELEASE_B0_GDS and \
   RELEASE_1G1_GDS set to the final GDS of the three parts from the release's clean build
+RELEASE_AGAIN_1.2 = make release-digests RELEASE=1.2 with RELEASE_COMPACT_GDS set to the final GDS of \
+  the compact derivative's hold variant from the release's clean build
 release_digests = $(GDS_DIGESTS) write --threads $(RELEASE_THREADS) --source "$(2) of release $(RELEASE)" \
-  --command "$(RELEASE_AGAIN)" $(1) $(RELEASE_DIGESTS)/$(3).gds.digests
+  --command "$(RELEASE_AGAIN_$(RELEASE))" $(1) $(RELEASE_DIGESTS)/$(3).gds.digests
 
 release-digests:
+ifeq ($(RELEASE),1.1)
 	@test -n "$(RELEASE_A0_GDS)" -a -n "$(RELEASE_B0_GDS)" -a -n "$(RELEASE_1G1_GDS)" || \
 	  { echo "release-digests: give RELEASE_A0_GDS, RELEASE_B0_GDS and RELEASE_1G1_GDS"; exit 2; }
 	@mkdir -p $(RELEASE_DIGESTS)
 	$(call release_digests,$(RELEASE_A0_GDS),the final GDS of respin A0 (level renderer),renderer)
 	$(call release_digests,$(RELEASE_B0_GDS),the final GDS of respin B0 (level renderer_b0),renderer_b0)
 	$(call release_digests,$(RELEASE_1G1_GDS),the final GDS of the speed grade (level renderer_1g1),renderer_1g1)
+else ifeq ($(RELEASE),1.2)
+	@test -n "$(RELEASE_COMPACT_GDS)" || { echo "release-digests: give RELEASE_COMPACT_GDS"; exit 2; }
+	@mkdir -p $(RELEASE_DIGESTS)
+	$(call release_digests,$(RELEASE_COMPACT_GDS),the final GDS of the compact derivative (level renderer_compact),renderer_compact)
+else
+	@echo "release-digests: release $(RELEASE) added no part with digests here (1.1 or 1.2)"; exit 2
+endif
 
 # Work-area guard. Both cases must stop before the flow runs: a stage of an
 # A0 work area whose netlist is the grade's, and A0's settings on a work
