@@ -73,12 +73,12 @@ power-sources: $(LAYOUT)/6_final.def
 	POWER_DEF=$< POWER_CONFIG=signoff/renderer.toml openroad -exit scripts/power_sources.tcl
 
 # Sign-off: the whole build from a clean checkout, A0, respin B0 by its ECO
-# on A0's routed layout, the speed grade and the compact derivative, the
-# sign-off command on each level, then our own checks of all four, the
-# stops of the flow (a stage in a foreign work area, detailed routing after
-# overflow), and the GDS of A0, B0 and the speed grade against release
-# 1.1's per-layer digests. Every step runs to the end, and the target fails
-# if any failed.
+# on A0's routed layout, the speed grade, the compact and the low-power
+# derivative, the sign-off command on each level, then our own checks of
+# all five, the stops of the flow (a stage in a foreign work area, detailed
+# routing after overflow), and the GDS of the four released parts against
+# their release's per-layer digests. Every step runs to the end, and the
+# target fails if any failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_A0 = signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
@@ -89,17 +89,21 @@ SIGNOFF_1G1 = signoff run signoff/renderer_1g1.toml -j $(SIGNOFF_THREADS) $(SIGN
   -D g1_synth=$(G1_SYNTH) -D g1_layout=$(G1_LAYOUT)
 SIGNOFF_COMPACT = signoff run signoff/renderer_compact.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D compact_synth=$(COMPACT_SYNTH) -D compact_layout=$(COMPACT_LAYOUT)
+SIGNOFF_LP = signoff run signoff/renderer_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+  -D lp_synth=$(LP_SYNTH) -D lp_layout=$(LP_LAYOUT)
 .PHONY: signoff checks-b0 checks-1g1
-signoff: views eco-b0 b0-synth gds-1g1 gds-compact
+signoff: views eco-b0 b0-synth gds-1g1 gds-compact gds-lp
 	@status=0; \
 	$(SIGNOFF_A0) || status=1; \
 	$(SIGNOFF_B0) || status=1; \
 	$(SIGNOFF_1G1) || status=1; \
 	$(SIGNOFF_COMPACT) || status=1; \
+	$(SIGNOFF_LP) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-b0 || status=1; \
 	$(MAKE) --no-print-directory -k checks-1g1 || status=1; \
 	$(MAKE) --no-print-directory -k checks-compact || status=1; \
+	$(MAKE) --no-print-directory -k checks-lp || status=1; \
 	$(MAKE) --no-print-directory check-work-area-fails || status=1; \
 	$(MAKE) --no-print-directory check-route-stop-fails || status=1; \
 	$(MAKE) --no-print-directory check-release-gds || status=1; \
@@ -496,3 +500,207 @@ check-work-area-fails: $(FLOW_STAMPS)/import.done synth-1g1
 	  grep '^Error: ' $(GUARD_WORK)/grade.log; \
 	  test $$status -ne 0 && grep -q '^Error: work area .* belongs to renderer_1g1' $(GUARD_WORK)/grade.log \
 	    && ! grep -q 'do-1_synth' $(GUARD_WORK)/grade.log
+
+# Low-power derivative: the B0 RTL with the power patch of lp/ (clock gates
+# on the delay-store and pyramid banks and on register groups), synthesized
+# at 1,000 ps with A0's constraints and laid out in A0's outline, floorplan
+# and pins by A0's flow, with the derivative's own settings and clock-tree
+# hooks, in its own work area.
+#
+#   make lp-sources | synth-lp | floorplan-lp | global-place-lp | place-lp
+#        | power-placed-lp | cts-lp | route-lp | final-lp | eco-hold-lp (gds-lp)
+# The sources stay in build/lp, where lp/design.json names them; LP_DIR
+# takes synthesis and the flow's work area.
+LP_SOURCES = build/lp
+LP_DIR ?= build/lp
+LP_PATCHES = $(sort $(wildcard lp/*.patch))
+LP_NEW_RTL = $(sort $(wildcard lp/rtl/*.v))
+LP_RTL = $(patsubst rtl/%,$(LP_SOURCES)/rtl/%,$(sort $(wildcard rtl/*.v))) $(patsubst lp/rtl/%,$(LP_SOURCES)/rtl/%,$(LP_NEW_RTL))
+
+.PHONY: lp-sources
+lp-sources: $(LP_SOURCES)/sources.done
+
+# The derivative's sources: B0's copies, the new files of lp/rtl, then the
+# patches of lp/, remade when the content of any of them changes
+$(LP_SOURCES)/sources.key: $(LP_PATCHES) $(LP_NEW_RTL) $(B0_DIR)/sources.key FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(LP_PATCHES) $(LP_NEW_RTL) $(B0_DIR)/sources.key > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(LP_SOURCES)/sources.done: $(LP_SOURCES)/sources.key $(B0_DIR)/sources.done
+	rm -rf $(LP_SOURCES)/rtl $(LP_SOURCES)/tb
+	mkdir -p $(LP_SOURCES)
+	cp -r $(B0_DIR)/rtl $(B0_DIR)/tb $(LP_SOURCES)/
+	$(if $(LP_NEW_RTL),cp $(LP_NEW_RTL) $(LP_SOURCES)/rtl/)
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+LP_SYNTH = $(LP_DIR)/synth
+LP_FLOW_WORK = $(CURDIR)/$(LP_DIR)/flow
+LP_BASE = $(LP_FLOW_WORK)/results/asap7/renderer/base
+# The final layout is the hold variant's, after the ECO on the routed layout.
+LP_LAYOUT = $(LP_FLOW_WORK)/results/asap7/renderer/hold
+LP_CONFIG = flow/config_lp.mk
+LP_FLOW_FILES = $(LP_CONFIG) flow/pre_floorplan_1g1.tcl flow/pins_1g1.tcl $(G1_A0_PINS)
+LP_CTS_FILES = flow/clock_tree_pre_lp.tcl flow/clock_tree_post_lp.tcl
+LP_SETTINGS = FLOW_LEVEL=renderer_lp SYNTH_DIR=$(LP_SYNTH) FLOW_NETLIST=$(CURDIR)/$(LP_SYNTH)/renderer.v \
+  SYNTH_SDC=constraints/renderer_func.sdc RTL_FILES="$(LP_RTL)" \
+  FLOW_WORK=$(LP_FLOW_WORK) FLOW_CONFIG=$(LP_CONFIG) FLOW_GRADE_FILES="$(LP_FLOW_FILES)" FLOW_CTS_FILES="$(LP_CTS_FILES)" \
+  FLOW_SDC=$(CURDIR)/constraints/renderer_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_func.sdc \
+  A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
+LP_STAGES = synth floorplan global-place place cts route final eco-hold
+
+# gds-lp is the hold variant's GDS, after the last stage.
+.PHONY: $(addsuffix -lp,$(LP_STAGES)) gds-lp
+synth-lp: lp-sources
+	$(MAKE) --no-print-directory synth $(LP_SETTINGS)
+
+$(addsuffix -lp,$(filter-out synth,$(LP_STAGES))): lp-sources $(G1_A0_PINS)
+	$(MAKE) --no-print-directory $(@:-lp=) $(LP_SETTINGS)
+
+gds-lp: eco-hold-lp
+
+# Enable duty on the workload: the share of core clock cycles in which each
+# macro chip enable, read-hold load, pyramid level load and stall replica is
+# high, from the derivative's RTL (table in build/lp/duty/duty.tsv)
+.PHONY: enable-duty-lp
+enable-duty-lp: lp-sources
+	python3 scripts/enable_duty.py --jobs 2 lp/design.json $(LP_DIR)/duty
+
+# Power by group at the typical corner on the workload's activity. The
+# bench's workload run on a netlist of the layout gives every pin its
+# activity, and the layout with its parasitics (extracted for a final
+# layout, estimated from the placement otherwise) gives the power of each
+# group, with the specification's macro powers added. The table goes to
+# POWER_DIR/power_by_group.txt, and each cell's power by group to
+# POWER_DIR/power_by_instance.tsv.
+#
+#   make power-by-group POWER_LAYOUT=.. POWER_NETLIST=.. [POWER_SPEF=..] [POWER_SDC=..]
+#                       [POWER_BENCH=.. POWER_PLUSARGS=..] POWER_DIR=.. [POWER_LABEL=..]
+#   make power-placed-lp   the derivative's placed layout, on B0's workload run
+#   make power-placed-a0   respin A0's placed layout
+POWER_ROOT ?= build/power
+POWER_DIR ?= $(POWER_ROOT)/final_a0
+POWER_LAYOUT ?= $(LAYOUT)/6_final.odb
+POWER_NETLIST ?= $(LAYOUT)/6_final.v
+POWER_SPEF ?= $(LAYOUT)/6_final.spef
+POWER_SDC ?= constraints/renderer_func.sdc
+POWER_BENCH ?= tb/renderer_tb.sv
+POWER_PLUSARGS ?= +test=workload
+POWER_LABEL ?= $(POWER_LAYOUT)
+
+.PHONY: power-by-group power-placed-a0 power-placed-lp
+power-by-group:
+	@$(MAKE) --no-print-directory power-activity
+	@$(MAKE) --no-print-directory power-report
+
+# A placed layout is taken as the flow left it. Its database is copied
+# first, so that a placement run meanwhile can't put the netlist and the
+# layout of the report out of step, and the flow writes no netlist at
+# placement, so one is written from the copy.
+POWER_PLACED = POWER_SPEF= POWER_LAYOUT=$(1)/3_place.odb POWER_NETLIST=$(1)/netlist.v POWER_DIR=$(1)
+POWER_PLACED_A0 = $(call POWER_PLACED,$(POWER_ROOT)/placed_a0) POWER_LABEL="respin A0, placed"
+power-placed-a0: $(LAYOUT)/3_place.odb
+	@mkdir -p $(POWER_ROOT)/placed_a0
+	@cp $< $(POWER_ROOT)/placed_a0/3_place.odb
+	@$(MAKE) --no-print-directory power-netlist $(POWER_PLACED_A0)
+	@$(MAKE) --no-print-directory power-by-group $(POWER_PLACED_A0)
+
+POWER_PLACED_LP = $(call POWER_PLACED,$(POWER_ROOT)/placed_lp) POWER_LABEL="low-power derivative, placed" \
+  POWER_BENCH=$(LP_SOURCES)/tb/renderer_tb.sv POWER_PLUSARGS="+test=workload +respin=B0"
+power-placed-lp: lp-sources $(LP_BASE)/3_place.odb
+	@mkdir -p $(POWER_ROOT)/placed_lp
+	@cp $(LP_BASE)/3_place.odb $(POWER_ROOT)/placed_lp/3_place.odb
+	@$(MAKE) --no-print-directory power-netlist $(POWER_PLACED_LP)
+	@$(MAKE) --no-print-directory power-by-group $(POWER_PLACED_LP)
+
+# Test enable of the clock gates: every clock gate's SE pin must follow
+# scan_en. A macro gate held closed in shift mode stops no scan chain, so
+# the scan shift simulation can't show it. The check must fail on the
+# derivative's synthesized netlist with the SE of delay-store bank 3's gate
+# tied low, and name that gate alone.
+GATE_TIED_SOURCE ?= $(LP_SYNTH)/renderer.v
+GATE_TIED = u_delay_store.g_bank[3].u_bank.u_macro_gate.u_icg
+GATE_TIED_NETLIST = $(CHECKS_DIR)/gate_test_enable/tied.v
+.PHONY: check-gate-test-enable check-gate-test-enable-fails
+check-gate-test-enable:
+	@$(TCLSH) scripts/check_gate_test_enable.tcl $(CHECKS_NETLIST)
+
+check-gate-test-enable-fails: $(GATE_TIED_SOURCE)
+	@mkdir -p $(dir $(GATE_TIED_NETLIST))
+	@python3 tests/cases/gate_test_enable_tied.py $(GATE_TIED_SOURCE) $(GATE_TIED_NETLIST) --gate '$(GATE_TIED)'
+	@$(TCLSH) scripts/check_gate_test_enable.tcl $(GATE_TIED_NETLIST) > $(GATE_TIED_NETLIST:.v=.log); \
+	  status=$$?; cat $(GATE_TIED_NETLIST:.v=.log); \
+	  test $$status -eq 1 && grep -qF 'FAIL gate test enable: $(GATE_TIED) SE is tied low' $(GATE_TIED_NETLIST:.v=.log) \
+	    && test $$(grep -c '^FAIL gate test enable: u_' $(GATE_TIED_NETLIST:.v=.log)) -eq 1
+
+# The derivative's clock tree at every corner and mode, with its mean
+# arrival against A0's, which is measured again in the same run, and the
+# comparison's bad case as for the speed grade. The sessions' logs stay in
+# the derivative's work area.
+LP_CHECKS_DIR ?= build/checks_lp
+LP_CHECKS = CHECKS_RESULTS=$(LP_LAYOUT) CHECKS_DIR=$(LP_CHECKS_DIR) FLOW_CONFIG=$(LP_CONFIG) FLOW_WORK=$(LP_FLOW_WORK) \
+  CHECKS_FLOORPLAN=$(LP_BASE)/2_floorplan.odb CHECKS_CHAINS=$(LP_BASE)/scan_chains.txt CHECKS_LABEL=lp RTL_FILES="$(LP_RTL)"
+LP_CHECKS_A0 = CHECKS_RESULTS=$(LAYOUT) CHECKS_DIR=$(LP_CHECKS_DIR)/a0 FLOW_WORK=$(LP_FLOW_WORK)
+.PHONY: check-clock-tree-lp check-floorplan-lp pictures-lp
+check-clock-tree-lp:
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock-tree $(LP_CHECKS_A0) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree $(LP_CHECKS) CHECKS_ARRIVAL_REFERENCE=$(LP_CHECKS_DIR)/a0 || status=1; \
+	$(MAKE) --no-print-directory check-clock-arrival-fails $(LP_CHECKS_A0) || status=1; \
+	exit $$status
+
+# A0's floorplan and scan targets on the derivative's floorplan and placement
+check-floorplan-lp: place-lp
+	$(MAKE) --no-print-directory check-floorplan $(LP_SETTINGS)
+
+# Pictures of the derivative: floorplan, placement, congestion map after the
+# clock tree, the final layout with its wires, and the macro clock gates with
+# their pin buffers, the buffers that feed the gates and their nets
+LP_CLOCK_CELLS = macro_clock_buffer_* macro_gate_clock_buffer_* *u_macro_gate.u_icg
+LP_CLOCK_NETS = macro_clock_* macro_gate_clock_*
+pictures-lp: gds-lp
+	$(MAKE) --no-print-directory congestion-map $(LP_SETTINGS)
+	cp $(LP_FLOW_WORK)/congestion.png $(LP_DIR)/congestion.png
+	PICTURE_DEF=$(LP_BASE)/2_floorplan.def PICTURE_PNG=$(LP_DIR)/floorplan.png $(PICTURE)
+	PICTURE_DEF=$(LP_BASE)/3_place.def PICTURE_PNG=$(LP_DIR)/placed.png $(PICTURE)
+	PICTURE_DEF=$(LP_LAYOUT)/6_final.def PICTURE_PNG=$(LP_DIR)/routed.png PICTURE_ROUTES=1 $(PICTURE)
+	PICTURE_DEF=$(LP_LAYOUT)/6_final.def PICTURE_PNG=$(LP_DIR)/clock_gates.png \
+	  PICTURE_NETS="$(LP_CLOCK_NETS)" PICTURE_CELLS="$(LP_CLOCK_CELLS)" $(PICTURE)
+
+# The derivative's abstract must be A0's, as the grade's is
+.PHONY: check-lef-lp equiv-lp early-lp power-sources-lp checks-lp
+check-lef-lp: gds-lp handoff-lef
+	$(MAKE) --no-print-directory $(HANDOFF_ROOT)/lp/renderer.lef $(HANDOFF_LP)
+	@$(COMPARE_LEF) --name low-power $(LEF_REFERENCE) $(HANDOFF_ROOT)/lp/renderer.lef
+
+# Equivalence of the derivative's final netlist with its own RTL, with its
+# synthesis stages as hints
+equiv-lp: gds-lp
+	$(MAKE) --no-print-directory equiv $(LP_SETTINGS) EQ_NETLIST=$(LP_LAYOUT)/6_final.v EQ_DIR=$(LP_DIR)/equiv_final
+
+early-lp: global-place-lp
+	signoff run signoff/renderer_lp.toml --early $(LP_BASE)/3_3_place_gp.def --out build/signoff/renderer_lp.early
+
+# IR drop sources of the derivative, from its final layout
+power-sources-lp: gds-lp
+	POWER_DEF=$(LP_LAYOUT)/6_final.def POWER_CONFIG=signoff/renderer_lp.toml openroad -exit scripts/power_sources.tcl
+
+# Own checks of the derivative: A0's set on its layout, netlist and RTL,
+# with the spares' reach held to credit_low, the one kept net it has; the
+# test enable of every clock gate, which must also fail on a netlist with
+# one macro gate's test enable tied low; the clock tree against A0's
+# measured in the same run; the abstract against A0's; A0's floorplan and
+# scan targets; the equivalence of its final netlist with its RTL, and of
+# its RTL with the B0 RTL.
+checks-lp: lp-sources gds-lp
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-utilization check-spares check-slvt check-scan check-reset check-gate-test-enable \
+	  $(LP_CHECKS) SPARE_KEPT_NETS='*credit_low' || status=1; \
+	$(MAKE) --no-print-directory check-gate-test-enable-fails CHECKS_DIR=$(LP_CHECKS_DIR) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree-lp || status=1; \
+	$(MAKE) --no-print-directory check-lef-lp || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-lp || status=1; \
+	$(MAKE) --no-print-directory equiv-lp || status=1; \
+	$(MAKE) --no-print-directory equiv-lp-b0 || status=1; \
+	exit $$status
