@@ -24,11 +24,16 @@ CI_COMPACT = COMPACT_DIR=$(CI_RELATIVE)/compact
 CI_COMPACT_LAYOUT = $(CURDIR)/$(CI_RELATIVE)/compact/flow/results/asap7/renderer/base
 CI_SIGNOFF_COMPACT = signoff run signoff/renderer_compact.toml -j $(CI_THREADS)
 
-# The function checks, the layout of A0 and the grade, and the layout of the
-# derivative run side by side, each with CI_THREADS threads. Every step that
+# Low-power derivative
+CI_LP = LP_DIR=$(CI_RELATIVE)/lp
+CI_LP_LAYOUT = $(CURDIR)/$(CI_RELATIVE)/lp/flow/results/asap7/renderer/base
+CI_SIGNOFF_LP = signoff run signoff/renderer_lp.toml -j $(CI_THREADS)
+
+# The function checks, the layout of A0 and the grade, and the layouts of
+# the two derivatives run side by side, each with CI_THREADS threads. Every step that
 # needs the B0 sources comes after the first group, which makes them, and
 # no later step remakes them, so that no two calls write them at once.
-.PHONY: ci ci-placed-netlist ci-flow-1g1 ci-equiv-1g1 ci-flow-compact ci-equiv-compact
+.PHONY: ci ci-placed-netlist ci-flow-1g1 ci-equiv-1g1 ci-flow-compact ci-equiv-compact ci-flow-lp ci-equiv-lp
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
@@ -36,6 +41,7 @@ ci:
 	  "tools installed" "for tool in signoff gatesyn laypnr eqcheck openroad verilator tclsh; do command -v \$$tool || exit 1; done" \
 	  "reference model self-check" "python3 model/check_model.py" \
 	  "respin B0 sources from the patches" "$(MAKE) --no-print-directory b0-sources B0_DIR=build/b0" \
+	  "low-power derivative sources from the patches" "$(MAKE) --no-print-directory lp-sources B0_DIR=build/b0" \
 	  -- \
 	  "sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff" \
 	  "bench runs from random register states" "$(MAKE) --no-print-directory check-random-start RANDOM_START_DIR=$(CI_DIR)/random_start" \
@@ -61,7 +67,12 @@ ci:
 	  "derivative flow through global placement with its floorplan check" "$(MAKE) --no-print-directory ci-flow-compact $(CI_COMPACT) $(CI_THREAD_SETTINGS)" \
 	  "derivative floorplan check fails on a bad floorplan" "$(MAKE) --no-print-directory check-floorplan-compact-fails $(CI_COMPACT) $(CI_THREAD_SETTINGS)" \
 	  "derivative equivalence of the placed netlist with the B0 RTL" "$(MAKE) --no-print-directory ci-equiv-compact $(CI_COMPACT) $(CI_THREAD_SETTINGS) EQ_DIR=$(CI_DIR)/eqcheck_compact" \
-	  "derivative early sign-off on the placed layout" "$(CI_SIGNOFF_COMPACT) --early $(CI_COMPACT_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_compact"
+	  "derivative early sign-off on the placed layout" "$(CI_SIGNOFF_COMPACT) --early $(CI_COMPACT_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_compact" \
+	  "low-power derivative synthesis" "$(MAKE) --no-print-directory synth-lp $(CI_LP) $(CI_THREAD_SETTINGS)" \
+	  "low-power derivative flow through global placement with A0's floorplan check" "$(MAKE) --no-print-directory ci-flow-lp $(CI_FLOW) $(CI_G1) $(CI_LP) $(CI_THREAD_SETTINGS)" \
+	  "low-power derivative equivalence of the placed netlist with its RTL" "$(MAKE) --no-print-directory ci-equiv-lp $(CI_LP) $(CI_THREAD_SETTINGS) EQ_DIR=$(CI_DIR)/eqcheck_lp" \
+	  "low-power derivative early sign-off on the placed layout" "$(CI_SIGNOFF_LP) --early $(CI_LP_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_lp" \
+	  "low-power derivative sign-off: lock, design, bench" "$(CI_SIGNOFF_LP) --only lock,design,bench --out $(CI_DIR)/signoff_lp"
 
 ci-placed-netlist: $(FLOW_WORK)/stamps/global_place.done
 	ODB_FILE=$(LAYOUT)/3_3_place_gp.odb VERILOG_FILE=$(LAYOUT)/3_3_place_gp.v \
@@ -82,3 +93,12 @@ ci-flow-compact:
 
 ci-equiv-compact:
 	$(MAKE) --no-print-directory ci-placed-netlist equiv $(COMPACT_SETTINGS) EQ_NETLIST=$(COMPACT_BASE)/3_3_place_gp.v
+
+# As for the grade, the derivative's stages take respin A0's pin shapes from
+# CI's own A0 floorplan, so this target needs CI's A0 settings as well.
+ci-flow-lp:
+	$(MAKE) --no-print-directory global-place-lp
+	$(MAKE) --no-print-directory flow-checks check-floorplan-global $(LP_SETTINGS)
+
+ci-equiv-lp:
+	$(MAKE) --no-print-directory ci-placed-netlist equiv $(LP_SETTINGS) EQ_NETLIST=$(LP_BASE)/3_3_place_gp.v

@@ -1,11 +1,11 @@
 # Hand-off of every level, the check of its constraints, and the XOR of the GDS
 #
-#   make handoff                 A0, B0, the speed grade and the compact derivative
-#                                (HANDOFF_REVISIONS), each into its own folder with its
-#                                constraint and Liberty checks, then the XOR
-#   make handoff-a0 | handoff-b0 | handoff-1g1 | handoff-compact
-#                                one of them; handoff-1g1 and handoff-compact first bring
-#                                that part's layout up to date
+#   make handoff                 A0, B0, the speed grade, the compact and the low-power
+#                                derivative (HANDOFF_REVISIONS), each into its own folder with
+#                                its constraint and Liberty checks, then the XOR
+#   make handoff-a0 | handoff-b0 | handoff-1g1 | handoff-compact | handoff-lp
+#                                one of them; handoff-1g1, handoff-compact and handoff-lp first
+#                                bring that part's layout up to date
 #   make handoff-revision        one revision: HANDOFF_LAYOUT (its results folder) into HANDOFF_DIR,
 #                                with its constraints HANDOFF_FUNC_SDC and HANDOFF_SHIFT_SDC;
 #                                for B0 also HANDOFF_ECO_MAP (the ECO's map of the spares it used)
@@ -25,7 +25,7 @@
 
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_REVISIONS ?= a0 b0 1g1 compact
+HANDOFF_REVISIONS ?= a0 b0 1g1 compact lp
 
 # Each revision's layout, constraints and sign-off run
 HANDOFF_A0_LAYOUT ?= $(LAYOUT)
@@ -37,6 +37,8 @@ HANDOFF_B0_SIGNOFF ?= build/signoff/renderer_b0
 HANDOFF_1G1_SIGNOFF ?= build/signoff/renderer_1g1
 HANDOFF_COMPACT_LAYOUT ?= $(COMPACT_LAYOUT)
 HANDOFF_COMPACT_SIGNOFF ?= build/signoff/renderer_compact
+HANDOFF_LP_LAYOUT ?= $(LP_LAYOUT)
+HANDOFF_LP_SIGNOFF ?= build/signoff/renderer_lp
 
 HANDOFF_A0 = HANDOFF_LAYOUT=$(HANDOFF_A0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/a0 HANDOFF_SIGNOFF=$(HANDOFF_A0_SIGNOFF)
 HANDOFF_B0 = HANDOFF_LAYOUT=$(HANDOFF_B0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/b0 HANDOFF_SIGNOFF=$(HANDOFF_B0_SIGNOFF) \
@@ -48,6 +50,9 @@ HANDOFF_1G1 = HANDOFF_LAYOUT=$(HANDOFF_1G1_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/1
 # The derivative runs on A0's constraints, and has credit_low alone as well.
 HANDOFF_COMPACT = HANDOFF_LAYOUT=$(HANDOFF_COMPACT_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/compact \
   HANDOFF_SIGNOFF=$(HANDOFF_COMPACT_SIGNOFF) SPARE_KEPT_NETS='*credit_low'
+# The low-power derivative too.
+HANDOFF_LP = HANDOFF_LAYOUT=$(HANDOFF_LP_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/lp \
+  HANDOFF_SIGNOFF=$(HANDOFF_LP_SIGNOFF) SPARE_KEPT_NETS='*credit_low'
 
 # One revision
 HANDOFF_LAYOUT ?= $(HANDOFF_A0_LAYOUT)
@@ -74,7 +79,7 @@ HANDOFF_LIBERTY_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAND
 handoff_mode_sdc = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),$(HANDOFF_SHIFT_SDC))
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1g1 handoff-compact handoff-revision handoff-sdc-check handoff-liberty-check
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1g1 handoff-compact handoff-lp handoff-revision handoff-sdc-check handoff-liberty-check
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	$(MAKE) --no-print-directory xor
 
@@ -93,6 +98,10 @@ handoff-1g1:
 handoff-compact:
 	$(MAKE) --no-print-directory gds-compact
 	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_COMPACT)
+
+handoff-lp:
+	$(MAKE) --no-print-directory gds-lp
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_LP)
 
 handoff-revision: $(HANDOFF_FILES)
 
