@@ -70,7 +70,7 @@ ci:
 	  "derivative early sign-off on the placed layout" "$(CI_SIGNOFF_COMPACT) --early $(CI_COMPACT_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_compact" \
 	  "low-power derivative synthesis" "$(MAKE) --no-print-directory synth-lp $(CI_LP) $(CI_THREAD_SETTINGS)" \
 	  "low-power derivative flow through global placement with A0's floorplan check" "$(MAKE) --no-print-directory ci-flow-lp $(CI_FLOW) $(CI_G1) $(CI_LP) $(CI_THREAD_SETTINGS)" \
-	  "low-power derivative equivalence of the placed netlist with its RTL" "$(MAKE) --no-print-directory ci-equiv-lp $(CI_LP) $(CI_THREAD_SETTINGS) EQ_DIR=$(CI_DIR)/eqcheck_lp" \
+	  "low-power derivative equivalence of the placed netlist with its RTL" "$(MAKE) --no-print-directory ci-equiv-lp $(CI_G1) $(CI_LP) $(CI_THREAD_SETTINGS) EQ_DIR=$(CI_DIR)/eqcheck_lp" \
 	  "low-power derivative early sign-off on the placed layout" "$(CI_SIGNOFF_LP) --early $(CI_LP_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_lp" \
 	  "low-power derivative sign-off: lock, design, bench" "$(CI_SIGNOFF_LP) --only lock,design,bench --out $(CI_DIR)/signoff_lp"
 
