@@ -414,10 +414,12 @@ Cases CD-5 to CD-8 were found while laying out the derivative.
        and the shared scripts act on the released parts as before. The GDS
        of A0, B0 and the grade are compared layer by layer with release
        1.1's, from the clean checkout.
-     - ``make signoff``: ``make check-release-gds`` compares the three GDS
-       with the per-layer digests of release 1.1's GDS in ``release/1.1``,
-       and ``make check-release-gds-fails`` must fail on A0's GDS with one
-       M3 shape moved by 1 nm, naming M3 alone.
+     - ``make signoff``: ``make check-release-gds`` compares the four GDS
+       with the per-layer digests of their release, A0's, B0's and the
+       grade's with release 1.1's in ``release/1.1`` and the compact
+       derivative's with release 1.2's in ``release/1.2``, and ``make
+       check-release-gds-fails`` must fail on A0's GDS with one M3 shape
+       moved by 1 nm, naming M3 alone.
    * - CD-5
      - With the capture regions under the delay-store pin channels filled
        at 0.5, near the placement density, they were 5 to 10 um high, and
@@ -499,3 +501,116 @@ Cases CD-5 to CD-8 were found while laying out the derivative.
        again, until the margin holds.
      - ``route-compact-03``: three buffers, hold +10.7 ps by the stage's
        own extraction, +10.3 ps at sign-off.
+
+Low-power derivative
+--------------------
+
+The plan of the low-power derivative ``renderer_lp`` (Renderer
+specification, Low-power derivative) was reviewed in the same way by one
+reviewer who had the requirements, that plan, the released design and the
+power and activity files of a clean sign-off build of release 1.2. The
+reviewer recomputed the power budget and found it sound. Cases LP-6 to LP-8 were found while laying out the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - An ICGx1 as the last stage before a macro clock pin (25 fF) takes
+       about 190 ps at SS with a slew of about 371 ps, over the library's
+       320 ps and outside the SRAM model's 9 to 227 ps. In the pin buffer's
+       place it makes the macro clock about 160 ps later at SS, and the
+       gated macros' inputs, with 13.3 to 36.6 ps of hold at FF, fail by 22
+       to 46 ps. Behind A0's pyramid gate the pyramid banks' pins arrive at
+       381.6 ps, over the 350 ps cap.
+     - high
+     - A0's BUFx8 pin buffer stays the last stage, with the gate in front
+       of it. Both are placed at the macro's clock pin before the tree, and
+       the builder balances each gate as a sink. After the tree each gate
+       moves one stage up, onto a BUFx12f copy of that stage's buffer, so
+       that its macro is clocked a stage ahead of the registers. The pyramid
+       banks' gates take the ungated core clock. The worst enable path
+       (``reset_delay`` to the gate of delay-store bank 5) has +204.5 ps at
+       SS.
+     - ``make check-clock-tree-lp`` (insertion and skew with macro pins, at
+       both corners and in both modes); the sign-off's ``clocks``,
+       ``electrical`` and ``slack`` (hold at FF) on ``renderer_lp``; the
+       worst enable paths in ``route-lp-01``.
+   * - LP-2
+     - A settings file that includes A0's runs A0's clock-tree hooks. The
+       hook before the tree takes every macro clock pin off its net, the
+       gated ones too, and the hook after it finds no register leaf below a
+       gate and stops the flow. Editing the shared hooks would put A0's GDS
+       at risk.
+     - medium
+     - Hooks of the derivative's own (``flow/clock_tree_pre_lp.tcl`` and
+       ``flow/clock_tree_post_lp.tcl``), named in its settings, keep each
+       gated pin on its gate and place the gate and the pin buffer where A0
+       put the buffer. A0's hooks are unchanged.
+     - The derivative's flow through the clock tree and to GDS
+       (``route-lp-01``); ``make check-release-gds`` on the four released
+       parts.
+   * - LP-3
+     - ``sram_128x64`` serves the line banks as well as the pyramid banks,
+       so a gate inside it would gate all seven line banks for 0.14 mW
+       (enable high in 99.27% of cycles). Their read paths have the least
+       slack of any macro (+99.4 ps at SS, bank 6 ``rd_out[16]`` to
+       ``pair_side1[32]``), and a gate stage would take them to about
+       -61 ps.
+     - low
+     - The pyramid banks have a gated wrapper of their own
+       (``sram_128x64_gated``). The line banks keep ``sram_128x64`` on the
+       free clock.
+     - Worst setup paths at SS in ``route-lp-01``, with the line-bank read
+       paths named; the sign-off's ``power`` on ``renderer_lp``, with the
+       line banks at A0's 19.98 mW.
+   * - LP-4
+     - The first IR-drop estimate of 0.75% to 0.85% ignored where the worst
+       drop is. A0's worst VDD point (0.97%) is at line bank 5 and its worst
+       VSS point outside the pyramid banks (1.05%) at line bank 6, and the
+       line-bank column and its logic do not change.
+     - low
+     - The plan expects about 0.97% on VDD and 1.05% on VSS, under the 2%.
+     - The sign-off's ``ir`` on ``renderer_lp``: 0.97% on VDD at line bank
+       5, 1.05% on VSS at line bank 6 (``route-lp-01``).
+   * - LP-5
+     - No register sits behind the 14 macro gates, so a macro gate whose
+       test enable is tied low stops no chain, and the scan shift
+       simulation through every chain still passes.
+     - low
+     - The derivative's scan checks also read the netlist, and trace the
+       SE pin of every clock gate back to ``scan_en`` through buffers and
+       pairs of inverters.
+     - ``make check-gate-test-enable`` on the final netlist, and ``make
+       check-gate-test-enable-fails``, which ties the test enable of
+       delay-store bank 3's macro gate low and must fail on that gate
+       alone.
+   * - LP-6
+     - With the gates hung two stages above their macro's nearest register
+       leaf, straight on the tree's nets, the wires of five or six gates,
+       40 to 90 um each, loaded trunk nets. The skew reached 94 ps, and the
+       registers arrived 13 ps later than A0's.
+     - medium
+     - The builder balances each gate as a sink, and the gate then moves
+       one stage up onto a copy of that stage's buffer, which drives the
+       gates alone (LP-1).
+     - ``make check-clock-tree-lp``: 73.3 ps of skew at SS, registers
+       0.65 ps from A0's (``route-lp-01``).
+   * - LP-7
+     - With the clock gates in RVT, the tree came out about 15 ps later
+       than A0's at SS.
+     - medium
+     - The hook before the tree swaps every clock gate to its SLVT cell.
+     - ``make check-clock-tree-lp``; the own SLVT check (9.15%,
+       ``route-lp-01``).
+   * - LP-8
+     - The sign-off's extraction reads up to 0.4 ps less hold than the
+       flow's, so the flow's 10 ps margin came out at +9.6 ps at FF.
+     - low
+     - The derivative's flow repairs hold to 11 ps.
+     - The sign-off's ``slack`` (hold at FF) on ``renderer_lp``.

@@ -10,23 +10,24 @@ and the clocks enter at the southwest corner, where the ASIC's clock spine
 ends. The function is described in the specification (Renderer specification)
 and the port protocol in the interface specification (Renderer interface).
 
-This is release 1.2 of the block. Four parts are delivered. Respin A0 is
+This is release 1.3 of the block. Five parts are delivered. Respin A0 is
 the design with its RTL frozen at commit e84b01e. Respin B0 is A0's routed
 layout with two functional changes made in metal through spare cells (see
 Respin B0 below). The speed grade ``renderer_1g1`` is a drop-in part for A0's
 site at 1.1 GHz with B0's function, and has a section of its own (Speed grade
 at 1.1 GHz). The compact derivative ``renderer_compact`` carries B0's
 function at 1.0 GHz in a smaller outline as a new hard macro, not a drop-in,
-and has a section of its own (Compact derivative). All four passed the whole
-sign-off in ``release-1.2`` from one clean build of commit 3f7ccaa, and the
-derivative the release bars. A0, B0 and the grade gave exactly the figures
-of their earlier runs (``signoff-02``, ``eco-01``, ``release-1.0`` and
-``release-1.1``), and their GDS equal release 1.1's on every layer, so their
-views differ from release 1.1's only in the Liberty views, now written for
-each mode and corner (records in ``runs/``). The figures below name those
-runs. The IR drop and power rest on SRAM models with a typical view only and
-are estimates. Unless a section says otherwise, everything here holds for A0
-and B0.
+and has a section of its own (Compact derivative). The low-power derivative
+``renderer_lp`` is a drop-in part for A0's site at 1.0 GHz with B0's
+function and gated macro and register clocks, and has a section of its own
+(Low-power derivative). The first four parts passed the whole sign-off in
+``release-1.2`` from one clean build of commit 3f7ccaa, and each is held to
+its release: ``make signoff`` compares the GDS of A0, B0 and the grade layer
+by layer with the digests of release 1.1's GDS, and the compact
+derivative's with those of release 1.2's. The figures below name the runs they come from (records
+in ``runs/``). The IR drop and power rest on SRAM models with a typical view
+only and are estimates. Unless a section says otherwise, everything here
+holds for A0 and B0.
 
 Outline and layers
 ------------------
@@ -629,13 +630,157 @@ The derivative's views are written into a folder of their own
    * - Scan chain order
      - its own, from its global placement
 
+Low-power derivative
+--------------------
+
+The low-power derivative ``renderer_lp`` is a drop-in part for a version of
+the ASIC whose eight renderers must fit a lower power budget. It carries
+B0's function at 1.0 GHz in a full-layer layout of its own, from the B0 RTL
+with a power patch that gates the clocks of the delay-store and pyramid
+banks and of register groups that seldom load. It takes A0's place on the
+chip with nothing else changed. Its design is in the specification
+(Renderer specification, Low-power derivative), and its ports are B0's
+(Renderer interface, Low-power derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Low-power derivative
+   * - Outline
+     - A0's, die 275.616 x 173.88 um
+   * - Pins
+     - A0's positions, layers, shapes and bus order, with both clocks at the
+       southwest corner
+   * - Layers
+     - signals on M1 to M7, A0's power grid with its M9 supply pins
+   * - LEF
+     - equal to A0's (outline, pins and obstructions) by the own comparison
+   * - Clock arrival
+     - mean arrival at the registers within 5 ps of A0's at both corners
+   * - Ports, cycle for cycle
+     - B0's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
+       after a swath end, B0's credit window and status bit 31
+   * - Core clock
+     - 1,000 ps (1.0 GHz), ``scan_clk`` at 100 MHz
+   * - Port budgets
+     - 450 ps in and 500 ps out from the mean clock arrival at the
+       registers, with A0's driver and load
+   * - Scan
+     - 16 chains on A0's ports, in an order of its own, with all 41 clock
+       gates opened by ``scan_en`` during shift
+
+The chip can therefore place A0, B0, the grade or the derivative at the same
+site. The comparator keeps its offset of 4,505 cycles, 4.505 us at
+1,000 ps.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The chip balances the renderers' neighbours against A0's clock arrival, so
+the derivative's mean arrival at the registers is held within 5 ps of A0's
+at both corners. Its own clock-tree check measures A0's final layout again
+in the same run and compares the two. The insertion and skew are taken over
+every register and macro clock pin, the gated macros' pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Low-power derivative (``route-lp-01``)
+   * - Mean arrival at the registers, SS
+     - A0's within 5 ps
+     - 0.65 ps later than A0's
+   * - Mean arrival at the registers, FF
+     - A0's within 5 ps
+     - 1.31 ps later than A0's
+   * - Insertion delay and skew, SS
+     - 350 ps, 80 ps
+     - 322.4 ps, 73.3 ps
+   * - Insertion delay and skew, FF
+     - 350 ps, 80 ps
+     - 207.1 ps, 46.4 ps
+
+These are the functional mode's figures. In shift mode the registers arrive
+0.44 ps (SS) and 1.23 ps (FF) later than A0's, with 321.2 ps and 206.3 ps
+of insertion.
+
+Power
+~~~~~
+
+The sign-off measures the power on the workload run at the typical corner,
+with the cells at the workload's activity and the specification's macro
+powers of 43.5 mW added. For the ASIC's eight renderers that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - Low-power derivative
+   * - One renderer
+     - 133.06 mW
+     - 99.15 mW
+   * - Eight renderers
+     - 1,064.5 mW
+     - 793.2 mW
+
+The eight derivatives take 271.3 mW less than eight A0s, 25.5%. These are
+estimates on the SRAM model. Most of the saving comes from the macros'
+clock pins, which the model charges on every clock edge whatever the chip
+enable is. A compiled SRAM's view charges far less on an edge with its
+enable low, so on a real memory the saving will be smaller.
+
+IR drop
+~~~~~~~
+
+The derivative has A0's grid and A0's supply pins, and the chip's bumps land
+on its M9 as on A0's, so the whole 2% static-drop budget per rail is again
+the block's. With A0's bump model and the specification's macro powers, the
+drop is 0.97% on VDD and 1.05% on VSS at a block power of 99.15 mW
+(``route-lp-01``), against A0's 0.97% and 1.11%. The worst points lie at
+line banks 5 and 6, which the derivative does not change. These are
+estimates for the same reason as A0's.
+
+Views
+~~~~~
+
+The derivative's views are written into a folder of their own
+(``build/handoff/lp``), with the same views and file names as the other
+parts' (see Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Low-power derivative
+   * - GDS
+     - its own layout in every layer, with the SRAM macros as empty cells,
+       as in A0
+   * - LEF
+     - equal to A0's
+   * - Liberty
+     - its own, for each mode and corner, as A0's
+   * - Netlist
+     - its own final, scanned netlist, with its 41 clock gates
+   * - SPEF
+     - its own, slow and fast
+   * - SDC
+     - its own for each mode and corner, at 1,000 ps, with its own measured
+       clock arrival in every port delay
+   * - Spare-cell map
+     - its own spare groups and places
+   * - Scan chain order
+     - its own, from its global placement
+
 Hand-off views
 --------------
 
 ``make handoff`` writes each part's views into a folder of its own
-(``build/handoff/a0``, ``b0``, ``1g1`` and ``compact``), checks each SDC and
-each Liberty view against the sign-off's port slacks, and then runs the XOR
-between A0's and B0's GDS.
+(``build/handoff/a0``, ``b0``, ``1g1``, ``compact`` and ``lp``), checks
+each SDC and each Liberty view against the sign-off's port slacks, and then
+runs the XOR between A0's and B0's GDS.
 
 .. list-table::
    :header-rows: 1

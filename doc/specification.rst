@@ -8,8 +8,10 @@ pixel is the resist signal plus the loading term, minus the print threshold.
 One renderer serves one sensor swath segment, and the inspector's ASIC holds
 eight copies. The block is hardened flat at 1.0 GHz in ASAP7 and has 21 SRAM
 macros. A speed grade at 1.1 GHz carries the function of respin B0 in a
-layout of its own (see Speed grade at 1.1 GHz), and a compact derivative
-carries it at 1.0 GHz in a smaller outline (see Compact derivative).
+layout of its own (see Speed grade at 1.1 GHz), a compact derivative
+carries it at 1.0 GHz in a smaller outline (see Compact derivative), and a
+low-power derivative carries it at 1.0 GHz in A0's outline with gated
+macro and register clocks (see Low-power derivative).
 
 The ports, the stream format, the configuration registers and the outcome of
 malformed input are given in the interface specification (Renderer
@@ -1636,3 +1638,444 @@ testbench with the locked B0 patch on a copy, running B0's twelve runs
 A0's set at a utilization target of 64%, the floorplan check with two
 line-bank columns and its bad case, and the equivalence of the final netlist
 with the B0 RTL.
+
+Low-power derivative
+--------------------
+
+The low-power derivative ``renderer_lp`` is the renderer for a version of
+the inspector's ASIC whose eight renderers must fit a lower power budget. It
+carries the function of respin B0 at 1.0 GHz in a netlist and layout of its
+own, and it takes A0's place on the chip as the speed grade does: A0's
+outline, pins and LEF, and a mean clock arrival at the registers within
+5 ps of A0's, so that the chip's clock balancing and port timing stay as
+they are. Its RTL is B0's with a power patch of its own, which gates the
+clock of every delay-store and pyramid bank and of the register groups that
+seldom load. ``make lp-sources`` applies the patch (``lp/rtl.patch``, with
+the new wrapper ``lp/rtl/sram_128x64_gated.v``) to a copy of B0's sources,
+so the released RTL is unchanged. The floorplan, macro placement, power
+grid and pins are A0's, the pins placed by the speed grade's hook
+(``flow/pins_1g1.tcl``), and the spare groups and chain order are the
+derivative's own by A0's plans. Its settings and clock-tree hooks stand in
+files of their own (``flow/*_lp.*``), so that A0, B0, the speed grade and
+the compact derivative rebuild exactly as released.
+
+Targets
+~~~~~~~
+
+Every target of this specification holds for the derivative, with A0's
+clocks, derates, port budgets, macro powers and outline. Two are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Low-power derivative
+     - A0
+   * - Power on the workload (typical corner, the workload's activity, the
+       specification's macro powers added)
+     - at most 106.0 mW, 20% below A0's
+     - 133.1 mW
+   * - Mean clock arrival at the registers, func, SS and FF
+     - A0's, within 5 ps
+     - 280.6 ps and 178.7 ps (``signoff-02``)
+
+Power budget
+~~~~~~~~~~~~
+
+Of A0's 133.1 mW, 43.5 mW are the specification's macro powers, which the
+sign-off adds to every macro and which no design change moves. Most of what
+can move sits in the SRAM models' clock pins. Both models charge 1.345 pJ on
+each clock edge whatever ``ce_in`` is, which is 2.69 mW a macro at 1.0 GHz.
+A bank whose clock is gated on its own access (``read | write``, the cone
+that drives ``ce_in``) saves that in every cycle without an access, so each
+bank saves 2.69 mW times its idle share on the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Chip enable high on the workload
+     - Saving
+   * - Delay store, 8
+     - 11.85% (banks 0 to 2), 10.66% (banks 3 to 7)
+     - 19.1 mW
+   * - Pyramid banks, 6
+     - 55.5% (blur1), 36.8% (blur23), 20.3% and 18.0% (density1),
+       11.5% and 10.0% (density23)
+     - 12.0 mW
+
+That leaves 133.1 - 31.2 = 101.9 mW, 4.1 mW under the goal, before any
+register is gated. The read-hold registers of those banks load only in the
+cycle after a read, and the pyramid engine's window and level-sum registers
+load once a word or once a frame, while the engine's own gate is open in all
+but one of the workload's 43,216 cycles. By their flop power in A0 and their
+share of the clock leaves, gating them saves about 3.3 mW more.
+
+These figures rest on the SRAM model. A compiled SRAM's view charges far
+less on an edge with its enable low, so on a real memory the macro gates
+save less than shown here, and every power figure in this section is an
+estimate.
+
+Clock gates
+~~~~~~~~~~~
+
+The derivative has 41 clock gates: B0's three (see Clocks, resets and
+test), a gate in front of each of the 14 gated macros, and 24 on register
+groups. Every one is the ``clock_gate`` wrapper (ICGx1) with its test enable
+on ``scan_en``. In the table, ``step`` is ``advance & work_live`` in
+``pyramid_engine``, and the share is that of the workload's cycles in which
+the gate is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock in
+     - Enable
+     - Drives
+     - Open
+   * - ``u_macro_gate`` of each delay-store bank (8)
+     - core clock
+     - the bank's ``read | write``
+     - the macro's clock pin, through its pin buffer
+     - 10.7% to 11.9%
+   * - ``u_macro_gate`` of each pyramid bank (6)
+     - core clock, not ``pyramid_clk``
+     - the bank's ``read | write``, which holds ``advance``
+     - the macro's clock pin, through its pin buffer
+     - 10.0% to 55.5%
+   * - ``u_hold_gate`` of each delay-store bank (8)
+     - core clock
+     - any of the 8 copies of ``read_fresh``
+     - ``read_hold``, 128 flops
+     - 5.3% to 5.9%
+   * - ``u_hold_gate`` of each pyramid bank (6)
+     - ``pyramid_clk``
+     - any of the 4 copies of ``read_fresh``
+     - ``read_hold``, 64 bits (60, 50 and 64 flops kept in the density1,
+       density23 and blur banks)
+     - 8.4% to 44.4%
+   * - ``u_word_gate`` of each window (3)
+     - ``pyramid_clk``
+     - ``turn``, the step on the last beat of a word
+     - ``top_word``, ``bottom_word``, ``top_before``, ``bottom_before``,
+       144 flops
+     - 24.8%, 12.4% and 6.2% (levels 1 to 3)
+   * - ``u_bottom_gate`` of each window (3)
+     - ``pyramid_clk``
+     - ``step & bottom_load`` (beat phase 2, 6 and 10)
+     - ``bottom_next``, 64 flops
+     - 24.8%, 12.4% and 6.2%
+   * - ``u_top_gate`` of the level-3 window
+     - ``pyramid_clk``
+     - ``step & top_load`` (beat phase 11)
+     - ``top_next``, 64 flops
+     - 6.2%
+   * - ``u_level1_gate`` to ``u_level3_gate`` in ``pyramid_cascade``
+     - ``pyramid_clk``
+     - ``step & sum_level1`` to ``step & sum_level3``
+     - ``level1_counts`` to ``level3_counts``, 60, 50 and 35 flops
+     - 9.0%, 2.3% and 1.1%
+
+Each macro gate's enable is exactly the macro's ``ce_in``, and each
+register gate's enable is the load condition that the registers behind it
+already test, so no register takes a value that it would not take in B0.
+The macro gates sit in the bank wrappers (``sram_256x128`` of the delay
+store, ``sram_128x64_gated`` of the pyramid banks). The pyramid banks' gates
+take the ungated core clock, so that no macro sits behind two gates in
+series, and their enables already hold ``advance``, so one gate serves. The
+register gates of the pyramid engine sit behind ``pyramid_clk``.
+
+Two groups stay on their clocks:
+
+* The line banks keep B0's ``sram_128x64`` and the free clock. Their chip
+  enable is high in 99.27% of the workload's cycles, so a gate would save
+  0.14 mW, and their read paths have the least slack of any macro (+99.4 ps
+  at SS in A0, bank 6 ``rd_out[16]`` to ``pair_side1[32]``), which a gate
+  stage in front of the pin buffer would take to about -61 ps (Design
+  review, LP-3). ``sram_128x64`` serves both kinds of bank, which is why
+  the pyramid banks have a gated wrapper of their own.
+* The lanes are not gated. Their register groups hold only while the
+  pipeline stalls, and on the workload every stall replica is high in 3 of
+  43,216 cycles. The lanes' 1,640 flops take 2.58 mW in A0, so a gate on the
+  stall would save under a microwatt.
+
+Shift mode and reset
+~~~~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` holds every gate open, so every register and every
+macro is clocked by ``scan_clk`` on every edge, as in A0. In capture
+(``scan_en`` low) the gates follow their enables on ``scan_clk``, as the
+functional paths do. A register gate whose test enable missed ``scan_en``
+would stop its chain, which the scan shift simulation shows, but a macro
+gate stops no chain, so the derivative's scan checks also read the netlist
+and trace the SE pin of every clock gate back to ``scan_en`` (Design review,
+LP-5).
+
+A gate whose registers have a synchronous reset must be open in that reset.
+B0's three gates are, as in A0. No register behind one of the 38 new gates
+has a reset: the read-hold, window and level-sum registers are data
+registers, and a macro has none. The new gates therefore follow their
+enables in reset as well.
+
+A gated macro sees a clock edge exactly in the cycles in which it is
+accessed. The delay store makes no access in reset or while stalled, and the
+pyramid engine's bank requests are cleared by its reset, so the macros see
+no edge there either. Where the kit's model would drive ``rd_out`` to X
+after an edge without a read, the gated macro gets no edge and keeps its
+last word. Neither value reaches a port, because the wrapper takes
+``rd_out`` only in the cycle after a read, which its read flag
+(``read_fresh``) marks, and the hold register otherwise.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps A0's structure: rooted at the clock mux, split by two kept
+root buffers into the west branch and the east trunk at the delay store's
+west edge, upper levels on M6 and M7 with a double-spacing rule, buffers in
+SLVT. A0's hooks would take the gated macro pins off their gates and then
+stop on finding no register leaf below them (Design review, LP-2), so the
+derivative has hooks of its own (``flow/clock_tree_pre_lp.tcl`` and
+``flow/clock_tree_post_lp.tcl``).
+
+Before the tree, every clock gate is swapped to its SLVT cell. With the gates
+in RVT the tree came out about 15 ps later at SS than A0's (Design review,
+LP-7). The line banks are taken off the clock, as in A0. Each gated macro
+keeps its gate, and the gate and a BUFx8 pin buffer are placed at the
+macro's clock pin, the buffer as the last stage. An ICGx1 can't drive the
+pin itself: into its 25 fF it takes about 190 ps at SS with a slew of about
+370 ps, over the library's 320 ps and outside the 9 to 227 ps that the SRAM
+model covers. Into the buffer it takes about 42 ps (Design review, LP-1).
+The builder then sees each gate with its buffer and macro behind it as a
+sink, and balances the macro pin against the registers.
+
+After the tree, the line banks hang back on the tree through their pin
+buffers one stage above the feed of their nearest register leaf, as in A0.
+Each gate moves one stage up too, so that its macro is clocked a stage ahead
+of the registers that drive it, which keeps hold buffers off its inputs (A0's
+macro inputs have only 13 to 37 ps of hold at FF). A gate does not hang on
+that stage's net itself. The gates of each leaf net hang on a BUFx12f copy
+of the stage's buffer, placed beside it and fed from the same net, which
+drives those gates alone. Our first attempt hung the gates two stages above
+the nearest leaf, straight on the tree's nets: five or six gates' wires of
+40 to 90 um then loaded trunk nets, the skew reached 94 ps and the
+registers arrived 13 ps later than A0's (Design review, LP-6).
+
+The pyramid banks' gates take the ungated core clock because A0's pyramid
+gate output already arrives at 182.1 ps at SS, and a second gate and the pin
+buffer behind it would put those pins at 381.6 ps or later, over the 350 ps
+cap. A macro gate's enable is its bank's ``ce_in`` cone (the access decode,
+``advance`` and reset), timed against the gate's setup at the gate's own
+clock, which arrives a stage earlier than the registers'. The worst such
+path runs from ``reset_delay`` to the gate of delay-store bank 5, with
++204.5 ps at SS.
+
+.. list-table:: Clock tree of the derivative, func mode (``route-lp-01``)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - Insertion delay, registers and macro clock pins
+     - 350 ps
+     - 322.4 ps
+     - 207.1 ps
+   * - Skew, registers and macro clock pins
+     - 80 ps
+     - 73.3 ps
+     - 46.4 ps
+   * - Mean clock arrival at the registers, against A0's from the same run
+     - within 5 ps
+     - 0.65 ps later
+     - 1.31 ps later
+
+In shift mode the insertion and skew are 321.2 ps and 73.3 ps at SS and
+206.3 ps and 46.4 ps at FF, and the registers' mean arrival is 0.44 ps and
+1.23 ps later than A0's. The gated macros set the skew, since they are
+clocked a stage ahead: the earliest pin at both corners is the clock pin of
+pyramid bank ``density23_even``.
+
+Power by group
+~~~~~~~~~~~~~~
+
+The table gives the power of each group on the workload at the typical
+corner, with the specification's macro powers added as the sign-off adds
+them. At placement the clock is ideal, with 29 ps of slew, so the clock
+group holds the gates and the clock nets alone. The final figures are those
+of the sign-off's extraction, per instance, on each final layout. All of
+them are estimates on the SRAM model.
+
+.. list-table:: Power by group (mW)
+   :header-rows: 1
+
+   * - Group
+     - A0, placed
+     - Derivative, placed
+     - A0, final
+     - Derivative, final
+   * - Line banks (7 ``fakeram7_128x64``)
+     - 20.01
+     - 20.01
+     - 19.98
+     - 19.98
+   * - Delay store (8 ``fakeram_256x128``)
+     - 22.67
+     - 3.51
+     - 22.66
+     - 3.50
+   * - Pyramid banks (6 ``fakeram7_128x64``)
+     - 17.02
+     - 4.92
+     - 17.01
+     - 4.92
+   * - Registers
+     - 15.46
+     - 13.31
+     - 15.40
+     - 13.25
+   * - Combinational cells
+     - 8.41
+     - 8.39
+     - 8.31
+     - 8.26
+   * - Clock buffers and gates
+     - 2.78
+     - 2.24
+     - 6.20
+     - 5.73
+   * - Cells and macros
+     - 86.34
+     - 52.37
+     - 89.56
+     - 55.65
+   * - Specification's macro powers, added
+     - 43.50
+     - 43.50
+     - 43.50
+     - 43.50
+   * - Total
+     - 129.84
+     - 95.87
+     - 133.06
+     - 99.15
+
+On the final layouts the derivative saves 33.9 mW, 25.5% of A0's power.
+
+.. list-table:: What each change gave, final layouts
+   :header-rows: 1
+
+   * - Change
+     - A0 (mW)
+     - Derivative (mW)
+     - Saved (mW)
+   * - Macro gates of the delay store (estimate 19.1 mW)
+     - 22.66
+     - 3.50
+     - 19.16
+   * - Macro gates of the pyramid banks (estimate 12.0 mW)
+     - 17.01
+     - 4.92
+     - 12.09
+   * - Read-hold gates, delay store (1,024 flops)
+     - 1.18
+     - 0.11
+     - 1.07
+   * - Read-hold gates, pyramid banks (348 flops)
+     - 0.43
+     - 0.12
+     - 0.31
+   * - Window and level-sum gates of the pyramid engine (833 flops)
+     - 0.98
+     - 0.17
+     - 0.81
+   * - Clock buffers and gates (444 cells in A0, 604 in the derivative)
+     - 6.20
+     - 5.73
+     - 0.47
+
+The macro gates came within 0.1 mW of their budget. The register gates gave
+2.19 mW in their flops, and the clock group 0.47 mW net, since the leaves
+behind the gates stop with them while the 38 new gates and the copies of
+the tree buffers that feed them cost their own power. The line banks, the
+lanes, the other registers and the combinational cells stay within 0.05 mW
+of A0's.
+
+Same as B0 at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port behaves cycle for cycle as B0's does (Renderer interface, Respin
+B0). The gates add no register and change no value that a register takes,
+so the latency stays exactly 4,505 cycles, ``in_ready`` rises 4,505 edges
+after the edge that takes a swath's tag-2 beat with ``out_ready`` high,
+``in_ready`` follows B0's credit window, and bit 31 of each status beat is
+B0's saturation flag. The bench runs that show them are those of the speed
+grade: ``FIGURE latency_line_times`` of ``workload``, the drain check in
+``workload``, ``config``, ``malformed``, ``lengths``, ``resets``,
+``saturation``, ``b0_credits`` and ``b0_flag``, and the credit windows of
+``b0_credits``.
+
+The derivative's final netlist is proved equal to its own RTL
+(``make equiv-lp``). Its RTL is shown equal to B0's by the locked
+testbench's twelve B0 runs, which check every port in every cycle, and by a
+proof against the B0 RTL (``make equiv-lp-b0``) that takes each clock gate
+as the enable of the registers behind it. The proof compares the macros at
+their pins, and there the 14 gated clock pins differ from B0's by design in
+every cycle without an access, so it can't compare them. What the macros
+return behind those pins rests on the bench runs and on the read flag that
+masks the macro output.
+
+.. list-table:: Figures of the derivative
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Low-power derivative
+     - Run
+   * - Power on the workload (estimate)
+     - 106.0 mW
+     - 99.15 mW (A0: 133.06 mW)
+     - ``route-lp-01``
+   * - Static IR drop, VDD and VSS (estimates)
+     - 2%
+     - 0.97%, 1.05%
+     - ``route-lp-01``
+   * - Setup slack at SS, hold slack at FF, final layout
+     - no negative slack
+     - +57.9 ps, +9.6 ps
+     - ``route-lp-01``
+   * - Worst enable path into a macro gate, SS
+     - no negative slack
+     - +204.5 ps
+     - ``route-lp-01``
+   * - Cells placed
+     - estimate
+     - 61,744
+     - ``route-lp-01``
+   * - SLVT share
+     - 25%
+     - 9.15%
+     - ``route-lp-01``
+   * - Starting utilization
+     - 54%, within 1%
+     - 53.98%
+     - ``route-lp-01``
+   * - Spare cells, farthest flop from a group
+     - 2%, 30 um
+     - 2.05%, 16.6 um
+     - ``route-lp-01``
+
+Sign-off and bench
+~~~~~~~~~~~~~~~~~~
+
+The derivative is signed off as a level of its own, ``renderer_lp``
+(``signoff/renderer_lp.toml``), with A0's limits and the power goal of at
+most 106.0 mW. Both modes read A0's constraints, and the design file
+(``lp/design.json``) names the derivative's sources, which ``make
+lp-sources`` builds. The bench is the locked testbench with the locked B0
+patch on a copy, running B0's twelve runs (Respin B0, Tests) at 1,000 ps,
+and the sign-off's power comes from the ``workload`` run. The own checks
+(``make checks-lp``) run A0's set, with the spares' reach held to
+``credit_low``, and add the test-enable query of every clock gate with its
+bad case, the clock tree against A0's from the same run, the LEF against
+A0's, A0's floorplan and scan targets, and both equivalence checks.

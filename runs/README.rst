@@ -220,3 +220,23 @@ beside this file.
      - 0
      - 61,446 placed
      - 9,367
+   * - ``place-lp-01``
+     - 45f4c67 (B0 with lp/rtl.patch), and its macro gates alone
+     - detailed placement, power by group
+     - +48.2 (macro gates alone +43.6)
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 55,003 at synthesis, 59,945 placed
+     - 9,220
+   * - ``route-lp-01``
+     - 45f4c67 (B0 with lp/rtl.patch)
+     - GDS after the hold ECO, whole sign-off not recorded
+     - +59.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 61,743 placed
+     - 9,424
