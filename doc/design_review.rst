@@ -509,7 +509,7 @@ The plan of the low-power derivative ``renderer_lp`` (Renderer
 specification, Low-power derivative) was reviewed in the same way by one
 reviewer who had the requirements, that plan, the released design and the
 power and activity files of a clean sign-off build of release 1.2. The
-reviewer recomputed the power budget and found it sound. Cases LP-6 to LP-8 were found while laying out the derivative.
+reviewer recomputed the power budget and found it sound. Cases LP-6 to LP-10 were found while laying out and checking the derivative.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,7 @@ reviewer recomputed the power budget and found it sound. Cases LP-6 to LP-8 were
        moves one stage up, onto a BUFx12f copy of that stage's buffer, so
        that its macro is clocked a stage ahead of the registers. The pyramid
        banks' gates take the ungated core clock. The worst enable path
-       (``reset_delay`` to the gate of delay-store bank 5) has +204.5 ps at
+       (``reset_delay`` to the gate of delay-store bank 5) has +212.1 ps at
        SS.
      - ``make check-clock-tree-lp`` (insertion and skew with macro pins, at
        both corners and in both modes); the sign-off's ``clocks``,
@@ -600,17 +600,44 @@ reviewer recomputed the power budget and found it sound. Cases LP-6 to LP-8 were
        one stage up onto a copy of that stage's buffer, which drives the
        gates alone (LP-1).
      - ``make check-clock-tree-lp``: 73.3 ps of skew at SS, registers
-       0.65 ps from A0's (``route-lp-01``).
+       0.53 ps from A0's (``route-lp-01``).
    * - LP-7
      - With the clock gates in RVT, the tree came out about 15 ps later
        than A0's at SS.
      - medium
      - The hook before the tree swaps every clock gate to its SLVT cell.
-     - ``make check-clock-tree-lp``; the own SLVT check (9.15%,
+     - ``make check-clock-tree-lp``; the own SLVT check (7.67%,
        ``route-lp-01``).
    * - LP-8
      - The sign-off's extraction reads up to 0.4 ps less hold than the
        flow's, so the flow's 10 ps margin came out at +9.6 ps at FF.
      - low
      - The derivative's flow repairs hold to 11 ps.
-     - The sign-off's ``slack`` (hold at FF) on ``renderer_lp``.
+     - The sign-off's ``slack`` (hold at FF) on ``renderer_lp``: +10.03 ps
+       in ``route-lp-01``.
+   * - LP-9
+     - The equivalence check can't take a gated macro clock as an enable.
+       With the macros as boxes it compares their clock pins as pins, and
+       the 14 gated pins differ from B0's in every cycle without an access;
+       with the macros' models as logic it gave no answer within 900 s; and
+       it pairs no register behind the 16 register gates behind the pyramid
+       gate. The derivative's RTL is then not proved equal to B0's.
+     - medium
+     - None in the design. The proof (``make equiv-lp-b0``) stays in
+       ``make signoff`` and is listed in ``signoff/pending``; the
+       derivative's final netlist is proved equal to its own RTL.
+     - The twelve B0 bench runs on the derivative's RTL and netlist, which
+       check every port in every cycle; ``make equiv-lp``.
+   * - LP-10
+     - Each of the three buffer copies that feed the macro gates drives
+       four or five gates, some up to 151 um away, so the clock pins of the
+       gates of delay-store banks 5 to 7 see 111 to 119 ps of slew at SS
+       (the registers' clock pins at most 71 ps). That is inside the
+       library's 320 ps, but the gates' setup time on their enables grows
+       to 58 ps.
+     - low
+     - None in this layout; the enables keep over 200 ps of slack. A copy
+       for each group of nearby gates would shorten the wires.
+     - The sign-off's ``electrical`` (slew at every pin against the
+       library) on ``renderer_lp``; the slew table and enable paths in
+       ``route-lp-01``.

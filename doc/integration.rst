@@ -691,16 +691,16 @@ every register and macro clock pin, the gated macros' pins included.
      - Low-power derivative (``route-lp-01``)
    * - Mean arrival at the registers, SS
      - A0's within 5 ps
-     - 0.65 ps later than A0's
+     - 0.53 ps later than A0's
    * - Mean arrival at the registers, FF
      - A0's within 5 ps
-     - 1.31 ps later than A0's
+     - 1.19 ps later than A0's
    * - Insertion delay and skew, SS
      - 350 ps, 80 ps
-     - 322.4 ps, 73.3 ps
+     - 322.3 ps, 73.3 ps
    * - Insertion delay and skew, FF
      - 350 ps, 80 ps
-     - 207.1 ps, 46.4 ps
+     - 207.0 ps, 46.4 ps
 
 These are the functional mode's figures. In shift mode the registers arrive
 0.44 ps (SS) and 1.23 ps (FF) later than A0's, with 321.2 ps and 206.3 ps
@@ -721,12 +721,12 @@ powers of 43.5 mW added. For the ASIC's eight renderers that gives:
      - Low-power derivative
    * - One renderer
      - 133.06 mW
-     - 99.15 mW
+     - 99.08 mW
    * - Eight renderers
      - 1,064.5 mW
-     - 793.2 mW
+     - 792.7 mW
 
-The eight derivatives take 271.3 mW less than eight A0s, 25.5%. These are
+The eight derivatives take 271.8 mW less than eight A0s, 25.5%. These are
 estimates on the SRAM model. Most of the saving comes from the macros'
 clock pins, which the model charges on every clock edge whatever the chip
 enable is. A compiled SRAM's view charges far less on an edge with its
@@ -738,7 +738,7 @@ IR drop
 The derivative has A0's grid and A0's supply pins, and the chip's bumps land
 on its M9 as on A0's, so the whole 2% static-drop budget per rail is again
 the block's. With A0's bump model and the specification's macro powers, the
-drop is 0.97% on VDD and 1.05% on VSS at a block power of 99.15 mW
+drop is 0.97% on VDD and 1.05% on VSS at a block power of 99.08 mW
 (``route-lp-01``), against A0's 0.97% and 1.11%. The worst points lie at
 line banks 5 and 6, which the derivative does not change. These are
 estimates for the same reason as A0's.

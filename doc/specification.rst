@@ -1868,7 +1868,7 @@ cap. A macro gate's enable is its bank's ``ce_in`` cone (the access decode,
 ``advance`` and reset), timed against the gate's setup at the gate's own
 clock, which arrives a stage earlier than the registers'. The worst such
 path runs from ``reset_delay`` to the gate of delay-store bank 5, with
-+204.5 ps at SS.
++212.1 ps at SS.
 
 .. list-table:: Clock tree of the derivative, func mode (``route-lp-01``)
    :header-rows: 1
@@ -1879,16 +1879,16 @@ path runs from ``reset_delay`` to the gate of delay-store bank 5, with
      - FF
    * - Insertion delay, registers and macro clock pins
      - 350 ps
-     - 322.4 ps
-     - 207.1 ps
+     - 322.3 ps
+     - 207.0 ps
    * - Skew, registers and macro clock pins
      - 80 ps
      - 73.3 ps
      - 46.4 ps
    * - Mean clock arrival at the registers, against A0's from the same run
      - within 5 ps
-     - 0.65 ps later
-     - 1.31 ps later
+     - 0.53 ps later
+     - 1.19 ps later
 
 In shift mode the insertion and skew are 321.2 ps and 73.3 ps at SS and
 206.3 ps and 46.4 ps at FF, and the registers' mean arrival is 0.44 ps and
@@ -1918,7 +1918,7 @@ them are estimates on the SRAM model.
      - 20.01
      - 20.01
      - 19.98
-     - 19.98
+     - 19.99
    * - Delay store (8 ``fakeram_256x128``)
      - 22.67
      - 3.51
@@ -1932,13 +1932,13 @@ them are estimates on the SRAM model.
    * - Registers
      - 15.46
      - 13.31
-     - 15.40
+     - 15.41
      - 13.25
    * - Combinational cells
      - 8.41
      - 8.39
-     - 8.31
-     - 8.26
+     - 8.30
+     - 8.19
    * - Clock buffers and gates
      - 2.78
      - 2.24
@@ -1948,7 +1948,7 @@ them are estimates on the SRAM model.
      - 86.34
      - 52.37
      - 89.56
-     - 55.65
+     - 55.58
    * - Specification's macro powers, added
      - 43.50
      - 43.50
@@ -1958,9 +1958,9 @@ them are estimates on the SRAM model.
      - 129.84
      - 95.87
      - 133.06
-     - 99.15
+     - 99.08
 
-On the final layouts the derivative saves 33.9 mW, 25.5% of A0's power.
+On the final layouts the derivative saves 34.0 mW, 25.5% of A0's power.
 
 .. list-table:: What each change gave, final layouts
    :header-rows: 1
@@ -2017,13 +2017,17 @@ grade: ``FIGURE latency_line_times`` of ``workload``, the drain check in
 
 The derivative's final netlist is proved equal to its own RTL
 (``make equiv-lp``). Its RTL is shown equal to B0's by the locked
-testbench's twelve B0 runs, which check every port in every cycle, and by a
-proof against the B0 RTL (``make equiv-lp-b0``) that takes each clock gate
-as the enable of the registers behind it. The proof compares the macros at
+testbench's twelve B0 runs, which check every port in every cycle. A proof
+against the B0 RTL (``make equiv-lp-b0``), which takes each clock gate as
+the enable of the registers behind it, stays open and is listed in
+``signoff/pending``. With the macros as boxes the check compares them at
 their pins, and there the 14 gated clock pins differ from B0's by design in
-every cycle without an access, so it can't compare them. What the macros
-return behind those pins rests on the bench runs and on the read flag that
-masks the macro output.
+every cycle without an access, so it ends NOT-EQUIVALENT at exactly those
+pins. With the macros' models as logic, about 381,000 registers, it gave no
+answer within 900 s. It also pairs no register behind the 16 register gates
+that sit behind the pyramid gate. What the macros return behind the gated
+pins rests on the bench runs and on the read flag that masks the macro
+output.
 
 .. list-table:: Figures of the derivative
    :header-rows: 1
@@ -2034,7 +2038,7 @@ masks the macro output.
      - Run
    * - Power on the workload (estimate)
      - 106.0 mW
-     - 99.15 mW (A0: 133.06 mW)
+     - 99.08 mW (A0: 133.06 mW)
      - ``route-lp-01``
    * - Static IR drop, VDD and VSS (estimates)
      - 2%
@@ -2042,19 +2046,19 @@ masks the macro output.
      - ``route-lp-01``
    * - Setup slack at SS, hold slack at FF, final layout
      - no negative slack
-     - +57.9 ps, +9.6 ps
+     - +59.8 ps, +10.0 ps
      - ``route-lp-01``
    * - Worst enable path into a macro gate, SS
      - no negative slack
-     - +204.5 ps
+     - +212.1 ps
      - ``route-lp-01``
    * - Cells placed
      - estimate
-     - 61,744
+     - 61,743
      - ``route-lp-01``
    * - SLVT share
      - 25%
-     - 9.15%
+     - 7.67%
      - ``route-lp-01``
    * - Starting utilization
      - 54%, within 1%
