@@ -20,12 +20,13 @@ function at 1.0 GHz in a smaller outline as a new hard macro, not a drop-in,
 and has a section of its own (Compact derivative). The low-power derivative
 ``renderer_lp`` is a drop-in part for A0's site at 1.0 GHz with B0's
 function and gated macro and register clocks, and has a section of its own
-(Low-power derivative). The first four parts passed the whole sign-off in
-``release-1.2`` from one clean build of commit 3f7ccaa, and each is held to
-its release: ``make signoff`` compares the GDS of A0, B0 and the grade layer
-by layer with the digests of release 1.1's GDS, and the compact
-derivative's with those of release 1.2's. The figures below name the runs they come from (records
-in ``runs/``). The IR drop and power rest on SRAM models with a typical view
+(Low-power derivative). All five parts passed the whole sign-off in
+``release-1.3``, one clean build of commit ca28a27, and each of the first
+four is held to its release: ``make signoff`` compares the GDS of A0, B0
+and the grade layer by layer with the digests of release 1.1's GDS, and the
+compact derivative's with those of release 1.2's, and all four were equal
+on every layer. The figures below name the runs they come from (records in
+``runs/``). The IR drop and power rest on SRAM models with a typical view
 only and are estimates. Unless a section says otherwise, everything here
 holds for A0 and B0.
 
@@ -168,10 +169,17 @@ the sign-off's (``make handoff``, which checks it for every file).
    * - Speed grade, ``core_clk`` / ``scan_clk``
      - 304.9, 254.8 / 303.9, 253.7
      - 188.8, 162.2 / 188.1, 161.5
+   * - Compact derivative, ``core_clk`` / ``scan_clk``
+     - 302.9, 254.8 / 301.7, 253.5
+     - 186.8, 162.2 / 186.0, 161.4
+   * - Low-power derivative, ``core_clk`` / ``scan_clk``
+     - 304.3, 258.8 / 302.9, 257.4
+     - 193.3, 167.0 / 192.5, 166.1
 
 A0 and B0 have the same clock tree, but the sign-off picks the reference
 register afresh for each layout, so their files differ by up to 3 ps. Each
-file is exact for its own layout (``release-1.1``).
+file is exact for its own layout (``release-1.3``, the same as in
+``release-1.1`` and ``release-1.2`` for the four released parts).
 
 The Liberty views are written for each mode and corner too
 (``renderer_MODE_CORNER.lib``, such as ``renderer_shift_fast.lib``), so the

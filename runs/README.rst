@@ -240,3 +240,13 @@ beside this file.
      - 0
      - 61,743 placed
      - 9,424
+   * - ``release-1.3`` (low-power)
+     - e84b01e with eco/rtl.patch and lp/rtl.patch, A0's outline
+     - whole sign-off and release bars, SIGNOFF PASS
+     - +59.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 61,743 placed
+     - 9,424

@@ -59,3 +59,18 @@ renderer_compact,setup_slack_ns,0.060578
 renderer_compact,synth_cells,54946
 renderer_compact,timed_endpoints,47272
 renderer_compact,wire_length_um,503547
+renderer_lp,bench_cycles,43216
+renderer_lp,bench_latency_line_times,35.1953
+renderer_lp,bench_pixels_per_lane_cycle,1
+renderer_lp,cell_area_um2,9423.71
+renderer_lp,core_area_um2,46000.9
+renderer_lp,die_area_um2,47924.1
+renderer_lp,excepted_endpoints,0
+renderer_lp,exceptions,4
+renderer_lp,hold_slack_ns,0.010032
+renderer_lp,period_ns,1
+renderer_lp,power_mw,99.085
+renderer_lp,setup_slack_ns,0.059828
+renderer_lp,synth_cells,55003
+renderer_lp,timed_endpoints,47348
+renderer_lp,wire_length_um,548057
