@@ -710,3 +710,41 @@ checks-lp: lp-sources gds-lp
 	$(MAKE) --no-print-directory equiv-lp || status=1; \
 	$(MAKE) --no-print-directory equiv-lp-b0 || $(call own_pending,equiv-lp-b0) || status=1; \
 	exit $$status
+
+# Wide-memory derivative: the B0 RTL with the delay store of wide/ (four
+# 256x256 macros in place of eight 256x128), synthesized at 1,000 ps with
+# A0's constraints and laid out in A0's outline and pins by A0's flow, with
+# the derivative's own settings and floorplan, in its own work area.
+#
+#   make wide-sources | synth-wide | floorplan-wide | global-place-wide | place-wide
+#        | cts-wide | route-wide | final-wide | eco-hold-wide (gds-wide)
+# The sources stay in build/wide, where wide/design.json names them;
+# WIDE_DIR takes synthesis and the flow's work area.
+WIDE_SOURCES = build/wide
+WIDE_DIR ?= build/wide
+WIDE_PATCHES = $(sort $(wildcard wide/*.patch))
+WIDE_NEW_RTL = $(sort $(wildcard wide/rtl/*.v))
+WIDE_MODELS = rtl/model/fakeram7_128x64.v wide/model/fakeram7_256x256.v
+# The 256x128 wrapper has no instance in the derivative, so its copy is
+# left out of the sources.
+WIDE_RTL = $(patsubst rtl/%,$(WIDE_SOURCES)/rtl/%,$(filter-out rtl/sram_256x128.v,$(sort $(wildcard rtl/*.v)))) \
+  $(patsubst wide/rtl/%,$(WIDE_SOURCES)/rtl/%,$(WIDE_NEW_RTL))
+
+.PHONY: wide-sources
+wide-sources: $(WIDE_SOURCES)/sources.done
+
+# The derivative's sources: B0's copies, the new files of wide/rtl, then the
+# patches of wide/, remade when the content of any of them changes
+$(WIDE_SOURCES)/sources.key: $(WIDE_PATCHES) $(WIDE_NEW_RTL) $(B0_DIR)/sources.key FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(WIDE_PATCHES) $(WIDE_NEW_RTL) $(B0_DIR)/sources.key > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(WIDE_SOURCES)/sources.done: $(WIDE_SOURCES)/sources.key $(B0_DIR)/sources.done
+	rm -rf $(WIDE_SOURCES)/rtl $(WIDE_SOURCES)/tb
+	mkdir -p $(WIDE_SOURCES)
+	cp -r $(B0_DIR)/rtl $(B0_DIR)/tb $(WIDE_SOURCES)/
+	rm -f $(WIDE_SOURCES)/rtl/sram_256x128.v
+	$(if $(WIDE_NEW_RTL),cp $(WIDE_NEW_RTL) $(WIDE_SOURCES)/rtl/)
+	for patch in $(WIDE_PATCHES); do patch -s -p1 -d $(WIDE_SOURCES) < $$patch || exit 1; done
+	touch $@
