@@ -396,24 +396,27 @@ checks-compact: b0-sources gds-compact
 	exit $$status
 
 # Release equality: the GDS of every released part against the per-layer
-# digests of the release that last changed it, layer by layer. Release
-# 1.2 kept the GDS of A0, B0 and the speed grade from release 1.1 and added
-# the compact derivative, so the first three are held to release/1.1 and the
-# derivative to release/1.2. The layouts are built first. To compare GDS
-# built elsewhere, give RELEASE_GDS_BUILD= with LAYOUT, B0_LAYOUT, G1_LAYOUT
-# and COMPACT_LAYOUT.
+# digests of the release that last changed it, layer by layer. Releases
+# 1.2 and 1.3 kept the GDS of A0, B0 and the speed grade from release 1.1,
+# and each added a derivative, so the first three are held to release/1.1,
+# the compact derivative to release/1.2 and the low-power derivative to
+# release/1.3. The layouts are built first. To compare GDS built elsewhere,
+# give RELEASE_GDS_BUILD= with LAYOUT, B0_LAYOUT, G1_LAYOUT, COMPACT_LAYOUT
+# and LP_LAYOUT.
 #
-#   make check-release-gds        the four GDS against their digests
+#   make check-release-gds        the five GDS against their digests
 #   make check-release-gds-fails  the check must fail on A0's GDS with one M3 shape moved by 1 nm,
 #                                 and name M3 alone
 #   make release-digests          the digests of the parts that RELEASE added, from their GDS
-#                                 (1.1: RELEASE_A0_GDS, RELEASE_B0_GDS, RELEASE_1G1_GDS; 1.2: RELEASE_COMPACT_GDS)
+#                                 (1.1: RELEASE_A0_GDS, RELEASE_B0_GDS, RELEASE_1G1_GDS; 1.2: RELEASE_COMPACT_GDS;
+#                                 1.3: RELEASE_LP_GDS)
 A0_RELEASE = 1.1
 B0_RELEASE = 1.1
 G1_RELEASE = 1.1
 COMPACT_RELEASE = 1.2
+LP_RELEASE = 1.3
 RELEASE_CHECK_DIR ?= build/release_gds
-RELEASE_GDS_BUILD ?= gds eco-b0 gds-1g1 gds-compact
+RELEASE_GDS_BUILD ?= gds eco-b0 gds-1g1 gds-compact gds-lp
 RELEASE_THREADS ?= 2
 GDS_DIGESTS = $(KLAYOUT_PYTHON) scripts/gds_digests.py
 
@@ -431,6 +434,7 @@ check-release-gds: $(RELEASE_GDS_BUILD)
 	$(call release_compare,B0,$(B0_RELEASE),renderer_b0,$(B0_LAYOUT)/6_final.gds) || status=1; \
 	$(call release_compare,grade,$(G1_RELEASE),renderer_1g1,$(G1_LAYOUT)/6_final.gds) || status=1; \
 	$(call release_compare,compact,$(COMPACT_RELEASE),renderer_compact,$(COMPACT_LAYOUT)/6_final.gds) || status=1; \
+	$(call release_compare,low-power,$(LP_RELEASE),renderer_lp,$(LP_LAYOUT)/6_final.gds) || status=1; \
 	exit $$status
 
 # The bad GDS is written in the recipe, not by a rule of its own, so that a
@@ -450,16 +454,19 @@ check-release-gds-fails: $(filter gds,$(RELEASE_GDS_BUILD))
 # Digests of the parts that a release added, each the final GDS of its part
 # from that release's clean build. Each release writes only its own files,
 # so the digests of 1.2's derivative leave 1.1's files as they are.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 RELEASE_DIGESTS = release/$(RELEASE)
 RELEASE_A0_GDS ?=
 RELEASE_B0_GDS ?=
 RELEASE_1G1_GDS ?=
 RELEASE_COMPACT_GDS ?=
+RELEASE_LP_GDS ?=
 RELEASE_AGAIN_1.1 = make release-digests RELEASE=1.1 with RELEASE_A0_GDS, RELEASE_B0_GDS and \
   RELEASE_1G1_GDS set to the final GDS of the three parts from the release's clean build
 RELEASE_AGAIN_1.2 = make release-digests RELEASE=1.2 with RELEASE_COMPACT_GDS set to the final GDS of \
   the compact derivative's hold variant from the release's clean build
+RELEASE_AGAIN_1.3 = make release-digests RELEASE=1.3 with RELEASE_LP_GDS set to the final GDS of \
+  the low-power derivative's hold variant from the release's clean build
 release_digests = $(GDS_DIGESTS) write --threads $(RELEASE_THREADS) --source "$(2) of release $(RELEASE)" \
   --command "$(RELEASE_AGAIN_$(RELEASE))" $(1) $(RELEASE_DIGESTS)/$(3).gds.digests
 
@@ -475,8 +482,12 @@ else ifeq ($(RELEASE),1.2)
 	@test -n "$(RELEASE_COMPACT_GDS)" || { echo "release-digests: give RELEASE_COMPACT_GDS"; exit 2; }
 	@mkdir -p $(RELEASE_DIGESTS)
 	$(call release_digests,$(RELEASE_COMPACT_GDS),the final GDS of the compact derivative (level renderer_compact),renderer_compact)
+else ifeq ($(RELEASE),1.3)
+	@test -n "$(RELEASE_LP_GDS)" || { echo "release-digests: give RELEASE_LP_GDS"; exit 2; }
+	@mkdir -p $(RELEASE_DIGESTS)
+	$(call release_digests,$(RELEASE_LP_GDS),the final GDS of the low-power derivative (level renderer_lp),renderer_lp)
 else
-	@echo "release-digests: release $(RELEASE) added no part with digests here (1.1 or 1.2)"; exit 2
+	@echo "release-digests: release $(RELEASE) added no part with digests here (1.1, 1.2 or 1.3)"; exit 2
 endif
 
 # Work-area guard. Both cases must stop before the flow runs: a stage of an
