@@ -620,3 +620,24 @@ side against ``scan_clk`` in shift mode. It takes A0's place on the chip, so
 its LEF equals A0's and its mean clock arrival at the registers stays within
 5 ps of A0's at both corners, and the budgets that the chip gave A0's site
 hold unchanged (Renderer integration notes, Low-power derivative).
+
+Wide-memory derivative
+----------------------
+
+The wide-memory derivative ``renderer_wide`` has B0's ports, stream formats,
+configuration registers, reset, credits and status word, and everything
+above holds for it cycle for cycle. Its delay store keeps four words of a
+line in one SRAM word instead of two, but it reads in the same cycles as
+B0's and adds no register stage, so the latency is exactly 4,505 cycles,
+``in_ready`` rises 4,505 edges after the edge that takes a swath's tag-2
+beat with ``out_ready`` high, and ``in_ready`` follows B0's credit window.
+Its core clock runs at 1,000 ps, so every figure in time is that of A0 and
+B0 in the speed grade's table above.
+
+Its port timing is B0's too: 450 ps of input delay and 500 ps of output
+delay against ``core_clk`` in functional mode, counted from the mean clock
+arrival at the registers, with the same driver and load, and 4.0 ns on each
+side against ``scan_clk`` in shift mode. It takes A0's place on the chip, so
+its LEF equals A0's and its mean clock arrival at the registers stays within
+5 ps of A0's at both corners, and the budgets that the chip gave A0's site
+hold unchanged.

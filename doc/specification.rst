@@ -11,7 +11,9 @@ macros. A speed grade at 1.1 GHz carries the function of respin B0 in a
 layout of its own (see Speed grade at 1.1 GHz), a compact derivative
 carries it at 1.0 GHz in a smaller outline (see Compact derivative), and a
 low-power derivative carries it at 1.0 GHz in A0's outline with gated
-macro and register clocks (see Low-power derivative).
+macro and register clocks (see Low-power derivative). A wide-memory
+derivative carries it at 1.0 GHz in A0's outline with its delay store in
+four 256x256 SRAMs (see Wide-memory derivative).
 
 The ports, the stream format, the configuration registers and the outcome of
 malformed input are given in the interface specification (Renderer
@@ -2083,3 +2085,291 @@ and the sign-off's power comes from the ``workload`` run. The own checks
 ``credit_low``, and add the test-enable query of every clock gate with its
 bad case, the clock tree against A0's from the same run, the LEF against
 A0's, A0's floorplan and scan targets, and both equivalence checks.
+
+Wide-memory derivative
+----------------------
+
+The wide-memory derivative ``renderer_wide`` is the renderer for a version
+of the inspector's ASIC whose memory set offers the kit's 256x256 SRAM in
+place of the 256x128. It carries the function of respin B0 at 1.0 GHz in a
+netlist and layout of its own, and it takes A0's place on the chip as the
+speed grade and the low-power derivative do: A0's outline, pins and LEF, and
+a mean clock arrival at the registers within 5 ps of A0's. The delay store
+moves from eight ``fakeram_256x128`` to four ``fakeram7_256x256``, so the
+block has 17 macros instead of 21. Its RTL is B0's with a patch of its own
+(``wide/rtl.patch``) that changes ``delay_store`` alone, and a new bank
+wrapper ``sram_256x256`` (``wide/rtl/sram_256x256.v``). ``make
+wide-sources`` applies both to a copy of B0's sources, so the released RTL
+is unchanged and every other module is B0's text. Every target of this
+specification holds for the derivative, with A0's clocks, derates, port
+budgets and outline.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Contents
+   * - Line banks
+     - ``fakeram7_128x64``
+     - 7
+     - As in A0
+   * - Pyramid banks
+     - ``fakeram7_128x64``
+     - 6
+     - As in A0
+   * - Delay store
+     - ``fakeram7_256x256``
+     - 4
+     - 32 lines of ``r``, four beats a word
+
+The 256x256 has the 256x128's access time (218 ps at SS, plus the 10% derate
+of a typical-only view), the same setup and hold tables, the same 25 fF
+clock pin and the same 1.345 pJ on each clock edge. The specification's
+power for it is 6.0 mW, the 256x128's power per bit, so the block's macro
+powers stay 43.5 mW. The four macros take 11,172 um2 against the eight's
+11,236 um2.
+
+``sram_256x256`` is ``sram_256x128`` with 256-bit words. Its hold register
+takes ``rd_out`` in every cycle that follows a read, whatever the stall, and
+its read data is ``rd_out`` in that cycle and the hold register otherwise.
+The read flag ``read_fresh`` is kept in 16 copies, one for each 16 bits, so
+that every copy drives 16 hold flops and 16 select gates, as in B0's
+wrapper. Our model of the macro (``wide/model/fakeram7_256x256.v``) behaves
+like the kit's on ``ce_in``, writes whole words, and returns the old word on
+a read during a write.
+
+Word layout
+~~~~~~~~~~~
+
+Resist line ``c`` has slot ``c mod 32``, in bank ``(c mod 32) / 8`` at
+address ``32*(c mod 8) + b/4``. Beats ``b`` to ``b+3`` (``b`` a multiple of
+4) share a word, and beat ``b+k`` lies in bits ``[64k+63:64k]``, so pixel
+``4(b+k)+i`` is in bits ``[64k+16i+15:64k+16i]``. A line fills 32 words and
+a bank holds eight slots. Line ``c - 32``, whose margins the lanes compute
+in the same pass, has the same slot and therefore the same addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank (instance in ``u_delay_store``)
+     - Slots
+     - Address of beat ``b`` of line ``c``
+   * - ``g_bank[0].u_bank``
+     - 0 to 7
+     - ``32*(c mod 8) + b/4``
+   * - ``g_bank[1].u_bank``
+     - 8 to 15
+     - the same
+   * - ``g_bank[2].u_bank``
+     - 16 to 23
+     - the same
+   * - ``g_bank[3].u_bank``
+     - 24 to 31
+     - the same
+
+Pass ``n`` carries resist line ``c = n - 3``, so the store takes the slot as
+the low five bits of ``pass_line`` less 3, the bank as its top two bits, and
+the address as its low three bits followed by bits 6 to 2 of the beat.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+The store keeps B0's four stages on the pass token: capture, bank access,
+quarter select and the evaluation outputs. Only the bank-access stage
+touches a macro, and only in an enabled cycle (``advance`` high, reset low).
+
+- On the live beat with ``b mod 4 = 0`` of a pass whose margin line is in
+  the swath (``margin_valid``), the bank of the slot reads the word of line
+  ``c - 32``. B0's bank reads beats ``b`` and ``b+1`` in exactly this cycle.
+- On the live beat with ``b mod 4 = 3`` of a pass whose resist line is in the
+  swath (``resist_valid``), the bank writes the word of line ``c``. The write
+  word gathers it over the four beats, each beat loading its quarter as it
+  passes from capture to bank access.
+- Beats with ``b mod 4`` of 1 or 2 make no access.
+
+So at most one bank makes an access in a cycle, and the read of a word
+always comes three live beats before the write to the same address. The
+quarter-select stage registers a one-hot select of 16 bits, one for each
+bank and quarter, and the evaluation register takes the AND-OR of the
+sixteen 64-bit words of the wrappers' read data, as B0 takes the OR of its
+sixteen half words. A bubble, or a token whose margin line is outside the
+swath, selects nothing and leaves ``eval_resist`` as it was.
+
+Beat ``b`` takes its quarter from ``rd_out`` when it reaches the evaluation
+register in the cycle after the read, and from the hold register after a
+stall. Beats ``b+1`` to ``b+3`` always take theirs from the hold register.
+The next read of any bank is that of beat ``b+4``, or of beat 0 of the next
+line when ``b = 124``. It is made at the earliest in the cycle in which beat
+``b+3`` stands in the quarter-select stage, and its word reaches the wrapper
+only after the edge at which beat ``b+3`` takes its quarter. The hold
+register is therefore replaced only after beat ``b+3`` has used it, however
+many bubbles and stalls come between.
+
+The example runs across a word boundary and a line boundary, with a bubble
+after beat 125 and a one-cycle stall right after a read. Line 37 (pass 40,
+margin line 5) has slot 5, bank 0, addresses 160 to 191, and line 38 has
+slot 6, the same bank, addresses 192 to 223. Each row is one cycle, the
+stages give the beat that their registers hold in it, and the last column
+gives what ``eval_resist`` takes at the edge that ends the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``advance``
+     - Bank access
+     - Bank 0
+     - Quarter select
+     - ``eval_resist`` takes
+   * - 0
+     - 1
+     - 37, beat 124
+     - reads 191 (line 5)
+     - 37, beat 123
+     - bits [255:192] of the hold register
+   * - 1
+     - 1
+     - 37, beat 125
+     -
+     - 37, beat 124
+     - bits [63:0] of ``rd_out``
+   * - 2
+     - 1
+     - bubble
+     -
+     - 37, beat 125
+     - bits [127:64] of the hold register
+   * - 3
+     - 1
+     - 37, beat 126
+     -
+     - bubble
+     - nothing
+   * - 4
+     - 1
+     - 37, beat 127
+     - writes 191 (line 37)
+     - 37, beat 126
+     - bits [191:128] of the hold register
+   * - 5
+     - 1
+     - 38, beat 0
+     - reads 192 (line 6)
+     - 37, beat 127
+     - bits [255:192] of the hold register (still line 5)
+   * - 6
+     - 0
+     - 38, beat 1
+     -
+     - 38, beat 0
+     - nothing, and the hold register takes ``rd_out``
+   * - 7
+     - 1
+     - 38, beat 1
+     -
+     - 38, beat 0
+     - bits [63:0] of the hold register
+   * - 8
+     - 1
+     - 38, beat 2
+     -
+     - 38, beat 1
+     - bits [127:64] of the hold register
+   * - 9
+     - 1
+     - 38, beat 3
+     - writes 192 (line 38)
+     - 38, beat 2
+     - bits [191:128] of the hold register
+   * - 10
+     - 1
+     - 38, beat 4
+     - reads 193 (line 6)
+     - 38, beat 3
+     - bits [255:192] of the hold register
+
+Bank 0 is written in cycle 4 and read in cycle 5, one access in each. The
+write of address 191 in cycle 4 does not touch the hold register, which
+still holds line 5's word for beat 127. Without the stall, beat 0 of line 38
+would take ``rd_out`` in cycle 6.
+
+Reset and drain
+~~~~~~~~~~~~~~~
+
+Reset and the swath end act on the store as they do in B0. Reset clears the
+live and valid bits of every stage, the read and write requests and the
+quarter select, and no bank is accessed while reset is high. The write word,
+the hold registers and the macros are data and keep their contents, but
+none of it reaches an output. After reset the stream starts again at pass 0,
+beat 0, the first write (pass 3) gathers four new beats, and the first read
+comes in pass 35 and finds the word written in pass 3 of the same swath. So
+a reset in any phase of a word, with the write word partly gathered, leaves
+nothing that a later beat reads.
+
+At the swath end the drain passes ``L`` to ``L + 34`` carry resist lines
+from ``L - 3`` on. Lines from ``L`` on are outside the swath, so the writes
+stop after pass ``L + 2``, and the reads go on to pass ``L + 34`` (margin
+line ``L - 1``). The live token with a large ``pass_line`` and no valid flag
+that follows the drain makes no access and selects nothing. The next swath
+writes from its pass 3 and reads from its pass 35, as after reset, so no
+word of an earlier swath is ever read.
+
+Registers
+~~~~~~~~~
+
+Only the store's data path widens. Every other register of the store, and
+every register outside it, is B0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - B0
+     - Derivative
+   * - Write word (``write_word``)
+     - 128
+     - 256
+   * - Read-hold registers (``read_hold``)
+     - 1,024 (8 x 128)
+     - 1,024 (4 x 256)
+   * - Read flags (``read_fresh``)
+     - 64 (8 x 8)
+     - 64 (4 x 16)
+   * - Bank of the access stage (``access_bank``)
+     - 8
+     - 4
+   * - Read select (``select_half``, ``select_quarter``)
+     - 16
+     - 16
+
+The read from a macro goes through the wrapper's select and the AND-OR of
+16 words into ``eval_resist``, so after the 218 ps access the read path has
+the same depth of logic as in B0. The write word is a plain register
+whose 256 bits drive the write data of all four banks.
+
+Same as B0 at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port behaves cycle for cycle as B0's does (Renderer interface, Respin
+B0). The store reads in the same cycles as B0's and adds no stage, so every
+``eval_*`` output of ``delay_store`` is B0's in every cycle, the latency
+stays exactly 4,505 cycles, ``in_ready`` rises 4,505 edges after the edge
+that takes a swath's tag-2 beat with ``out_ready`` high, and ``in_ready``
+follows B0's credit window. The bench runs that show them are those of the
+speed grade, on the locked testbench with the locked B0 patch at 1,000 ps
+(``FIGURE latency_line_times 35.1953`` and ``FIGURE pixels_per_lane_cycle
+1.0000`` in ``workload``).
+
+Outside the store the derivative's RTL is B0's text, so a proof against the
+B0 RTL with the store boxed would compare that text with itself. The store
+is compared with B0's directly instead: a module testbench
+(``make check-store-wide``) runs both with the macros' models from one
+random pass-token stream and compares every ``eval_*`` output in every
+cycle, and ``make check-store-wide-fails`` shows it failing on a store with
+a wrong quarter select. The final netlist is proved equal to the
+derivative's own RTL (``make equiv-wide``).
