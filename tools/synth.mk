@@ -11,14 +11,16 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 
 export FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# A level with other memories gives its own macro views, last because their
+# units are ns and pF.
+SYNTH_MACRO_LIBS ?= $(ASAP7_LIB_DIR)/fakeram7_128x64.lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 SYNTH_LIBS = $(foreach vt,R L SL, \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
-    $(ASAP7_LIB_DIR)/fakeram7_128x64.lib \
-    $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+    $(SYNTH_MACRO_LIBS)
 
 # Stages follow the content of their inputs, not their dates. Each stage has a stamp
 # holding the tool's version, the library list and the sha256 of its input files,
@@ -43,7 +45,7 @@ $(SYNTH_DIR)/synth.sha256: FORCE
 
 $(SYNTH_DIR)/renderer.v: $(SYNTH_DIR)/synth.sha256
 	@echo "synthesis: $(SYNTH_DIR)/synth.log"
-	@SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json \
+	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json \
 	    tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { grep -E '^(ERROR|Warning: \[SDC)' $(SYNTH_DIR)/synth.log | head -20; rm -f $@; exit 1; }
 	@grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log

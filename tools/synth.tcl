@@ -23,7 +23,11 @@ foreach vt {R L SL} {
         $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x128.lib
+if {[info exists env(SYNTH_MACRO_LIBS)]} {
+    read_liberty {*}$env(SYNTH_MACRO_LIBS)
+} else {
+    read_liberty $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x128.lib
+}
 
 # Cells
 # The kit's barred sizes stay barred. DFFHQx4 has no scan twin, so every flop must be
