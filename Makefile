@@ -73,11 +73,11 @@ power-sources: $(LAYOUT)/6_final.def
 	POWER_DEF=$< POWER_CONFIG=signoff/renderer.toml openroad -exit scripts/power_sources.tcl
 
 # Sign-off: the whole build from a clean checkout, A0, respin B0 by its ECO
-# on A0's routed layout, the speed grade, the compact and the low-power
-# derivative, the sign-off command on each level, then our own checks of
-# all five, the stops of the flow (a stage in a foreign work area, detailed
-# routing after overflow), and the GDS of the four released parts against
-# their release's per-layer digests. Every step runs to the end, and the
+# on A0's routed layout, the speed grade, the compact, the low-power and the
+# wide-memory derivative, the sign-off command on each level, then our own
+# checks of all six, the stops of the flow (a stage in a foreign work area,
+# detailed routing after overflow), and the GDS of the five released parts
+# against their release's per-layer digests. Every step runs to the end, and the
 # target fails if any failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
@@ -91,19 +91,23 @@ SIGNOFF_COMPACT = signoff run signoff/renderer_compact.toml -j $(SIGNOFF_THREADS
   -D compact_synth=$(COMPACT_SYNTH) -D compact_layout=$(COMPACT_LAYOUT)
 SIGNOFF_LP = signoff run signoff/renderer_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D lp_synth=$(LP_SYNTH) -D lp_layout=$(LP_LAYOUT)
+SIGNOFF_WIDE = signoff run signoff/renderer_wide.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+  -D wide_synth=$(WIDE_SYNTH) -D wide_layout=$(WIDE_LAYOUT)
 .PHONY: signoff checks-b0 checks-1g1
-signoff: views eco-b0 b0-synth gds-1g1 gds-compact gds-lp
+signoff: views eco-b0 b0-synth gds-1g1 gds-compact gds-lp gds-wide
 	@status=0; \
 	$(SIGNOFF_A0) || status=1; \
 	$(SIGNOFF_B0) || status=1; \
 	$(SIGNOFF_1G1) || status=1; \
 	$(SIGNOFF_COMPACT) || status=1; \
 	$(SIGNOFF_LP) || status=1; \
+	$(SIGNOFF_WIDE) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-b0 || status=1; \
 	$(MAKE) --no-print-directory -k checks-1g1 || status=1; \
 	$(MAKE) --no-print-directory -k checks-compact || status=1; \
 	$(MAKE) --no-print-directory -k checks-lp || status=1; \
+	$(MAKE) --no-print-directory -k checks-wide || status=1; \
 	$(MAKE) --no-print-directory check-work-area-fails || status=1; \
 	$(MAKE) --no-print-directory check-route-stop-fails || status=1; \
 	$(MAKE) --no-print-directory check-release-gds || status=1; \
@@ -759,3 +763,114 @@ $(WIDE_SOURCES)/sources.done: $(WIDE_SOURCES)/sources.key $(B0_DIR)/sources.done
 	$(if $(WIDE_NEW_RTL),cp $(WIDE_NEW_RTL) $(WIDE_SOURCES)/rtl/)
 	for patch in $(WIDE_PATCHES); do patch -s -p1 -d $(WIDE_SOURCES) < $$patch || exit 1; done
 	touch $@
+
+# Synthesis with the 256x256 macro's view, and the layout in A0's outline
+# and pins by A0's flow with the derivative's own settings and floorplan.
+# The final layout is the hold variant's, after the ECO on the routed layout.
+WIDE_SYNTH = $(WIDE_DIR)/synth
+WIDE_FLOW_WORK = $(CURDIR)/$(WIDE_DIR)/flow
+WIDE_BASE = $(WIDE_FLOW_WORK)/results/asap7/renderer/base
+WIDE_LAYOUT = $(WIDE_FLOW_WORK)/results/asap7/renderer/hold
+WIDE_CONFIG = flow/config_wide.mk
+WIDE_FLOW_FILES = $(WIDE_CONFIG) flow/pre_floorplan_1g1.tcl flow/pins_1g1.tcl flow/floorplan_wide.tcl $(G1_A0_PINS)
+WIDE_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram7_128x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
+WIDE_SETTINGS = FLOW_LEVEL=renderer_wide SYNTH_DIR=$(WIDE_SYNTH) FLOW_NETLIST=$(CURDIR)/$(WIDE_SYNTH)/renderer.v \
+  SYNTH_SDC=constraints/renderer_func.sdc RTL_FILES="$(WIDE_RTL)" SYNTH_MACRO_LIBS="$(WIDE_MACRO_LIBS)" \
+  FLOW_WORK=$(WIDE_FLOW_WORK) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_GRADE_FILES="$(WIDE_FLOW_FILES)" \
+  FLOW_SDC=$(CURDIR)/constraints/renderer_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_func.sdc \
+  A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
+WIDE_STAGES = synth floorplan global-place place cts route final eco-hold
+
+# gds-wide is the hold variant's GDS, after the last stage.
+.PHONY: $(addsuffix -wide,$(WIDE_STAGES)) gds-wide
+synth-wide: wide-sources
+	$(MAKE) --no-print-directory synth $(WIDE_SETTINGS)
+
+$(addsuffix -wide,$(filter-out synth,$(WIDE_STAGES))): wide-sources $(G1_A0_PINS)
+	$(MAKE) --no-print-directory $(@:-wide=) $(WIDE_SETTINGS)
+
+gds-wide: eco-hold-wide
+
+# Floorplan targets of the derivative: A0's outline, pin sides and layers,
+# utilization, keep-outs and macro orientation, with the delay store in
+# four 256x256 macros whose clock pins all lie east of the core's centre
+# line. The check must fail on the derivative's floorplan with the west
+# store macro moved 4.05 um west, which takes its clock pin over the line.
+CHECK_FLOORPLAN_WIDE = CHECK_CONFIG="flow/config.mk $(WIDE_CONFIG)" CHECK_CORE="271.296 169.56" CHECK_PIN_LAYERS="M6 M5" \
+  CHECK_STORE="fakeram7_256x256 4" CHECK_STORE_CLOCKS_EAST=1 CHECK_CHAINS=$(WIDE_BASE)/scan_chains.txt \
+  openroad -exit scripts/check_floorplan.tcl
+WIDE_BAD_FLOORPLAN = $(WIDE_DIR)/bad/floorplan.def
+.PHONY: check-floorplan-wide check-floorplan-global-wide check-floorplan-wide-fails
+check-floorplan-wide: place-wide
+	CHECK_STAGE=floorplan CHECK_DEF=$(WIDE_BASE)/2_floorplan.def $(CHECK_FLOORPLAN_WIDE)
+	CHECK_STAGE=placed CHECK_DEF=$(WIDE_BASE)/3_place.def $(CHECK_FLOORPLAN_WIDE)
+
+check-floorplan-global-wide: global-place-wide
+	CHECK_STAGE=floorplan CHECK_DEF=$(WIDE_BASE)/2_floorplan.def $(CHECK_FLOORPLAN_WIDE)
+	CHECK_STAGE=global CHECK_DEF=$(WIDE_BASE)/3_3_place_gp.def $(CHECK_FLOORPLAN_WIDE)
+
+check-floorplan-wide-fails: floorplan-wide
+	@mkdir -p $(dir $(WIDE_BAD_FLOORPLAN))
+	CASE_SOURCE=$(WIDE_BASE)/2_floorplan.def CASE_OUT=$(WIDE_BAD_FLOORPLAN) \
+	  openroad -exit tests/cases/floorplan_wide_bad.tcl > $(WIDE_DIR)/bad/case.log 2>&1
+	@CHECK_STAGE=floorplan CHECK_DEF=$(WIDE_BAD_FLOORPLAN) $(CHECK_FLOORPLAN_WIDE) > $(WIDE_DIR)/bad/floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(WIDE_DIR)/bad/floorplan.log; \
+	  test $$status -ne 0 && grep -q 'FAIL store clock pins: .*g_bank.*0.* at x = .* is west of the centre line' $(WIDE_DIR)/bad/floorplan.log
+
+# Pictures of the derivative: floorplan, placement, congestion map after the
+# clock tree, and the final layout with its wires
+.PHONY: pictures-wide
+pictures-wide: gds-wide
+	$(MAKE) --no-print-directory congestion-map $(WIDE_SETTINGS)
+	cp $(WIDE_FLOW_WORK)/congestion.png $(WIDE_DIR)/congestion.png
+	PICTURE_DEF=$(WIDE_BASE)/2_floorplan.def PICTURE_PNG=$(WIDE_DIR)/floorplan.png $(PICTURE)
+	PICTURE_DEF=$(WIDE_BASE)/3_place.def PICTURE_PNG=$(WIDE_DIR)/placed.png $(PICTURE)
+	PICTURE_DEF=$(WIDE_LAYOUT)/6_final.def PICTURE_PNG=$(WIDE_DIR)/routed.png PICTURE_ROUTES=1 $(PICTURE)
+
+# Own checks of the wide-memory derivative. The clock tree at every corner
+# and mode with its mean arrival against A0's, measured again in the same
+# run, and the comparison's bad case; the abstract against A0's; A0's set on
+# its layout, netlist and RTL with the 256x256 model for the simulations,
+# and the spares' reach held to credit_low; its floorplan targets and their
+# bad case; the store's module testbench and its bad case; the equivalence
+# of its final netlist with its RTL.
+WIDE_CHECKS_DIR ?= build/checks_wide
+WIDE_CHECKS = CHECKS_RESULTS=$(WIDE_LAYOUT) CHECKS_DIR=$(WIDE_CHECKS_DIR) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_WORK=$(WIDE_FLOW_WORK) \
+  CHECKS_FLOORPLAN=$(WIDE_BASE)/2_floorplan.odb CHECKS_CHAINS=$(WIDE_BASE)/scan_chains.txt CHECKS_LABEL=wide \
+  RTL_FILES="$(WIDE_RTL)" CHECKS_MACRO_MODELS="$(WIDE_MODELS)"
+WIDE_CHECKS_A0 = CHECKS_RESULTS=$(LAYOUT) CHECKS_DIR=$(WIDE_CHECKS_DIR)/a0 FLOW_WORK=$(WIDE_FLOW_WORK)
+HANDOFF_WIDE_LEF = $(HANDOFF_ROOT)/wide/renderer.lef
+
+.PHONY: check-clock-tree-wide check-lef-wide equiv-wide early-wide power-sources-wide checks-wide
+check-clock-tree-wide:
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock-tree $(WIDE_CHECKS_A0) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree $(WIDE_CHECKS) CHECKS_ARRIVAL_REFERENCE=$(WIDE_CHECKS_DIR)/a0 || status=1; \
+	$(MAKE) --no-print-directory check-clock-arrival-fails $(WIDE_CHECKS_A0) || status=1; \
+	exit $$status
+
+check-lef-wide: gds-wide handoff-lef
+	$(MAKE) --no-print-directory $(HANDOFF_WIDE_LEF) $(HANDOFF_WIDE)
+	@$(COMPARE_LEF) --name wide-memory $(LEF_REFERENCE) $(HANDOFF_WIDE_LEF)
+
+equiv-wide: gds-wide
+	$(MAKE) --no-print-directory equiv $(WIDE_SETTINGS) EQ_NETLIST=$(WIDE_LAYOUT)/6_final.v EQ_DIR=$(WIDE_DIR)/equiv_final
+
+early-wide: global-place-wide
+	signoff run signoff/renderer_wide.toml --early $(WIDE_BASE)/3_3_place_gp.def --out build/signoff/renderer_wide.early
+
+power-sources-wide: gds-wide
+	POWER_DEF=$(WIDE_LAYOUT)/6_final.def POWER_CONFIG=signoff/renderer_wide.toml openroad -exit scripts/power_sources.tcl
+
+checks-wide: wide-sources gds-wide
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-utilization check-spares check-slvt check-scan check-reset \
+	  $(WIDE_CHECKS) SPARE_KEPT_NETS='*credit_low' || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree-wide || status=1; \
+	$(MAKE) --no-print-directory check-lef-wide || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-wide || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-wide-fails || status=1; \
+	$(MAKE) --no-print-directory check-store-wide || status=1; \
+	$(MAKE) --no-print-directory check-store-wide-fails || status=1; \
+	$(MAKE) --no-print-directory equiv-wide || status=1; \
+	exit $$status

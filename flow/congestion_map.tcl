@@ -11,6 +11,7 @@ foreach vt {R L SL} {
 }
 read_lef $lef_dir/fakeram7_128x64.lef
 read_lef $lef_dir/fakeram_256x128.lef
+read_lef $lef_dir/fakeram7_256x256.lef
 read_def $::env(PICTURE_DEF)
 
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -7,6 +7,7 @@ foreach vt {R L SL} {
 }
 read_lef $lef_dir/fakeram7_128x64.lef
 read_lef $lef_dir/fakeram_256x128.lef
+read_lef $lef_dir/fakeram7_256x256.lef
 read_def $::env(PICTURE_DEF)
 
 # With PICTURE_NETS set, the picture shows only the outlines of the macros

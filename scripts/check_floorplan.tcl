@@ -6,7 +6,11 @@
 # placement, CHECK_CHAINS (the chain file). A level with its own floorplan
 # gives CHECK_UTILIZATION (percent, default 54) and CHECK_LINE_COLUMNS (1, or
 # 2 for line banks in a west column of four and a column of three east of a
-# strip of rows).
+# strip of rows). A level with other delay-store macros gives CHECK_STORE
+# (master and count), and with CHECK_STORE_CLOCKS_EAST set their clock pins
+# must lie east of the core's centre line. CHECK_CORE (width and height in
+# um) holds the core to an outline, and CHECK_PIN_LAYERS (the layers of the
+# side pins and of the south pins) holds the pins to their layers.
 
 set stage $::env(CHECK_STAGE)
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
@@ -16,6 +20,7 @@ foreach vt {R L SL} {
 }
 read_lef $lef_dir/fakeram7_128x64.lef
 read_lef $lef_dir/fakeram_256x128.lef
+read_lef $lef_dir/fakeram7_256x256.lef
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -92,8 +97,14 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set width [$core dx]
 set height [$core dy]
 set aspect [expr {double($width) / $height}]
-result outline [expr {abs($aspect - 1.6) < 0.005}] \
-  "core [microns $width] x [microns $height] um, [format %.3f $aspect]:1, die [microns [$die dx]] x [microns [$die dy]] um"
+set outline_ok [expr {abs($aspect - 1.6) < 0.005}]
+set outline_detail "core [microns $width] x [microns $height] um, [format %.3f $aspect]:1, die [microns [$die dx]] x [microns [$die dy]] um"
+if { [info exists ::env(CHECK_CORE)] } {
+  lassign $::env(CHECK_CORE) core_width core_height
+  set outline_ok [expr {$outline_ok && $width == [ord::microns_to_dbu $core_width] && $height == [ord::microns_to_dbu $core_height]}]
+  append outline_detail ", held to a core of $core_width x $core_height um"
+}
+result outline $outline_ok $outline_detail
 
 # Instances by kind
 set macros {}
@@ -134,11 +145,14 @@ if { $stage == "floorplan" } {
 }
 
 # Macros
-set groups {
-  line_banks u_line_bank_ring fakeram7_128x64 7
-  pyramid_banks u_pyramid_engine fakeram7_128x64 6
-  delay_store u_delay_store fakeram_256x128 8
+set store {fakeram_256x128 8}
+if { [info exists ::env(CHECK_STORE)] } {
+  set store $::env(CHECK_STORE)
 }
+set groups [list \
+  line_banks u_line_bank_ring fakeram7_128x64 7 \
+  pyramid_banks u_pyramid_engine fakeram7_128x64 6 \
+  delay_store u_delay_store {*}$store]
 set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set track_origin [lindex $m4_tracks 0]
 set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
@@ -231,6 +245,25 @@ foreach {group unit master_name count} $groups {
   result "macros $group" $ok "[llength $found] of $count [join $problems {; }]"
 }
 
+# Delay-store clock pins east of the core's centre line, and the count of
+# macro clock pins east of it
+if { [info exists ::env(CHECK_STORE_CLOCKS_EAST)] && $::env(CHECK_STORE_CLOCKS_EAST) } {
+  set centre_line [expr {([$core xMin] + [$core xMax]) / 2}]
+  set west_pins {}
+  set east 0
+  foreach inst $macros {
+    set pin [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if { $pin_x > $centre_line } {
+      incr east
+    } elseif { [string match u_delay_store.* [$inst getName]] } {
+      lappend west_pins "[$inst getName] at x = [microns $pin_x] um is west of the centre line"
+    }
+  }
+  result "store clock pins" [expr {[llength $west_pins] == 0}] \
+    "$east of [llength $macros] macro clock pins east of x = [microns $centre_line] um [join $west_pins {; }]"
+}
+
 set overlaps {}
 foreach first $macros {
   foreach second $macros {
@@ -292,6 +325,11 @@ set edges {
   test_mode bottom
 }
 set corner_reach [ord::microns_to_dbu 12.0]
+set pin_layers {}
+if { [info exists ::env(CHECK_PIN_LAYERS)] } {
+  lassign $::env(CHECK_PIN_LAYERS) side_layer south_layer
+  set pin_layers [dict create left $side_layer right $side_layer bottom $south_layer]
+}
 set misplaced {}
 set top_layer [[$tech findLayer M7] getRoutingLevel]
 foreach bterm [$block getBTerms] {
@@ -323,6 +361,9 @@ foreach bterm [$block getBTerms] {
       }
       if { [[$box getTechLayer] getRoutingLevel] > $top_layer } {
         lappend misplaced "$name is above M7"
+      }
+      if { [dict exists $pin_layers $edge] && [[$box getTechLayer] getName] != [dict get $pin_layers $edge] } {
+        lappend misplaced "$name is on [[$box getTechLayer] getName], not [dict get $pin_layers $edge]"
       }
       if { [lsearch {core_clk scan_clk rst_n} $name] >= 0 && [$box xMax] - [$die xMin] > $corner_reach } {
         lappend misplaced "$name is not at the southwest corner"
