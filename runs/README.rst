@@ -250,3 +250,23 @@ beside this file.
      - 0
      - 61,743 placed
      - 9,424
+   * - ``place-wide-01``
+     - 94737ad (B0 with wide/rtl.patch)
+     - detailed placement
+     - +56.9 (ideal clock)
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 55,187 at synthesis, 60,200 placed
+     - 9,304
+   * - ``route-wide-01``
+     - the same
+     - GDS after the hold ECO, sign-off slack and electrical groups
+     - +66.9
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 61,573 placed
+     - 9,452
