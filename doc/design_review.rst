@@ -641,3 +641,92 @@ reviewer recomputed the power budget and found it sound. Cases LP-6 to LP-10 wer
      - The sign-off's ``electrical`` (slew at every pin against the
        library) on ``renderer_lp``; the slew table and enable paths in
        ``route-lp-01``.
+
+Wide-memory derivative
+----------------------
+
+The plan of the wide-memory derivative ``renderer_wide`` (Renderer
+specification, Wide-memory derivative) was reviewed in the same way, with
+the requirements, that plan, the kit's views of the 256x256 macro and the
+released design. Cases WD-4 and WD-5 were found while building and
+checking the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WD-1
+     - The channels were first sized by pins. A0's inner channels face two
+       pin edges whose write and address pins are the same nets, so they
+       carry about 398 nets, but a channel in front of one wide macro
+       carries 523 different nets. An 8 um channel has about 385 usable
+       tracks on M3, M5 and M7, so four one-edge channels run at about
+       136% and push about 550 nets up to M6 over the macros, where A0's
+       first route overflowed. The write word would also drop into four
+       channels.
+     - high
+     - The store stands as two facing pairs, back to back, each pair
+       sharing one channel of 17.5 um (about 782 nets against about 840
+       tracks), so each write bit drops into two channels. The store starts
+       at x = 104.9 um. Each channel's capture region holds its two macros'
+       512 read-hold registers in 40 um, and the write word has a region
+       between the channels.
+     - Congestion map, overflow by layer and the fullest gcell at global
+       route in ``route-wide-01`` (0 edges over capacity, fullest gcell
+       88%); the sign-off's ``routing`` and ``drc`` on ``renderer_wide``.
+   * - WD-2
+     - The patch changes only ``delay_store`` and its wrapper, so a proof
+       of the derivative's RTL against B0's with the store boxed compares
+       B0's text with itself. The new addressing, quarter select and
+       four-beat gather would rest on the twelve top-level runs alone,
+       where a wrong resist value reaches a port only through an 8-bit
+       margin that can clip.
+     - medium
+     - A module testbench runs B0's store and the new one side by side
+       with the macro models from one random pass-token stream (random
+       stalls and bubbles, resets in each phase of the word, swaths of 1,
+       7, 9, 31, 33 and 300 lines, the pass-count wrap), compares every
+       ``eval_*`` output in every cycle and holds every macro access to
+       the plan's slot, address and beat. It fails on a store with
+       quarters 1 and 2 swapped. Each mutant of the store that survives
+       the locked testbench has a line in ``tests/cases/store_mutants.txt``.
+     - ``make check-store-wide``, ``check-store-wide-fails`` and
+       ``check-store-mutants-wide`` (22 of 22 caught), in ``make signoff``
+       and CI; the sign-off's ``mutants`` on ``renderer_wide``.
+   * - WD-3
+     - With four macros flipped about x against the east edge, the store's
+       clock pins sit at about x = 116.5, 157.7, 199.0 and 240.2 um
+       against the core's centre line at 137.8 um, so only 8 of the 17
+       macro clock pins lie in the eastern half, which the requirements'
+       clock entry item asks for.
+     - low
+     - The facing pairs of WD-1 from x = 104.9 um put all four store clock
+       pins east, at 138.11, 155.64, 222.67 and 240.20 um, 9 of 17.
+     - ``make check-floorplan-wide`` (store clock pins east of the centre
+       line) and its bad case with bank 0 moved 4.05 um west
+       (``check-floorplan-wide-fails``).
+   * - WD-4
+     - Bank 0's clock pin stands 0.30 um east of the centre line. A later
+       change of the store's start or of the channel width by one site
+       would move it west, and the floorplan would no longer meet WD-3.
+     - low
+     - The floorplan script stops when a store clock pin lands on or west
+       of the centre line, and the floorplan check fails on it.
+     - ``make check-floorplan-wide`` and its bad case.
+   * - WD-5
+     - The four-beat gather assumes, as B0's two-beat gather does, that
+       ``resist_valid`` and ``margin_valid`` stay constant across a line
+       and that the pass token restarts at beat 0 after a reset. A change
+       of either flag in mid-line would leave a word with stale quarters,
+       now over four beats instead of two.
+     - low
+     - None needed: the pass token as specified never changes either flag
+       inside a line, and the store's specification states the
+       assumption.
+     - The module testbench, whose stream keeps both flags per line, and
+       the twelve B0 runs at the top.

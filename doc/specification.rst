@@ -2192,6 +2192,11 @@ touches a macro, and only in an enabled cycle (``advance`` high, reset low).
   passes from capture to bank access.
 - Beats with ``b mod 4`` of 1 or 2 make no access.
 
+Both flags belong to the pass, so they stay the same over its 128 beats, and
+the token restarts at beat 0 after a reset. The four-beat gather relies on
+this, as B0's two-beat gather does: a flag that changed inside a line would
+leave a word with stale quarters.
+
 So at most one bank makes an access in a cycle, and the read of a word
 always comes three live beats before the write to the same address. The
 quarter-select stage registers a one-hot select of 16 bits, one for each
