@@ -3,8 +3,8 @@
 #   make handoff                 A0, B0, the speed grade, the compact and the low-power
 #                                derivative (HANDOFF_REVISIONS), each into its own folder with
 #                                its constraint and Liberty checks, then the XOR
-#   make handoff-a0 | handoff-b0 | handoff-1g1 | handoff-compact | handoff-lp
-#                                one of them; handoff-1g1, handoff-compact and handoff-lp first
+#   make handoff-a0 | handoff-b0 | handoff-1g1 | handoff-compact | handoff-lp | handoff-wide
+#                                one of them; handoff-1g1, handoff-compact, handoff-lp and handoff-wide first
 #                                bring that part's layout up to date
 #   make handoff-revision        one revision: HANDOFF_LAYOUT (its results folder) into HANDOFF_DIR,
 #                                with its constraints HANDOFF_FUNC_SDC and HANDOFF_SHIFT_SDC;
@@ -25,7 +25,7 @@
 
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_REVISIONS ?= a0 b0 1g1 compact lp
+HANDOFF_REVISIONS ?= a0 b0 1g1 compact lp wide
 
 # Each revision's layout, constraints and sign-off run
 HANDOFF_A0_LAYOUT ?= $(LAYOUT)
@@ -39,6 +39,8 @@ HANDOFF_COMPACT_LAYOUT ?= $(COMPACT_LAYOUT)
 HANDOFF_COMPACT_SIGNOFF ?= build/signoff/renderer_compact
 HANDOFF_LP_LAYOUT ?= $(LP_LAYOUT)
 HANDOFF_LP_SIGNOFF ?= build/signoff/renderer_lp
+HANDOFF_WIDE_LAYOUT ?= $(WIDE_LAYOUT)
+HANDOFF_WIDE_SIGNOFF ?= build/signoff/renderer_wide
 
 HANDOFF_A0 = HANDOFF_LAYOUT=$(HANDOFF_A0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/a0 HANDOFF_SIGNOFF=$(HANDOFF_A0_SIGNOFF)
 HANDOFF_B0 = HANDOFF_LAYOUT=$(HANDOFF_B0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/b0 HANDOFF_SIGNOFF=$(HANDOFF_B0_SIGNOFF) \
@@ -53,6 +55,11 @@ HANDOFF_COMPACT = HANDOFF_LAYOUT=$(HANDOFF_COMPACT_LAYOUT) HANDOFF_DIR=$(HANDOFF
 # The low-power derivative too.
 HANDOFF_LP = HANDOFF_LAYOUT=$(HANDOFF_LP_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/lp \
   HANDOFF_SIGNOFF=$(HANDOFF_LP_SIGNOFF) SPARE_KEPT_NETS='*credit_low'
+# And the wide-memory derivative.
+# Its constraints derate the 256x256 macro in place of the 256x128.
+HANDOFF_WIDE = HANDOFF_LAYOUT=$(HANDOFF_WIDE_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/wide \
+  HANDOFF_SIGNOFF=$(HANDOFF_WIDE_SIGNOFF) SPARE_KEPT_NETS='*credit_low' \
+  HANDOFF_FUNC_SDC=constraints/renderer_wide_func.sdc HANDOFF_SHIFT_SDC=constraints/renderer_wide_shift.sdc
 
 # One revision
 HANDOFF_LAYOUT ?= $(HANDOFF_A0_LAYOUT)
@@ -79,7 +86,7 @@ HANDOFF_LIBERTY_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAND
 handoff_mode_sdc = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),$(HANDOFF_SHIFT_SDC))
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1g1 handoff-compact handoff-lp handoff-revision handoff-sdc-check handoff-liberty-check
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1g1 handoff-compact handoff-lp handoff-wide handoff-revision handoff-sdc-check handoff-liberty-check
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	$(MAKE) --no-print-directory xor
 
@@ -102,6 +109,10 @@ handoff-compact:
 handoff-lp:
 	$(MAKE) --no-print-directory gds-lp
 	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_LP)
+
+handoff-wide:
+	$(MAKE) --no-print-directory gds-wide
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_WIDE)
 
 handoff-revision: $(HANDOFF_FILES)
 
