@@ -713,7 +713,7 @@ own_pending = { row=$$(grep -E '^$(1)[[:space:]]' signoff/pending 2>/dev/null); 
 # one macro gate's test enable tied low; the clock tree against A0's
 # measured in the same run; the abstract against A0's; A0's floorplan and
 # scan targets; the equivalence of its final netlist with its RTL, and of
-# its RTL with the B0 RTL, which stays open while signoff/pending lists it.
+# its RTL with the B0 RTL in three parts.
 checks-lp: lp-sources gds-lp
 	@status=0; \
 	$(MAKE) --no-print-directory -k check-utilization check-spares check-slvt check-scan check-reset check-gate-test-enable \
@@ -775,9 +775,9 @@ WIDE_CONFIG = flow/config_wide.mk
 WIDE_FLOW_FILES = $(WIDE_CONFIG) flow/pre_floorplan_1g1.tcl flow/pins_1g1.tcl flow/floorplan_wide.tcl $(G1_A0_PINS)
 WIDE_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram7_128x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
 WIDE_SETTINGS = FLOW_LEVEL=renderer_wide SYNTH_DIR=$(WIDE_SYNTH) FLOW_NETLIST=$(CURDIR)/$(WIDE_SYNTH)/renderer.v \
-  SYNTH_SDC=constraints/renderer_func.sdc RTL_FILES="$(WIDE_RTL)" SYNTH_MACRO_LIBS="$(WIDE_MACRO_LIBS)" \
+  SYNTH_SDC=constraints/renderer_wide_func.sdc RTL_FILES="$(WIDE_RTL)" SYNTH_MACRO_LIBS="$(WIDE_MACRO_LIBS)" \
   FLOW_WORK=$(WIDE_FLOW_WORK) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_GRADE_FILES="$(WIDE_FLOW_FILES)" \
-  FLOW_SDC=$(CURDIR)/constraints/renderer_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_func.sdc \
+  FLOW_SDC=$(CURDIR)/constraints/renderer_wide_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_wide_func.sdc \
   A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
 WIDE_STAGES = synth floorplan global-place place cts route final eco-hold
 
@@ -837,7 +837,8 @@ pictures-wide: gds-wide
 WIDE_CHECKS_DIR ?= build/checks_wide
 WIDE_CHECKS = CHECKS_RESULTS=$(WIDE_LAYOUT) CHECKS_DIR=$(WIDE_CHECKS_DIR) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_WORK=$(WIDE_FLOW_WORK) \
   CHECKS_FLOORPLAN=$(WIDE_BASE)/2_floorplan.odb CHECKS_CHAINS=$(WIDE_BASE)/scan_chains.txt CHECKS_LABEL=wide \
-  RTL_FILES="$(WIDE_RTL)" CHECKS_MACRO_MODELS="$(WIDE_MODELS)"
+  RTL_FILES="$(WIDE_RTL)" CHECKS_MACRO_MODELS="$(WIDE_MODELS)" \
+  CHECKS_SDC_func=constraints/renderer_wide_func.sdc CHECKS_SDC_shift=constraints/renderer_wide_shift.sdc
 WIDE_CHECKS_A0 = CHECKS_RESULTS=$(LAYOUT) CHECKS_DIR=$(WIDE_CHECKS_DIR)/a0 FLOW_WORK=$(WIDE_FLOW_WORK)
 HANDOFF_WIDE_LEF = $(HANDOFF_ROOT)/wide/renderer.lef
 

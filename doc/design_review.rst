@@ -616,18 +616,23 @@ reviewer recomputed the power budget and found it sound. Cases LP-6 to LP-10 wer
      - The sign-off's ``slack`` (hold at FF) on ``renderer_lp``: +10.03 ps
        in ``route-lp-01``.
    * - LP-9
-     - The equivalence check can't take a gated macro clock as an enable.
-       With the macros as boxes it compares their clock pins as pins, and
-       the 14 gated pins differ from B0's in every cycle without an access;
-       with the macros' models as logic it gave no answer within 900 s; and
-       it pairs no register behind the 16 register gates behind the pyramid
-       gate. The derivative's RTL is then not proved equal to B0's.
+     - The equivalence check takes one clock gate as the enable of the
+       registers behind it, but not two in series, and it compares a boxed
+       macro's clock at its pin, where a gated clock differs from B0's in
+       every cycle without an access. A single proof of the derivative's
+       RTL against B0's gave NOT-EQUIVALENT at the 14 gated macro clock
+       pins, and no answer within 900 s with the macro models as logic.
      - medium
-     - None in the design. The proof (``make equiv-lp-b0``) stays in
-       ``make signoff`` and is listed in ``signoff/pending``; the
-       derivative's final netlist is proved equal to its own RTL.
-     - The twelve B0 bench runs on the derivative's RTL and netlist, which
-       check every port in every cycle; ``make equiv-lp``.
+     - None in the design. The proof is split into three parts that close:
+       the whole design with the bank wrappers and the pyramid engine as
+       boxes, each gated bank wrapper against B0's with the macro model as
+       logic, and the pyramid engine alone with its banks as boxes. The
+       gated 128x64 wrapper's two clocks are taken as one, and B0's idle
+       macro output as the held word, both read from the RTL.
+     - ``make equiv-lp-b0`` (``equiv-lp-b0-boxed``, ``-wrappers``,
+       ``-gates``): four proofs EQUIVALENT on 13,424, 16,712, 66,192 and
+       6,523 compare points, each failing on a mutant of a gate's enable;
+       the twelve B0 bench runs on the derivative's RTL and netlist.
    * - LP-10
      - Each of the three buffer copies that feed the macro gates drives
        four or five gates, some up to 151 um away, so the clock pins of the

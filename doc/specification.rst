@@ -2019,17 +2019,32 @@ grade: ``FIGURE latency_line_times`` of ``workload``, the drain check in
 
 The derivative's final netlist is proved equal to its own RTL
 (``make equiv-lp``). Its RTL is shown equal to B0's by the locked
-testbench's twelve B0 runs, which check every port in every cycle. A proof
-against the B0 RTL (``make equiv-lp-b0``), which takes each clock gate as
-the enable of the registers behind it, stays open and is listed in
-``signoff/pending``. With the macros as boxes the check compares them at
-their pins, and there the 14 gated clock pins differ from B0's by design in
-every cycle without an access, so it ends NOT-EQUIVALENT at exactly those
-pins. With the macros' models as logic, about 381,000 registers, it gave no
-answer within 900 s. It also pairs no register behind the 16 register gates
-that sit behind the pyramid gate. What the macros return behind the gated
-pins rests on the bench runs and on the read flag that masks the macro
-output.
+testbench's twelve B0 runs, which check every port in every cycle, and by a
+proof against the B0 RTL (``make equiv-lp-b0``) in three parts. The
+equivalence check takes one clock gate as the enable of the registers
+behind it, but not two in series, and it compares a boxed macro's clock at
+its pin, where a gated clock differs from B0's in every cycle without an
+access. So the proof is split where those two limits fall:
+
+- The whole design, with the bank wrappers and the pyramid engine as boxes
+  on both sides. The gated wrappers' extra pins (``scan_en`` as test enable
+  and the ungated clock) are dropped only after the rule has seen each on
+  its expected net. This compares the macro and register gates outside the
+  pyramid engine and all control.
+- Each gated bank wrapper against B0's wrapper, with the macro's model as
+  logic. B0's model returns x on an edge without an access, and the proof
+  takes that x as the held word, which is one value it may have. The gated
+  128x64 wrapper is proved with one clock for its gated and ungated clock
+  inputs, which holds because its macro gate only opens while the pyramid
+  gate is open.
+- The pyramid engine alone, with its banks as boxes, where each register
+  gate is the only gate on its clock.
+
+All four proofs end EQUIVALENT, and each fails on a mutant of the
+derivative's RTL that changes a gate's enable. Two assumptions above (the
+one clock of the gated 128x64 wrapper, and the idle x taken as the held
+word) are read from the RTL and are not proved by the tool. Glitches on
+clocks are not looked for.
 
 .. list-table:: Figures of the derivative
    :header-rows: 1

@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/config_wide.mk",
     "sdc": [
-      "constraints/renderer_flow.sdc"
+      "constraints/renderer_wide_flow.sdc"
     ]
   },
   "goal": {
