@@ -56,10 +56,12 @@ HANDOFF_COMPACT = HANDOFF_LAYOUT=$(HANDOFF_COMPACT_LAYOUT) HANDOFF_DIR=$(HANDOFF
 HANDOFF_LP = HANDOFF_LAYOUT=$(HANDOFF_LP_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/lp \
   HANDOFF_SIGNOFF=$(HANDOFF_LP_SIGNOFF) SPARE_KEPT_NETS='*credit_low'
 # And the wide-memory derivative.
-# Its constraints derate the 256x256 macro in place of the 256x128.
+# Its constraints derate the 256x256 macro in place of the 256x128, and its
+# flow settings name that macro's LEF and Liberty.
 HANDOFF_WIDE = HANDOFF_LAYOUT=$(HANDOFF_WIDE_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/wide \
   HANDOFF_SIGNOFF=$(HANDOFF_WIDE_SIGNOFF) SPARE_KEPT_NETS='*credit_low' \
-  HANDOFF_FUNC_SDC=constraints/renderer_wide_func.sdc HANDOFF_SHIFT_SDC=constraints/renderer_wide_shift.sdc
+  HANDOFF_FUNC_SDC=constraints/renderer_wide_func.sdc HANDOFF_SHIFT_SDC=constraints/renderer_wide_shift.sdc \
+  FLOW_CONFIG=$(WIDE_CONFIG) FLOW_WORK=$(WIDE_FLOW_WORK)
 
 # One revision
 HANDOFF_LAYOUT ?= $(HANDOFF_A0_LAYOUT)
