@@ -778,7 +778,7 @@ WIDE_SETTINGS = FLOW_LEVEL=renderer_wide SYNTH_DIR=$(WIDE_SYNTH) FLOW_NETLIST=$(
   SYNTH_SDC=constraints/renderer_wide_func.sdc RTL_FILES="$(WIDE_RTL)" SYNTH_MACRO_LIBS="$(WIDE_MACRO_LIBS)" \
   FLOW_WORK=$(WIDE_FLOW_WORK) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_GRADE_FILES="$(WIDE_FLOW_FILES)" \
   FLOW_SDC=$(CURDIR)/constraints/renderer_wide_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_wide_func.sdc \
-  A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
+  FLOW_CTS_FILES=flow/clock_tree_post_wide.tcl A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
 WIDE_STAGES = synth floorplan global-place place cts route final eco-hold
 
 # gds-wide is the hold variant's GDS, after the last stage.

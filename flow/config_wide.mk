@@ -22,6 +22,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan_wide.tcl
 # placer.
 export SPARE_AVOID_REGIONS = 1
 
+# Clock tree
+# Respin A0's hooks, with the builder's buffer in front of the west root
+# taken out first, so that the registers' mean clock arrival stays within
+# 5 ps of A0's.
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post_wide.tcl
+
 # Hold
 # On the low-power derivative in this outline the sign-off's extraction read
 # up to 0.4 ps less hold at the fast corner than the flow's, so hold is
