@@ -832,8 +832,8 @@ pictures-wide: gds-wide
 # run, and the comparison's bad case; the abstract against A0's; A0's set on
 # its layout, netlist and RTL with the 256x256 model for the simulations,
 # and the spares' reach held to credit_low; its floorplan targets and their
-# bad case; the store's module testbench and its bad case; the equivalence
-# of its final netlist with its RTL.
+# bad case; the store's module testbench, its bad case and the store's
+# mutants; the equivalence of its final netlist with its RTL.
 WIDE_CHECKS_DIR ?= build/checks_wide
 WIDE_CHECKS = CHECKS_RESULTS=$(WIDE_LAYOUT) CHECKS_DIR=$(WIDE_CHECKS_DIR) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_WORK=$(WIDE_FLOW_WORK) \
   CHECKS_FLOORPLAN=$(WIDE_BASE)/2_floorplan.odb CHECKS_CHAINS=$(WIDE_BASE)/scan_chains.txt CHECKS_LABEL=wide \
@@ -873,5 +873,6 @@ checks-wide: wide-sources gds-wide
 	$(MAKE) --no-print-directory check-floorplan-wide-fails || status=1; \
 	$(MAKE) --no-print-directory check-store-wide || status=1; \
 	$(MAKE) --no-print-directory check-store-wide-fails || status=1; \
+	$(MAKE) --no-print-directory check-store-mutants-wide || status=1; \
 	$(MAKE) --no-print-directory equiv-wide || status=1; \
 	exit $$status
