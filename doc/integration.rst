@@ -10,7 +10,7 @@ and the clocks enter at the southwest corner, where the ASIC's clock spine
 ends. The function is described in the specification (Renderer specification)
 and the port protocol in the interface specification (Renderer interface).
 
-This is release 1.3 of the block. Five parts are delivered. Respin A0 is
+This is release 1.4 of the block. Six parts are delivered. Respin A0 is
 the design with its RTL frozen at commit e84b01e. Respin B0 is A0's routed
 layout with two functional changes made in metal through spare cells (see
 Respin B0 below). The speed grade ``renderer_1g1`` is a drop-in part for A0's
@@ -19,16 +19,18 @@ at 1.1 GHz). The compact derivative ``renderer_compact`` carries B0's
 function at 1.0 GHz in a smaller outline as a new hard macro, not a drop-in,
 and has a section of its own (Compact derivative). The low-power derivative
 ``renderer_lp`` is a drop-in part for A0's site at 1.0 GHz with B0's
-function and gated macro and register clocks, and has a section of its own
-(Low-power derivative). All five parts passed the whole sign-off in
-``release-1.3``, one clean build of commit ca28a27, and each of the first
-four is held to its release: ``make signoff`` compares the GDS of A0, B0
-and the grade layer by layer with the digests of release 1.1's GDS, and the
-compact derivative's with those of release 1.2's, and all four were equal
-on every layer. The figures below name the runs they come from (records in
-``runs/``). The IR drop and power rest on SRAM models with a typical view
-only and are estimates. Unless a section says otherwise, everything here
-holds for A0 and B0.
+function and gated macro and register clocks, and the wide-memory
+derivative ``renderer_wide`` is one with B0's function and the delay store
+in four 256x256 SRAMs. Each has a section of its own (Low-power derivative,
+Wide-memory derivative). All six parts passed the whole sign-off in
+``release-1.4``, one clean build of commit RELEASE_COMMIT, and each of the
+first five is held to its release: ``make signoff`` compares the GDS of A0,
+B0 and the grade layer by layer with the digests of release 1.1's GDS, the
+compact derivative's with release 1.2's and the low-power derivative's with
+release 1.3's, and all five were equal on every layer. The figures below
+name the runs they come from (records in ``runs/``). The IR drop and power
+rest on SRAM models with a typical view only and are estimates. Unless a
+section says otherwise, everything here holds for A0 and B0.
 
 Outline and layers
 ------------------
@@ -782,11 +784,109 @@ parts' (see Hand-off views).
    * - Scan chain order
      - its own, from its global placement
 
+Wide-memory derivative
+----------------------
+
+The wide-memory derivative ``renderer_wide`` is a drop-in part for a
+version of the ASIC whose memory set offers the kit's 256x256 SRAM in place
+of the 256x128. It carries B0's function at 1.0 GHz in a full-layer layout
+of its own, from the B0 RTL with a delay store of four ``fakeram7_256x256``
+in place of eight ``fakeram_256x128``, so the block has 17 macros instead of
+21. It takes A0's place on the chip with nothing else changed. Its design is
+in the specification (Renderer specification, Wide-memory derivative), and
+its ports are B0's (Renderer interface, Wide-memory derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Wide-memory derivative
+   * - Outline
+     - A0's, die 275.616 x 173.88 um
+   * - Pins
+     - A0's positions, layers, shapes and bus order, with both clocks at the
+       southwest corner
+   * - Layers
+     - signals on M1 to M7, A0's power grid with its M9 supply pins
+   * - LEF
+     - equal to A0's (outline, pins and obstructions) by the own comparison
+   * - Clock arrival
+     - mean arrival at the registers within 5 ps of A0's at both corners
+   * - Ports, cycle for cycle
+     - B0's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
+       after a swath end, B0's credit window and status bit 31
+   * - Core clock
+     - 1,000 ps (1.0 GHz), ``scan_clk`` at 100 MHz
+   * - Port budgets
+     - 450 ps in and 500 ps out from the mean clock arrival at the
+       registers, with A0's driver and load
+   * - Memories
+     - 7 line banks and 6 pyramid banks ``fakeram7_128x64`` as in A0, and 4
+       delay-store banks ``fakeram7_256x256``
+   * - Scan
+     - 16 chains on A0's ports, in an order of its own
+
+The chip can therefore place A0, B0, the grade, the low-power or the
+wide-memory derivative at the same site, where its memory set allows. The
+comparator keeps its offset of 4,505 cycles.
+
+.. list-table:: Clock latency against A0's, from the same run
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Wide-memory derivative (``route-wide-02``)
+   * - Mean arrival at the registers, SS
+     - A0's within 5 ps
+     - 0.20 ps earlier than A0's
+   * - Mean arrival at the registers, FF
+     - A0's within 5 ps
+     - 1.44 ps later than A0's
+   * - Insertion delay and skew, SS
+     - 350 ps, 80 ps
+     - 316.1 ps, 51.2 ps
+   * - Insertion delay and skew, FF
+     - 350 ps, 80 ps
+     - 208.2 ps, 42.6 ps
+
+These are the functional mode's figures, with the macro clock pins in the
+insertion and skew. In shift mode the registers arrive 0.47 ps earlier
+(SS) and 1.33 ps later (FF) than A0's.
+
+The sign-off measures the power on the workload run at the typical corner,
+with the specification's macro powers added (6.0 mW for each 256x256, the
+256x128's power per bit, so 43.5 mW in all, as in A0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - Wide-memory derivative
+   * - One renderer
+     - 133.06 mW
+     - 122.15 mW
+   * - Eight renderers
+     - 1,064.5 mW
+     - 977.2 mW
+
+The four macros' clock pins take about half the energy of the eight's,
+which the SRAM model charges on every clock edge. These are estimates on
+the SRAM model. The IR drop, with A0's grid, supply pins and bump model, is
+0.99% on VDD and 1.16% on VSS (``route-wide-02``), against A0's 0.97% and
+1.11%.
+
+The derivative's views are written into ``build/handoff/wide``, with the
+same views and file names as the other parts' (see Hand-off views). Its
+LEF equals A0's, and its GDS, Liberty, netlist, SPEF, SDC, spare-cell map
+and scan chain order are its own. Its SDC derates the 256x256 macro, which
+has a typical view only, by 10% each way, as A0's does for its macros.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes each part's views into a folder of its own
-(``build/handoff/a0``, ``b0``, ``1g1``, ``compact`` and ``lp``), checks
+(``build/handoff/a0``, ``b0``, ``1g1``, ``compact``, ``lp`` and ``wide``), checks
 each SDC and each Liberty view against the sign-off's port slacks, and then
 runs the XOR between A0's and B0's GDS.
 

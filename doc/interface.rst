@@ -640,4 +640,4 @@ arrival at the registers, with the same driver and load, and 4.0 ns on each
 side against ``scan_clk`` in shift mode. It takes A0's place on the chip, so
 its LEF equals A0's and its mean clock arrival at the registers stays within
 5 ps of A0's at both corners, and the budgets that the chip gave A0's site
-hold unchanged.
+hold unchanged (Renderer integration notes, Wide-memory derivative).
