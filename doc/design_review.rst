@@ -653,7 +653,7 @@ Wide-memory derivative
 The plan of the wide-memory derivative ``renderer_wide`` (Renderer
 specification, Wide-memory derivative) was reviewed in the same way, with
 the requirements, that plan, the kit's views of the 256x256 macro and the
-released design. Cases WD-4 and WD-5 were found while building and
+released design. Cases WD-4 to WD-6 were found while building and
 checking the derivative.
 
 .. list-table::
@@ -683,7 +683,8 @@ checking the derivative.
        between the channels.
      - Congestion map, overflow by layer and the fullest gcell at global
        route in ``route-wide-01`` (0 edges over capacity, fullest gcell
-       88%); the sign-off's ``routing`` and ``drc`` on ``renderer_wide``.
+       88%) and ``route-wide-02`` (0 edges over capacity); the sign-off's
+       ``routing`` and ``drc`` on ``renderer_wide``.
    * - WD-2
      - The patch changes only ``delay_store`` and its wrapper, so a proof
        of the derivative's RTL against B0's with the store boxed compares
@@ -735,3 +736,16 @@ checking the derivative.
        assumption.
      - The module testbench, whose stream keeps both flags per line, and
        the twelve B0 runs at the top.
+   * - WD-6
+     - The tree builder balanced the west branch against the east trunk
+       with a buffer of its own in front of the west root, and the
+       registers' mean clock arrival came out 5.8 ps later than A0's at SS,
+       over the 5 ps that a drop-in part may differ. Resized root buffers
+       only gave trees that were later still (up to 12.7 ps).
+     - medium
+     - The derivative's own hook after the tree moves the west root onto
+       the input of that buffer and removes it, then runs A0's hook. The
+       mean arrival is 0.20 ps earlier than A0's at SS and 1.44 ps later at
+       FF, with 51.2 ps of skew.
+     - ``make check-clock-tree-wide`` (mean arrival against A0's from the
+       same run, at both corners and in both modes); ``route-wide-02``.

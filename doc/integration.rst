@@ -177,11 +177,15 @@ the sign-off's (``make handoff``, which checks it for every file).
    * - Low-power derivative, ``core_clk`` / ``scan_clk``
      - 304.3, 258.8 / 302.9, 257.4
      - 193.3, 167.0 / 192.5, 166.1
+   * - Wide-memory derivative, ``core_clk`` / ``scan_clk``
+     - 303.2, 258.9 / 302.0, 257.6
+     - 194.7, 166.5 / 193.9, 165.6
 
 A0 and B0 have the same clock tree, but the sign-off picks the reference
 register afresh for each layout, so their files differ by up to 3 ps. Each
-file is exact for its own layout (``release-1.3``, the same as in
-``release-1.1`` and ``release-1.2`` for the four released parts).
+file is exact for its own layout (``release-1.4``, the same as in
+``release-1.1``, ``release-1.2`` and ``release-1.3`` for the five released
+parts).
 
 The Liberty views are written for each mode and corner too
 (``renderer_MODE_CORNER.lib``, such as ``renderer_shift_fast.lib``), so the

@@ -2372,6 +2372,32 @@ The read from a macro goes through the wrapper's select and the AND-OR of
 the same depth of logic as in B0. The write word is a plain register
 whose 256 bits drive the write data of all four banks.
 
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps A0's outline, pins, line-bank column, pyramid banks and
+power grid. Each wide macro has its 523 pins on one vertical M4 edge, twice
+as dense as the 256x128's, so the store's channels are sized by the nets
+they carry. The store stands as two facing pairs, back to back, along the
+north edge against the east edge, from x = 104.9 um. In each pair bank 0
+(or 2) faces east and bank 1 (or 3) west across a shared channel of
+17.5 um, both flipped about x so that their clock pins sit at the bottom.
+A channel then carries its two macros' reads and one shared write word and
+address, about 782 nets against about 840 usable tracks, and each write bit
+drops into two channels instead of four. The store's clock pins stand at
+x = 138.11, 155.64, 222.67 and 240.20 um, all east of the core's centre
+line at 137.81 um, so 9 of the 17 macro clock pins lie in the east half.
+Under each channel a placement region 40 um wide holds its two macros' 512
+read-hold registers and read muxes, and a region between the channels holds
+the write word.
+
+The clock tree is A0's, with the four store macros' pins on the east trunk
+behind A0's BUFx8 pin buffers. After the tree is built, the derivative's
+own hook takes out the buffer that the builder puts in front of the west
+root alone, so that the registers' mean arrival stays within 5 ps of A0's.
+The derivative's constraints are A0's by mode, with the 10% derate of a
+typical-only view on the 256x256 macro.
+
 Same as B0 at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
 

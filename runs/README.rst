@@ -270,3 +270,13 @@ beside this file.
      - 0
      - 61,573 placed
      - 9,452
+   * - ``route-wide-02``
+     - the same, with the derivative's own constraints
+     - GDS after the hold ECO, whole sign-off (all but ``record``)
+     - +62.0
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 62,141 placed
+     - 9,489

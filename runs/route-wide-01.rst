@@ -4,7 +4,9 @@ route-wide-01: the wide-memory derivative from clock tree to GDS
 The placed layout of ``place-wide-01`` taken through the clock tree, global
 and detailed routing, the final stage and the hold ECO on the routed
 database, with the derivative's settings (``flow/config_wide.mk``, hold
-repaired to 11 ps). This is the layout that ``make gds-wide`` builds. The
+repaired to 11 ps). It was laid out and timed with A0's constraints,
+which leave the 256x256 macro at a 5% derate, and ``route-wide-02``
+replaced it. The
 store's two shared channels route: global routing ends with no gcell edge
 over capacity, and detailed routing with no violation. The sign-off's slack
 and electrical groups pass on it, with +66.9 ps of setup at SS and
