@@ -23,7 +23,7 @@ function and gated macro and register clocks, and the wide-memory
 derivative ``renderer_wide`` is one with B0's function and the delay store
 in four 256x256 SRAMs. Each has a section of its own (Low-power derivative,
 Wide-memory derivative). All six parts passed the whole sign-off in
-``release-1.4``, one clean build of commit RELEASE_COMMIT, and each of the
+``release-1.4``, one clean build of commit fb83271, and each of the
 first five is held to its release: ``make signoff`` compares the GDS of A0,
 B0 and the grade layer by layer with the digests of release 1.1's GDS, the
 compact derivative's with release 1.2's and the low-power derivative's with

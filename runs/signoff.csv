@@ -74,3 +74,18 @@ renderer_lp,setup_slack_ns,0.059828
 renderer_lp,synth_cells,55003
 renderer_lp,timed_endpoints,47348
 renderer_lp,wire_length_um,548057
+renderer_wide,bench_cycles,43216
+renderer_wide,bench_latency_line_times,35.1953
+renderer_wide,bench_pixels_per_lane_cycle,1
+renderer_wide,cell_area_um2,9489.39
+renderer_wide,core_area_um2,46000.9
+renderer_wide,die_area_um2,47924.1
+renderer_wide,excepted_endpoints,0
+renderer_wide,exceptions,4
+renderer_wide,hold_slack_ns,0.011702
+renderer_wide,period_ns,1
+renderer_wide,power_mw,122.147
+renderer_wide,setup_slack_ns,0.061985
+renderer_wide,synth_cells,55132
+renderer_wide,timed_endpoints,47688
+renderer_wide,wire_length_um,566607
