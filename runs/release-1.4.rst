@@ -338,7 +338,44 @@ EQUIVALENT. The work-area stops and the route stop acted::
 Hand-off
 --------
 
-HANDOFF_RESULTS
+``make handoff HANDOFF_THREADS=3``, after the sign-off in the same clone,
+wrote the views of all six parts into ``build/handoff/a0``, ``b0``, ``1g1``,
+``compact``, ``lp`` and ``wide`` in 72 minutes (part of it beside the
+derivative's release run and a CI run), and checked each SDC (limit 1 ps)
+and each Liberty view (limit 2 ps) of every mode and corner against the
+part's sign-off run. All 48 checks passed; the largest difference of each
+part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - SDC, worst of four (ps)
+     - Liberty, worst of four (ps)
+   * - A0
+     - -0.10 (func slow)
+     - -0.10 (func slow, ``scan_out[12]`` hold)
+   * - B0
+     - +0.11 (func slow)
+     - +0.11 (func slow, ``in_data[8]`` hold)
+   * - Speed grade
+     - +0.05 (func slow)
+     - -0.05 (func slow, ``scan_out[5]`` hold)
+   * - Compact derivative
+     - +0.13 (shift slow)
+     - +0.13 (shift slow, ``in_data[7]`` setup)
+   * - Low-power derivative
+     - -0.15 (shift slow)
+     - +0.15 (shift slow, ``in_data[27]`` setup)
+   * - Wide-memory derivative
+     - +0.12 (func slow)
+     - +0.12 (func slow, ``in_data[43]`` hold)
+
+The wide-memory derivative's files hold the clock at 303.2 ps late and
+258.9 ps early at the slow corner and 194.7 ps and 166.5 ps at the fast one
+(``core_clk``). Its views were made with its own constraints and its flow
+settings, which name the 256x256 macro's LEF and Liberty. The XOR of B0
+against A0 passed (no change under M1).
 
 Not run or open
 ---------------
