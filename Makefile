@@ -876,3 +876,32 @@ checks-wide: wide-sources gds-wide
 	$(MAKE) --no-print-directory check-store-mutants-wide || status=1; \
 	$(MAKE) --no-print-directory equiv-wide || status=1; \
 	exit $$status
+
+# Respin B1: a second metal-only respin, by a script on B0's routed layout
+# that rewires spare cells into a count of clipped margin beats in status
+# bits [29:22]. The B1 RTL and bench are B0's copies with the patches of
+# b1/ applied in name order, remade when the content of any of them changes.
+#
+#   make b1-sources | b1-synth | eco-b1 | checks-b1
+B1_DIR ?= build/b1
+B1_PATCHES = $(sort $(wildcard b1/*.patch))
+B1_RTL = $(patsubst rtl/%,$(B1_DIR)/rtl/%,$(sort $(wildcard rtl/*.v)))
+
+.PHONY: b1-sources b1-synth
+b1-sources: $(B1_DIR)/sources.done
+
+$(B1_DIR)/sources.key: $(B1_PATCHES) $(B0_DIR)/sources.key FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(B1_PATCHES) $(B0_DIR)/sources.key > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(B1_DIR)/sources.done: $(B1_DIR)/sources.key $(B0_DIR)/sources.done
+	rm -rf $(B1_DIR)/rtl $(B1_DIR)/tb
+	mkdir -p $(B1_DIR)
+	cp -r $(B0_DIR)/rtl $(B0_DIR)/tb $(B1_DIR)/
+	for patch in $(B1_PATCHES); do patch -s -p1 -d $(B1_DIR) < $$patch || exit 1; done
+	touch $@
+
+# B1 synthesis, for the sign-off's equivalence of the B1 layout with its RTL
+b1-synth: b1-sources
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B1_DIR)/synth RTL_FILES="$(B1_RTL)"

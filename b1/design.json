@@ -1,0 +1,91 @@
+{
+  "top": "renderer",
+  "files": [
+    "build/b1/rtl/sram_128x64.v",
+    "build/b1/rtl/sram_256x128.v",
+    "build/b1/rtl/clock_gate.v",
+    "build/b1/rtl/clock_mux.v",
+    "build/b1/rtl/stream_input.v",
+    "build/b1/rtl/config_registers.v",
+    "build/b1/rtl/diffusion_lane.v",
+    "build/b1/rtl/diffusion_across.v",
+    "build/b1/rtl/line_bank_ring.v",
+    "build/b1/rtl/diffusion_along.v",
+    "build/b1/rtl/density_decimator.v",
+    "build/b1/rtl/pyramid_cascade.v",
+    "build/b1/rtl/pyramid_fine_rows.v",
+    "build/b1/rtl/pyramid_coarse_rows.v",
+    "build/b1/rtl/pyramid_blur.v",
+    "build/b1/rtl/pyramid_window.v",
+    "build/b1/rtl/pyramid_engine.v",
+    "build/b1/rtl/delay_store.v",
+    "build/b1/rtl/lane_evaluator.v",
+    "build/b1/rtl/lane_control.v",
+    "build/b1/rtl/stream_output.v",
+    "build/b1/rtl/renderer.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "renderer_tb",
+    "files": [
+      "build/b1/tb/renderer_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +respin=B1",
+      "+test=backpressure +seed=1 +respin=B1",
+      "+test=backpressure +seed=2 +respin=B1",
+      "+test=stalls +respin=B1",
+      "+test=config +case=b0_config +respin=B1",
+      "+test=malformed +case=b0_malformed +respin=B1",
+      "+test=lengths +respin=B1",
+      "+test=resets +respin=B1",
+      "+test=saturation +case=b0_saturation +respin=B1",
+      "+test=test_clock +case=b0_test_clock +respin=B1",
+      "+test=b0_credits +respin=B1",
+      "+test=b0_flag +respin=B1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/renderer_model.py",
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/renderer_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
