@@ -44,8 +44,11 @@ flow_def = ODB_FILE=$(LAYOUT)/$(1).odb DEF_FILE=$(LAYOUT)/$(1).def \
   $(ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=$(1)_def
 
 # $(call flow_key,stage,inputs,previous stage)
+# The work-area guard runs ahead of the hash, so that a refused run leaves
+# every key as it was.
 define flow_key
 $(FLOW_STAMPS)/$(1).key: $(2) $(if $(3),$(FLOW_STAMPS)/$(3).key) flow_force
+	$(if $(3),$$(flow_guard_key),$$(flow_guard_import))
 	@mkdir -p $(FLOW_STAMPS)
 	@sha256sum $(2) $(if $(3),$(FLOW_STAMPS)/$(3).key) | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
@@ -84,6 +87,17 @@ endef
 
 define flow_guard
 	@if ! cmp -s $(LAYOUT)/1_2_yosys.v $(FLOW_NETLIST); then \
+	  echo "Error: the netlist in work area $(FLOW_WORK) is not the one of $(FLOW_LEVEL) ($(FLOW_NETLIST))"; exit 1; fi
+endef
+
+# The import's key checks the record, and every later key checks the
+# netlist while the import is up to date. Every key depends on the import's,
+# so a refusal stops the run before any key, stamp or result is written. An
+# import that reruns replaces the netlist, and the stage's own guard checks
+# it then.
+define flow_guard_key
+	@if [ -f $(FLOW_STAMPS)/import.done ] && [ ! $(FLOW_STAMPS)/import.key -nt $(FLOW_STAMPS)/import.done ] \
+	  && ! cmp -s $(LAYOUT)/1_2_yosys.v $(FLOW_NETLIST); then \
 	  echo "Error: the netlist in work area $(FLOW_WORK) is not the one of $(FLOW_LEVEL) ($(FLOW_NETLIST))"; exit 1; fi
 endef
 
