@@ -57,14 +57,14 @@
       "+test=backpressure +seed=1 +respin=B1",
       "+test=backpressure +seed=2 +respin=B1",
       "+test=stalls +respin=B1",
-      "+test=config +case=b0_config +respin=B1",
-      "+test=malformed +case=b0_malformed +respin=B1",
+      "+test=config +case=b1_config +respin=B1",
+      "+test=malformed +case=b1_malformed +respin=B1",
       "+test=lengths +respin=B1",
       "+test=resets +respin=B1",
-      "+test=saturation +case=b0_saturation +respin=B1",
-      "+test=test_clock +case=b0_test_clock +respin=B1",
-      "+test=b0_credits +respin=B1",
-      "+test=b0_flag +respin=B1"
+      "+test=saturation +case=b1_saturation +respin=B1",
+      "+test=test_clock +case=b1_test_clock +respin=B1",
+      "+test=b0_credits +case=b1_credits +respin=B1",
+      "+test=b0_flag +case=b1_flag +respin=B1"
     ]
   },
   "spec": "doc/specification.rst",

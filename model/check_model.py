@@ -525,6 +525,89 @@ def check_saturation_flag(rng):
         expect('unknown respin refused', True, True)
 
 
+# Respin B1 clip count
+
+def check_clip_count(rng):
+    clean = pixel_beats([[2047] * 512 for _ in range(3)])
+    clipped_line = pixel_beats([[4095] * 512])
+    packet = [config_beat(2, 0x8000, 1)]
+    flag = model.STATUS_SATURATION
+
+    def statuses(beats, respin='B1'):
+        return [data for tag, data in run(beats, respin).outputs if tag == 3]
+
+    def count(word):
+        return (word >> 22) & 0xFF
+
+    # whole clipped lines: 128 beats each, saturating at 255
+    expect('count after reset', statuses(packet), [1])
+    expect('count of one line', statuses(clipped_line + packet), [1 | 128 << 22 | flag])
+    two = pixel_beats([[4095] * 512 for _ in range(2)])
+    expect('count of 256 beats', [count(word) for word in statuses(two + packet)], [255])
+    expect('count over two swaths', [count(word) for word in statuses(clipped_line + clipped_line + packet)],
+           [255])
+    expect('count cleared by the status beat', [count(word) for word in statuses(two + packet + packet)],
+           [255, 0])
+    expect('count of a clean swath', statuses(clipped_line + packet + clean + packet), [1 | 128 << 22 | flag, 2])
+
+    # beats, not pixels: two lanes of one beat count once, two beats twice
+    pixels = [[1535] * 512 for _ in range(3)]
+    pixels[1][200] = 1528
+    pixels[1][203] = 1528
+    clips = direct_arrays(pixels, {})['clip']
+    expect('lanes 0 and 3 clip alone', [(y, x) for y in range(3) for x in range(512) if clips[y][x]],
+           [(1, 200), (1, 203)])
+    expect('two lanes of one beat', [count(word) for word in statuses(pixel_beats(pixels) + packet)], [1])
+    pixels[1][300] = 1528
+    spots = pixel_beats(pixels)
+    expect('two beats', [count(word) for word in statuses(spots + packet)], [2])
+
+    # neither a cut packet nor a configuration beat inside a swath clears it
+    inside = clean[:200] + [config_beat(2, 0x8000, 1)] + clean[200:]
+    stream = clipped_line + [config_beat(2, 0x8000, 0)] + inside + packet
+    expect('count kept without a status beat', [count(word) for word in statuses(stream)], [128])
+
+    # a new model is a reset, which clears the count
+    renderer = run(clipped_line, 'B1')
+    expect('count before reset', renderer.clip_count, 128)
+    expect('count after a reset in mid-traffic', statuses(packet), [1])
+
+    # random swaths: the count is the number of beats with a clipped pixel in
+    # the direct clip array, and bit 31 is set exactly when it is not 0
+    seen = set()
+    for number in range(4):
+        if number % 2:
+            pixels = image(rng, 2, low=1900, high=2200)
+            values = sorted(16 * value for line in pixels for value in line)
+            registers = {'LOADING_WEIGHTS': 0, 'MARGIN_THRESHOLD': values[len(values) // 2]}
+        else:
+            pixels = image(rng, 2)
+            registers = random_registers(rng, pixels) if number else {}
+        clips = direct_arrays(pixels, registers)['clip']
+        want = sum(1 for row in clips for b in range(128) if any(row[4 * b:4 * b + 4]))
+        writes = [config_beat(model.ADDRESSES[name], value, 0) for name, value in registers.items()]
+        got = statuses(writes + [config_beat(0x7F, 0, 1)] + pixel_beats(pixels) + packet)[-1]
+        seen.add(want > 0)
+        expect('random %d count' % number, count(got), min(want, 255))
+        expect('random %d flag' % number, bool(got & flag), want > 0)
+    expect('random counts zero and not', seen, {False, True})
+
+    # B1 gives B0's beats with the count in bits [29:22]
+    stream = (clipped_line + packet + clean + packet + packet + spots + clipped_line + packet
+              + two + two + packet)
+    b0 = run(stream, 'B0').outputs
+    b1 = run(stream, 'B1').outputs
+    field = 0xFF << 22
+    expect('B1 counts', [count(data) for tag, data in b1 if tag == 3], [128, 0, 0, 130, 255])
+    expect('B0 and B1 outside the count', [(tag, data & ~field if tag == 3 else data) for tag, data in b1],
+           [(tag, data) for tag, data in b0])
+    expect('B1 bit 31 with the count', all(bool(data & flag) == bool(data & field) for tag, data in b1 if tag == 3),
+           True)
+    expect('B1 bit 30', any(data & 1 << 30 for tag, data in b1 if tag == 3), False)
+    expect('A0 and B0 without a count', [data & field for tag, data in run(stream, 'A0').outputs + b0 if tag == 3],
+           [0] * 10)
+
+
 def check_command_line(rng):
     pixels = image(rng, 2)
     stream = [config_beat(7, 0x00102030, 1)] + pixel_beats(pixels) + [config_beat(9, 0, 1)]
@@ -554,6 +637,17 @@ def check_command_line(rng):
             lines = handle.read().split()
     expect('command line B0', [lines[0], lines[-1]], ['300000001', '380000002'])
 
+    with tempfile.TemporaryDirectory() as folder:
+        source = os.path.join(folder, 'in.hex')
+        result = os.path.join(folder, 'out.hex')
+        with open(source, 'w') as handle:
+            handle.write(''.join('%X%012X\n' % (tag, data) for tag, data in stream))
+        subprocess.run([sys.executable, os.path.join(HERE, 'renderer_model.py'), '--respin', 'B1', source, result],
+                       check=True)
+        with open(result) as handle:
+            lines = handle.read().split()
+    expect('command line B1', [lines[0], lines[-1]], ['300000001', '3a0000002'])
+
 
 def main():
     start = time.time()
@@ -568,6 +662,7 @@ def main():
     check_lookahead(rng)
     check_ports(rng)
     check_saturation_flag(rng)
+    check_clip_count(rng)
     check_command_line(rng)
     elapsed = time.time() - start
     if failures:

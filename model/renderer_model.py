@@ -39,8 +39,10 @@ STATUS_EARLY_SWATH_END = 1 << 19
 STATUS_CONFIG_IN_SWATH = 1 << 20
 STATUS_CUT_PACKET = 1 << 21
 STATUS_SATURATION = 1 << 31
+STATUS_CLIP_COUNT = 22
+CLIP_COUNT_MAX = 255
 
-RESPINS = ('A0', 'B0')
+RESPINS = ('A0', 'B0', 'B1')
 
 # level k: scale s = 2^k and blur shift q_k
 LEVEL_SCALES = (2, 4, 8)
@@ -253,6 +255,11 @@ def pack_beats(margins):
     return beats
 
 
+def clipped_beats(clips):
+    return sum(1 for row in clips for beat in range(BEATS)
+               if any(row[PIXELS_PER_BEAT * beat:PIXELS_PER_BEAT * (beat + 1)]))
+
+
 def unpack_pixels(data):
     return [(data >> (12 * i)) & 0xFFF for i in range(PIXELS_PER_BEAT)]
 
@@ -267,6 +274,7 @@ class Renderer:
             raise ValueError('respin %r is not one of %s' % (respin, ', '.join(RESPINS)))
         self.respin = respin
         self.saturated = False
+        self.clip_count = 0
         self.registers = dict(DEFAULTS)
         self.outputs = []
         self.packet_count = 0
@@ -309,9 +317,12 @@ class Renderer:
             word |= STATUS_UNKNOWN_ADDRESS
         if self.saturated:
             word |= STATUS_SATURATION
+        if self.respin == 'B1':
+            word |= self.clip_count << STATUS_CLIP_COUNT
         self.outputs.append((3, word))
         self.events = 0
         self.saturated = False
+        self.clip_count = 0
         self.packet_open = False
         self.packet_unknown = False
 
@@ -343,9 +354,13 @@ class Renderer:
         if tag == 2:
             arrays = swath_arrays(self.lines, self.swath_registers)
             self.outputs.extend(pack_beats(arrays['margin']))
-            # saturation flag, respin B0 only
-            if self.respin == 'B0' and any(any(row) for row in arrays['clip']):
+            # saturation flag, respins B0 and B1
+            if self.respin in ('B0', 'B1') and any(any(row) for row in arrays['clip']):
                 self.saturated = True
+
+            # clip count, respin B1 only
+            if self.respin == 'B1':
+                self.clip_count = min(CLIP_COUNT_MAX, self.clip_count + clipped_beats(arrays['clip']))
             self.in_swath = False
             self.lines = []
 
@@ -371,7 +386,7 @@ def main(argv):
         respin = argv[2]
         argv = argv[:1] + argv[3:]
     if len(argv) != 3:
-        sys.stderr.write('usage: %s [--respin A0|B0] IN OUT\n' % argv[0])
+        sys.stderr.write('usage: %s [--respin A0|B0|B1] IN OUT\n' % argv[0])
         return 2
     renderer = Renderer(respin)
     for tag, data in read_beats(argv[1]):
