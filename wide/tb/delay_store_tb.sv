@@ -199,6 +199,8 @@ module delay_store_tb;
     // Run state and figures
 
     int     seed = 1;
+    string  compare = "all";
+    string  schedule = "on";
     longint cycle = 0;
     bit     comparing = 1'b0;
     bit     failed = 1'b0;
@@ -229,10 +231,21 @@ module delay_store_tb;
         end
     end
 
-    // Cycle by cycle comparison of every output
+    // Cycle by cycle comparison of the outputs
+    // By default every output is compared in every cycle. With
+    // +compare=qualified the lanes' valid (eval_live and eval_valid) is
+    // compared in every cycle and the data outputs only where it is high, and
+    // +schedule=off drops the macro access checks, so that a run shows whether
+    // a change reaches what the lanes use.
+
+    bit qualified = 1'b0;
+    bit schedule_checked = 1'b1;
+
+    wire b0_eval_used = b0_eval_live & b0_eval_valid;
+    wire new_eval_used = new_eval_live & new_eval_valid;
 
     always @(negedge clk) begin
-        if (comparing && !failed) begin
+        if (comparing && !failed && !qualified) begin
             if (b0_eval_live !== new_eval_live) begin
                 fail($sformatf("cycle %0d: eval_live differs: B0 %b, derivative %b", cycle, b0_eval_live, new_eval_live));
             end else if (b0_eval_valid !== new_eval_valid) begin
@@ -247,6 +260,27 @@ module delay_store_tb;
                 fail($sformatf("cycle %0d: eval_resist differs: B0 %h, derivative %h", cycle, b0_eval_resist, new_eval_resist));
             end else if ($isunknown({b0_eval_live, b0_eval_valid})) begin
                 fail($sformatf("cycle %0d: eval_live or eval_valid unknown after reset", cycle));
+            end
+        end
+    end
+
+    always @(negedge clk) begin
+        if (comparing && !failed && qualified) begin
+            if ($isunknown({b0_eval_live, b0_eval_valid, new_eval_live, new_eval_valid})) begin
+                fail($sformatf("cycle %0d: eval_live or eval_valid unknown after reset", cycle));
+            end else if (b0_eval_used !== new_eval_used) begin
+                fail($sformatf("cycle %0d: eval_live & eval_valid differs: B0 %b, derivative %b", cycle, b0_eval_used, new_eval_used));
+            end else if (b0_eval_used === 1'b1) begin
+                if (b0_eval_line !== new_eval_line) begin
+                    fail($sformatf("cycle %0d: eval_line differs while valid: B0 %h, derivative %h", cycle, b0_eval_line, new_eval_line));
+                end else if (b0_eval_beat !== new_eval_beat) begin
+                    fail($sformatf("cycle %0d: eval_beat differs while valid: B0 %h, derivative %h", cycle, b0_eval_beat, new_eval_beat));
+                end else if (b0_eval_last_line !== new_eval_last_line) begin
+                    fail($sformatf("cycle %0d: eval_last_line differs while valid: B0 %b, derivative %b", cycle,
+                                   b0_eval_last_line, new_eval_last_line));
+                end else if (b0_eval_resist !== new_eval_resist) begin
+                    fail($sformatf("cycle %0d: eval_resist differs while valid: B0 %h, derivative %h", cycle, b0_eval_resist, new_eval_resist));
+                end
             end
         end
     end
@@ -366,7 +400,7 @@ module delay_store_tb;
 
     always @(negedge clk) begin
         for (int side = 0; side < SIDES; side++) begin
-            if (comparing && !failed) begin
+            if (comparing && !failed && schedule_checked) begin
                 if (edge_unknown[side] != 0) begin
                     fail($sformatf("cycle %0d: %s store: unknown macro enable", cycle, side_name(side)));
                 end else if (edge_accesses[side] != expected_accesses[side]) begin
@@ -778,7 +812,7 @@ module delay_store_tb;
             if (macro_count[side] != side_macros(side)) begin
                 fail($sformatf("%s store has %0d macros, %0d expected", side_name(side), macro_count[side], side_macros(side)));
             end
-            for (int part = 0; part < side_macros(side); part++) begin
+            for (int part = 0; part < side_macros(side) && schedule_checked; part++) begin
                 if (macro_of_part[side][part] < 0 || macro_reads[side][macro_of_part[side][part]] == 0
                     || macro_writes[side][macro_of_part[side][part]] == 0) begin
                     fail($sformatf("%s store: macro %0d was not both read and written", side_name(side), part));
@@ -793,13 +827,28 @@ module delay_store_tb;
 
     initial begin
         void'($value$plusargs("seed=%d", seed));
+        if ($value$plusargs("compare=%s", compare)) begin
+            if (compare == "qualified") begin
+                qualified = 1'b1;
+            end else if (compare != "all") begin
+                fail($sformatf("+compare=%s: all or qualified expected", compare));
+            end
+        end
+        if ($value$plusargs("schedule=%s", schedule)) begin
+            if (schedule == "off") begin
+                schedule_checked = 1'b0;
+            end else if (schedule != "on") begin
+                fail($sformatf("+schedule=%s: on or off expected", schedule));
+            end
+        end
         void'($urandom(seed));
         foreach (macro_of_part[side, part]) begin
             macro_of_part[side][part] = -1;
         end
         forget_written();
         pick_style();
-        $display("BENCH delay store seed=%0d, derivative with %0d macros of %0d beats a word", seed, NEW_MACROS, NEW_WORD_BEATS);
+        $display("BENCH delay store seed=%0d, derivative with %0d macros of %0d beats a word, %s compare, schedule %s", seed,
+                 NEW_MACROS, NEW_WORD_BEATS, qualified ? "qualified" : "every-cycle", schedule_checked ? "checked" : "not checked");
 
         // First reset, with advance free
         repeat (INITIAL_RESET) begin
