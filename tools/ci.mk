@@ -34,6 +34,9 @@ CI_WIDE = WIDE_DIR=$(CI_RELATIVE)/wide
 CI_WIDE_LAYOUT = $(CURDIR)/$(CI_RELATIVE)/wide/flow/results/asap7/renderer/base
 CI_SIGNOFF_WIDE = signoff run signoff/renderer_wide.toml -j $(CI_THREADS)
 
+# Respin B1
+CI_SIGNOFF_B1 = signoff run signoff/renderer_b1.toml -j $(CI_THREADS)
+
 # The layout steps of the drop-in parts take respin A0's pin shapes, which
 # the first group writes from CI's A0 floorplan. Their makes get the part's
 # own flow settings file, which hides the rule of the pin shapes, so the
@@ -43,12 +46,12 @@ CI_G1_DROP_IN = $(CI_G1) FLOW_CONFIG=flow/config_1g1.mk
 CI_LP_DROP_IN = $(CI_G1) $(CI_LP) FLOW_CONFIG=flow/config_lp.mk
 CI_WIDE_DROP_IN = $(CI_G1) $(CI_WIDE) FLOW_CONFIG=flow/config_wide.mk
 
-# The first group makes the sources of B0 and the two patched derivatives,
+# The first group makes the sources of B0, B1 and the two patched derivatives,
 # then A0's floorplan and A0's pin shapes from it. Three groups then run
 # side by side, each with CI_THREADS threads: the function checks; the
 # layouts of A0, the grade and the wide-memory derivative; and the layouts
 # of the compact and low-power derivatives, with the remaining function
-# checks of B0 and the wide-memory derivative. No later step remakes the
+# checks of B0, B1 and the wide-memory derivative. No later step remakes the
 # sources or the pin shapes, so that no two calls write them at once.
 .PHONY: ci ci-placed-netlist ci-floorplan ci-a0-pins ci-flow-1g1 ci-equiv-1g1 ci-flow-compact ci-equiv-compact \
   ci-flow-lp ci-equiv-lp ci-flow-wide ci-equiv-wide
@@ -61,6 +64,7 @@ ci:
 	  "respin B0 sources from the patches" "$(MAKE) --no-print-directory b0-sources B0_DIR=build/b0" \
 	  "low-power derivative sources from the patches" "$(MAKE) --no-print-directory lp-sources B0_DIR=build/b0" \
 	  "wide-memory derivative sources from the patches" "$(MAKE) --no-print-directory wide-sources B0_DIR=build/b0" \
+	  "respin B1 sources from the patches" "$(MAKE) --no-print-directory b1-sources B0_DIR=build/b0" \
 	  "synthesis and floorplan of A0" "$(MAKE) --no-print-directory ci-floorplan $(CI_FLOW) $(CI_THREAD_SETTINGS)" \
 	  "respin A0's pin shapes for the drop-in parts" "$(MAKE) --no-print-directory ci-a0-pins $(CI_FLOW) $(CI_G1) $(CI_THREAD_SETTINGS)" \
 	  -- \
@@ -101,7 +105,9 @@ ci:
 	  "low-power derivative sign-off: lock, design, bench" "$(CI_SIGNOFF_LP) --only lock,design,bench --out $(CI_DIR)/signoff_lp" \
 	  "wide-memory derivative sign-off: lock, design, bench" "$(CI_SIGNOFF_WIDE) --only lock,design,bench --out $(CI_DIR)/signoff_wide" \
 	  "wide-memory derivative store testbench against B0's store" "$(MAKE) --no-print-directory check-store-wide STORE_TB_DIR=$(CI_DIR)/store_tb" \
-	  "wide-memory derivative store testbench fails on a wrong quarter select" "$(MAKE) --no-print-directory check-store-wide-fails STORE_TB_DIR=$(CI_DIR)/store_tb"
+	  "wide-memory derivative store testbench fails on a wrong quarter select" "$(MAKE) --no-print-directory check-store-wide-fails STORE_TB_DIR=$(CI_DIR)/store_tb" \
+	  "respin B1 sign-off: lock, design, bench" "$(CI_SIGNOFF_B1) --only lock,design,bench --out $(CI_DIR)/signoff_b1" \
+	  "respin B1 bench runs from random register states" "$(MAKE) --no-print-directory check-random-start-b1 RANDOM_START_DIR=$(CI_DIR)/random_start"
 
 ci-placed-netlist: $(FLOW_WORK)/stamps/global_place.done
 	ODB_FILE=$(LAYOUT)/3_3_place_gp.odb VERILOG_FILE=$(LAYOUT)/3_3_place_gp.v \
