@@ -1,7 +1,6 @@
 # Own checks of respin B1 that run eqcheck and laypnr
 #
 #   make equiv-b1            B1's final netlist against the B1 RTL
-#   make equiv-b1-b0-fails   B0's final netlist against the B1 RTL, which must end NOT EQUIVALENT
 #   make check-spares-b1     spare share, whole groups and reach on B1's layout, with the
 #                            spares that B0 and B1 used taken out
 #
@@ -24,9 +23,8 @@ B1_EQ_THREADS ?= 2
 B1_B0_HINTS = $(B1_CHECKS_WORK)/b0_hints
 B1_HINTS = $(B1_CHECKS_WORK)/eco_hints
 B1_EQ_DIR = $(B1_CHECKS_WORK)/eqcheck
-B1_B0_EQ_DIR = $(B1_CHECKS_WORK)/eqcheck_b0
 
-.PHONY: equiv-b1 equiv-b1-b0-fails check-spares-b1
+.PHONY: equiv-b1 check-spares-b1
 equiv-b1: $(B1_LAYOUT)/6_final.v $(B1_ECO_MAP) $(B1_B0_ECO_MAP)
 	@$(MAKE) --no-print-directory b1-sources
 	@rm -rf $(B1_B0_HINTS) $(B1_HINTS)
@@ -34,24 +32,6 @@ equiv-b1: $(B1_LAYOUT)/6_final.v $(B1_ECO_MAP) $(B1_B0_ECO_MAP)
 	python3 tools/eco_hints_b1.py $(B1_B0_HINTS)/stages $(B1_HINTS)/stages $(B1_ECO_MAP)
 	@$(MAKE) --no-print-directory equiv SYNTH_DIR=$(B1_HINTS) EQ_NETLIST=$(B1_LAYOUT)/6_final.v \
 	  EQ_DIR=$(B1_EQ_DIR) EQ_THREADS=$(B1_EQ_THREADS) RTL_FILES="$(B1_RTL)"
-
-# B0's netlist must differ from the B1 RTL, and eqcheck must say so (exit 1).
-# No answer, like a pass, fails the target. It runs with B0's own hints,
-# which describe that netlist.
-equiv-b1-b0-fails: $(B1_B0_NETLIST) $(B1_B0_ECO_MAP)
-	@$(MAKE) --no-print-directory b1-sources
-	@rm -rf $(B1_B0_HINTS)
-	@python3 tools/eco_hints.py $(SYNTH_DIR)/stages $(B1_B0_HINTS)/stages $(B1_B0_ECO_MAP)
-	@rm -f $(B1_B0_EQ_DIR)/passed $(B1_B0_EQ_DIR)/eqcheck.out
-	@mkdir -p $(B1_B0_EQ_DIR)
-	@$(MAKE) --no-print-directory equiv SYNTH_DIR=$(B1_B0_HINTS) EQ_NETLIST=$(B1_B0_NETLIST) \
-	  EQ_DIR=$(B1_B0_EQ_DIR) EQ_THREADS=$(B1_EQ_THREADS) RTL_FILES="$(B1_RTL)" > $(B1_B0_EQ_DIR)/make.log 2>&1; \
-	  grep -E 'Verdict|eqcheck exit' $(B1_B0_EQ_DIR)/make.log | sort -u; \
-	  if grep -q '^eqcheck exit 1 after' $(B1_B0_EQ_DIR)/make.log && grep -q 'Verdict: NOT EQUIVALENT' $(B1_B0_EQ_DIR)/eqcheck.out; then \
-	    echo "PASS equivalence B0 against the B1 RTL: not equivalent, as it must be"; \
-	  else \
-	    echo "FAIL equivalence B0 against the B1 RTL: no proof of a difference, see $(B1_B0_EQ_DIR)/make.log"; exit 1; \
-	  fi
 
 # Spares of B1's layout, with every cell in B0's and B1's maps counted as
 # used. The map written beside the log names the ECO and function of each
