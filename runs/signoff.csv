@@ -44,6 +44,21 @@ renderer_b0,setup_slack_ns,0.072767
 renderer_b0,synth_cells,54946
 renderer_b0,timed_endpoints,47270
 renderer_b0,wire_length_um,545739
+renderer_b1,bench_cycles,43216
+renderer_b1,bench_latency_line_times,35.1953
+renderer_b1,bench_pixels_per_lane_cycle,1
+renderer_b1,cell_area_um2,9351.93
+renderer_b1,core_area_um2,46000.9
+renderer_b1,die_area_um2,47924.1
+renderer_b1,excepted_endpoints,0
+renderer_b1,exceptions,4
+renderer_b1,hold_slack_ns,0.010132
+renderer_b1,period_ns,1
+renderer_b1,power_mw,133.065
+renderer_b1,setup_slack_ns,0.072767
+renderer_b1,synth_cells,54802
+renderer_b1,timed_endpoints,47288
+renderer_b1,wire_length_um,546650
 renderer_compact,bench_cycles,43216
 renderer_compact,bench_latency_line_times,35.1953
 renderer_compact,bench_pixels_per_lane_cycle,1
