@@ -452,10 +452,14 @@ Cases CD-5 to CD-8 were found while laying out the derivative.
      - A record in each work area names its level and netlist. The import
        stops when the record names another level or netlist, and every
        later stage stops when the work area's netlist differs in content
-       from its level's own.
+       from its level's own. Release 1.4 showed that a refused run had
+       already rewritten the stage keys, so the owning level's next make
+       reran every stage. The checks now run before any key is hashed.
      - ``make check-work-area-fails`` in ``make signoff``: a stage of an A0
-       work area that holds the grade's netlist, and A0's settings on the
-       grade's work area, must both stop before the flow runs.
+       work area that holds the grade's netlist, A0's settings on the
+       grade's work area, and the grade's settings on an A0 work area must
+       each stop before the flow runs, with every key, stamp and record
+       byte-identical before and after.
    * - CD-8
      - The floorplan check knew only A0's utilization target (54%) and
        A0's line-bank rule (every bank against the west edge), so it would
@@ -749,3 +753,98 @@ checking the derivative.
        FF, with 51.2 ps of skew.
      - ``make check-clock-tree-wide`` (mean arrival against A0's from the
        same run, at both corners and in both modes); ``route-wide-02``.
+
+Respin B1
+---------
+
+The plan of respin B1 ``renderer_b1``, on which the specification's section
+Respin B1 rests, was reviewed in the same way by one reviewer who had the
+requirements, that plan, the released design and a clean rebuild of release
+1.4 (A0's final netlist, B0's final DEF, parasitics and spare map). The
+reviewer found the update rule sound against the beat timing (a clipped
+beat held through a stall is taken once, and before any status beat),
+saturation at 255, reset in mid-traffic, a packet with no swath and scan
+shift. Whether one group's six gates can make one bit of the count with the
+flop's QN and the inverted write net was left open, so no group is tied to
+a bit, and the ECO script's trial timing settles the mapping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1-1
+     - The plan drove each write-data net of status bits [22] to [29] from
+       a new AO22 of the true margin and count bits. In A0 these nets carry
+       the inverse of the bit (entry 0's D for bit 22 is an OAI22 of a net
+       two inverters after the OA21x2 of the port's mux), and bit 23 has no
+       net of the true value at all. A margin beat with lane 2 at +1 and
+       lane 3 at 0 would read 0xC1 and 0x3F at the port, and a status beat
+       with a count of 0 would read 255. The status bits also come from
+       registers of ``stream_input`` that load 0 at each packet end, not
+       from a gate of ``margin_push``.
+     - high
+     - The QN of each count flop takes the place of the status register's
+       QN at the input of the existing mux, which has the same polarity. No
+       mux is added, and the old registers stay in place with no load on
+       the write port. The ECO script traces each net to the entries' D, as
+       B0's script does, and stops on the other polarity.
+     - ``make equiv-b1``; the B1 bench runs, which compare every margin and
+       status beat at the port; the ECO script's polarity check
+       (``eco-b1-01``); the sign-off of ``renderer_b1``.
+   * - B1-2
+     - The plan said the carry settles early and the step can enter at the
+       last gates. B0's +361.8 ps at the flag puts ``any_clip`` at about
+       519 ps into the cycle at SS. With the groups nearest each bit's mux
+       (72 to 132 um from ``any_clip``, 54 x 35 um apart) the step's path
+       arrives at about 1,049 ps against 970 ps (about -80 ps), and the
+       prefix rippled in bit order over 272 um at about 1,156 ps (about
+       -186 ps).
+     - high
+     - ``count_step`` is a register in a spare flop beside ``any_clip``,
+       which no status beat can see. The count takes the most compact
+       cluster of free groups, ordered along the prefix, with a prefix tree
+       where the ripple does not close. The ECO script makes a trial timing
+       of its mapping on the B0 database before it edits and stops on
+       negative slack.
+     - The ECO script's trial timing and the count's paths before and after
+       in ``eco-b1-01``; setup at SS and hold at FF in the sign-off of
+       ``renderer_b1``; the bench's assertion on every status beat of the
+       B1 runs (bit 31 is 1 exactly when bits [29:22] are not 0).
+   * - B1-3
+     - The gate form ``next[i] = keep & (...)`` with
+       ``keep = ~(reset | clear)`` sets bit 0 to 0 at the end of a cycle with
+       a clear and a step, where the RTL's rule keeps the step for the next
+       status beat. The ports cannot reach the case, but the equivalence check
+       leaves the registers free, so it would fail on bit 0.
+     - medium
+     - Bit 0 is ``~reset & ((keep & clip_count[0]) ^ (count_step & (clear |
+       ~all_ones[8])))``, about two gates more.
+     - ``make equiv-b1`` and the sign-off's equivalence on ``renderer_b1``.
+       The bench's assertion holds on every status beat that the ports can
+       produce, which never includes this case.
+   * - B1-4
+     - The B1 RTL reads no bit of status bits [29:22] of the status word, so
+       its synthesis drops their eight registers, which the metal-only
+       layout keeps with no load on the write port. The sign-off proves the
+       layout against that synthesis register by register, and its first
+       run on B1 left the eight registers undecided.
+     - medium
+     - ``stream_output`` of the B1 RTL reads the eight bits into a kept net
+       without a load (``status_replaced``), so the synthesis keeps the
+       registers as the layout does.
+     - The sign-off's equivalence on ``renderer_b1``, which then passed.
+   * - B1-5
+     - B0's netlist differs from the B1 RTL only after a clear, a clipped
+       beat and a second status beat, more than 6,000 cycles after reset.
+       The equivalence tool gave no answer on it with any set of hints, so
+       that bad case could not show the difference.
+     - low
+     - The difference is shown at the ports instead: the count run of the
+       B1 bench on B0's final netlist at gate level fails on a status beat's
+       count, and the same run passes on B1's final netlist.
+     - ``make check-b1-b0-differs`` in ``make signoff``.

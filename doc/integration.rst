@@ -27,8 +27,10 @@ Wide-memory derivative). All six parts passed the whole sign-off in
 first five is held to its release: ``make signoff`` compares the GDS of A0,
 B0 and the grade layer by layer with the digests of release 1.1's GDS, the
 compact derivative's with release 1.2's and the low-power derivative's with
-release 1.3's, and all five were equal on every layer. The figures below
-name the runs they come from (records in ``runs/``). The IR drop and power
+release 1.3's, and all five were equal on every layer. Respin B1
+``renderer_b1``, the A0 die's next revision, is B0's layout with a count of
+clipped margin beats added to the status word in metal (see Respin B1). The
+figures below name the runs they come from (records in ``runs/``). The IR drop and power
 rest on SRAM models with a typical view only and are estimates. Unless a
 section says otherwise, everything here holds for A0 and B0.
 
@@ -886,11 +888,122 @@ LEF equals A0's, and its GDS, Liberty, netlist, SPEF, SDC, spare-cell map
 and scan chain order are its own. Its SDC derates the 256x256 macro, which
 has a typical view only, by 10% each way, as A0's does for its macros.
 
+Respin B1
+---------
+
+Respin B1 ``renderer_b1`` is the A0 die's next revision after B0. It is
+made for the next version of the defect comparator, which weighs how much
+of a swath clipped and not only whether it did. Like B0 it is a metal-only
+change, made by a script on the routed B0 database with spare cells only.
+No instance is added, removed, moved or remastered, the clock tree and the
+power grid stay as they are, and nothing changes below M1. The outline, the
+pins, the LEF, the clock tree, the port timing and the power grid of B1 are
+therefore those of A0 and B0, and the chip can take A0, B0 or B1 at the
+same site. Its design is in the specification (Renderer specification,
+Respin B1), and its ports in the interface specification (Renderer
+interface, Respin B1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Respin B1
+   * - Outline
+     - A0's, die 275.616 x 173.88 um
+   * - Pins and LEF
+     - A0's positions, layers, shapes and bus order, and a LEF equal to
+       A0's
+   * - Layers
+     - signals on M1 to M7, A0's power grid with its M9 supply pins, no
+       change below M1 against B0 or A0
+   * - Clock
+     - A0's tree, as in B0, so the chip balances B1 against the same
+       latency
+   * - Core clock
+     - 1,000 ps (1.0 GHz), ``scan_clk`` at 100 MHz
+   * - Port budgets
+     - B0's: 450 ps in and 500 ps out from the mean clock arrival at the
+       registers with A0's driver and load, 4.0 ns each side in shift
+   * - Ports, cycle for cycle
+     - B0's (latency exactly 4,505 cycles, ``in_ready``, the credit window,
+       status bit 31), with the clip count in status bits [29:22]
+   * - Scan
+     - A0's 16 chains in A0's order and length, with the count's nine flops
+       in the places that they hold as spares
+
+Against B0, only the status beat changes at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status beat bits
+     - A0
+     - B0
+     - B1
+   * - ``out_data[31]``
+     - 0
+     - saturation flag
+     - saturation flag
+   * - ``out_data[30]``
+     - 0
+     - 0
+     - 0
+   * - ``out_data[29:22]``
+     - 0
+     - 0
+     - clip count
+   * - ``out_data[21:0]``
+     - packet count and error bits
+     - the same
+     - the same
+
+The comparator's driver reads bits [29:22] of each status beat as the number
+of margin beats with at least one clipped pixel since the previous status
+beat. With one packet after every swath, that is the clipped beats of the
+swath before the packet. A beat is four pixels and counts once however many
+of them clipped. The count saturates at 255, so a driver that reads it must
+treat 255 as "255 or more". Bit 31 keeps B0's meaning, a flag that some beat
+clipped, and it is 1 exactly when bits [29:22] are not 0, so a driver
+written for B0 that reads bit 31 alone reads B1 correctly. Bit 30 reads 0.
+A driver that expects bits [30:22] to read 0, as A0 and B0 give them, must
+mask bits [29:22] on B1. The block reports no revision at its ports, so the
+driver must be told which revision it serves.
+
+B1's views are written into ``build/handoff/b1``, with the same views and
+file names as the other parts' (see Hand-off views), and ``make handoff``
+checks its SDC and Liberty views against the sign-off's port slacks as for
+the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Respin B1
+   * - GDS
+     - B0's layout with B1's change in metal, the SRAM macros as empty
+       cells as in A0
+   * - LEF
+     - equal to A0's
+   * - Liberty
+     - its own, for each mode and corner, as A0's
+   * - Netlist
+     - the final, scanned netlist after the ECO
+   * - SPEF
+     - its own, slow and fast
+   * - SDC
+     - its own for each mode and corner, at 1,000 ps, with B1's measured
+       clock arrival in every port delay
+   * - Spare-cell map
+     - A0's spare groups and places, with the function and nets of every
+       spare that B0 and B1 use, marked by revision
+   * - Scan chain order
+     - A0's, from its global placement
+
 Hand-off views
 --------------
 
 ``make handoff`` writes each part's views into a folder of its own
-(``build/handoff/a0``, ``b0``, ``1g1``, ``compact``, ``lp`` and ``wide``), checks
+(``build/handoff/a0``, ``b0``, ``b1``, ``1g1``, ``compact``, ``lp`` and ``wide``), checks
 each SDC and each Liberty view against the sign-off's port slacks, and then
 runs the XOR between A0's and B0's GDS.
 
@@ -916,7 +1029,7 @@ runs the XOR between A0's and B0's GDS.
        sign-off's port slacks within 2 ps
    * - Netlist
      - ``renderer.v``
-     - the final, scanned layout (B0: after the ECO)
+     - the final, scanned layout (B0 and B1: after the ECO)
    * - SPEF
      - ``renderer_slow.spef``, ``renderer_fast.spef``
      - the final layout (the kit has one set of extraction rules, so the two
@@ -929,7 +1042,8 @@ runs the XOR between A0's and B0's GDS.
    * - Spare-cell map
      - ``renderer_spares.csv``
      - every spare group and cell with its place (instance, cell, x, y in
-       um); in B0 also the function and nets of each spare the ECO used
+       um); in B0 and B1 also the function and nets of each spare that the ECOs
+       used
    * - Scan chain order
      - ``scan_chains.txt`` beside the placed layout
-     - global placement (the same in both revisions)
+     - global placement (the same in A0, B0 and B1)

@@ -253,10 +253,12 @@ Status word
      - A configuration beat arrived inside a swath and was discarded
    * - [21]
      - A packet was cut off by a pixel beat before its last beat
-   * - [30:22]
+   * - [29:22]
+     - A0 and B0: 0. Respin B1: the clip count (see Respin B1)
+   * - [30]
      - 0
    * - [31]
-     - A0: 0. Respin B0: the saturation flag (see Respin B0)
+     - A0: 0. Respins B0 and B1: the saturation flag (see Respin B0)
 
 Bit 16 belongs to one packet. Bits 17 to 21 collect the events of the beats
 accepted since the previous status beat, up to and including the last beat of
@@ -641,3 +643,149 @@ side against ``scan_clk`` in shift mode. It takes A0's place on the chip, so
 its LEF equals A0's and its mean clock arrival at the registers stays within
 5 ps of A0's at both corners, and the budgets that the chip gave A0's site
 hold unchanged (Renderer integration notes, Wide-memory derivative).
+
+Respin B1
+---------
+
+Respin B1 ``renderer_b1`` has B0's ports, stream formats, configuration
+registers, reset, credits, latency and status bit 31. Everything from
+Ports to Respin B0 above holds for it cycle for cycle, except that status
+bits [29:22] carry the number of clipped margin beats since the previous
+status beat.
+
+Clip count
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Respin B1
+   * - [21:0]
+     - As in A0 (see Status word)
+   * - [29:22]
+     - Clip count: the number of margin beats with at least one clipped
+       pixel among those that the output carries between the previous status
+       beat and this one, 0 to 255, held at 255 once it gets there
+   * - [30]
+     - 0
+   * - [31]
+     - The saturation flag, as in B0
+
+A margin beat counts when any of its four pixels clipped, in the sense of
+the saturation flag, so bubbles, drain beats and the boundary lines outside
+the swath never count, and a beat that clips in several lanes counts once.
+A beat counts once however long a stall holds it. The count does not wrap,
+so 255 means 255 or more. After a reset the count starts again at 0, and
+margin beats from before the reset never count, even those still queued
+when it began. For example, a swath with ten clipped beats followed by the
+first packet after reset gives the status word 0x82800001.
+
+On every status beat, bit 31 is 1 exactly when bits [29:22] are not 0.
+
+The count is a register beside the output buffer, which works as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Count
+     - Status beat
+   * - A clipped beat moves on from the lanes' saturation stage in an
+       enabled cycle
+     - Raised by one at the end of the cycle after the beat moves on,
+       unless it is 255. No status beat can enter the buffer before then.
+     -
+   * - A stall while a clipped beat waits in the saturation stage
+     - Holds, and the beat counts when it moves on
+     -
+   * - A status beat enters the output buffer
+     - Takes the step of that cycle (0 or 1) at the end of it, so it is
+       cleared unless a step is high
+     - Bits [29:22] are the count's value in that cycle
+   * - Reset
+     - 0 from the third edge of the reset (counting the first edge that
+       samples ``rst_n`` low), and 0 when it ends
+     - Queued beats are abandoned (see Reset)
+
+A status beat is written into the buffer with its count and never changes
+there or in the east port registers. Where events meet, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bit 31
+     - Bits [29:22]
+   * - A swath with no clipped beat, then a packet
+     - 0
+     - 0
+   * - A swath with 1, 2 or 254 clipped beats, then a packet
+     - 1
+     - 1, 2 or 254
+   * - A swath with exactly 255 clipped beats, then a packet
+     - 1
+     - 255
+   * - A swath with 256 clipped beats, or several hundred, then a packet
+     - 1
+     - 255
+   * - A swath whose only clipped beat clips in two lanes, then a packet
+     - 1
+     - 1
+   * - The status beat after one that reported 255
+     - 1 if a beat has clipped since then
+     - Only the clipped beats since that beat
+   * - A clipped beat held in the saturation stage through a stall of any
+       length, such as ``out_ready`` low for several hundred cycles
+     - 1
+     - The beat counts once. The outcome is that of the same stream
+       without the stall.
+   * - Two swaths with no packet between them
+     - 1 if either clipped
+     - The clipped beats of both, up to 255
+   * - A packet with no swath since the previous status beat, such as the
+       second of two packets after a clipping swath
+     - 0
+     - 0
+   * - A packet cut off by a pixel beat, or a configuration beat inside a
+       swath
+     - 1 if a beat clipped before it or after it
+     - No status beat is written, so the count is not cleared. The clipped
+       beats before it go into the next status beat with those after it,
+       up to 255.
+   * - A clipped beat queued while a status beat waits at the port with
+       ``out_ready`` low
+     - The waiting beat keeps its bit 31
+     - The waiting beat keeps its count. The clipped beat counts toward the
+       next status beat.
+   * - Reset in mid-traffic, after clipped beats and before their packet's
+       status beat
+     - 1 only if a swath after the reset clips
+     - Those beats are lost with the queued beats. The first status beat
+       after the reset counts only the swaths after it.
+   * - The first status beat after reset, with no swath since the reset,
+       also for a packet taken at the first edge at which ``in_ready`` is
+       high
+     - 0
+     - 0
+   * - A swath taken from the first edge at which ``in_ready`` is high
+       after a reset, with its first margin beat clipped
+     - 1
+     - Every clipped beat of the swath, the first included
+   * - A step in the cycle in which the clearing status beat enters the
+       buffer
+     -
+     - The step counts toward the next status beat
+   * - A swath longer than 65,535 lines
+     - Not defined
+     - Not defined
+
+A status beat comes only from a packet between swaths, at least four cycles
+after the last margin beat of the swath before it (see Respin B0), and the
+count takes a clipped beat one cycle after the beat moves on from the
+saturation stage. A step or a clipped beat in the cycle in which a status
+beat enters the buffer, or a clipped beat in the cycle before it, therefore
+cannot be reached from the ports. The step's case is stated because the
+count register is compared as it is, from any state. A clipped beat can
+only meet a waiting status beat when ``out_ready`` stays low for about one
+latency after the status beat reaches the port.

@@ -13,7 +13,9 @@ carries it at 1.0 GHz in a smaller outline (see Compact derivative), and a
 low-power derivative carries it at 1.0 GHz in A0's outline with gated
 macro and register clocks (see Low-power derivative). A wide-memory
 derivative carries it at 1.0 GHz in A0's outline with its delay store in
-four 256x256 SRAMs (see Wide-memory derivative).
+four 256x256 SRAMs (see Wide-memory derivative). Respin B1, a second
+metal-only change of the A0 die on B0's layout, also counts the clipped
+margin beats in the status word (see Respin B1).
 
 The ports, the stream format, the configuration registers and the outcome of
 malformed input are given in the interface specification (Renderer
@@ -118,7 +120,8 @@ The three signed 8-bit loading weights ``a1``, ``a2``, ``a3`` (register
     margin  = min(max(v, -128), 127)                 (signed, 8 bits)
 
 A pixel's margin is clipped when ``v`` lies outside -128 .. 127. Respin B0
-reports clipping in the status word (see Respin B0).
+reports clipping in the status word (see Respin B0), and respin B1 also
+counts the clipped beats (see Respin B1).
 
 Pipeline
 --------
@@ -2419,3 +2422,414 @@ random pass-token stream and compares every ``eval_*`` output in every
 cycle, and ``make check-store-wide-fails`` shows it failing on a store with
 a wrong quarter select. The final netlist is proved equal to the
 derivative's own RTL (``make equiv-wide``).
+
+Respin B1
+---------
+
+Respin B1 ``renderer_b1`` is the second metal-only change of the A0 die.
+The next version of the defect comparator weighs how much of a swath
+clipped, not only whether it did, so B1 counts the clipped margin beats
+between status beats and reports the count in status bits [29:22]. B1 is a
+script on the routed B0 database (``make eco-b1``), which make rebuilds
+exactly, and like B0 it rewires spare cells only. No instance is added,
+removed, moved or remastered, and the clock tree, the power grid and every
+layer below M1 stay A0's. Its RTL is B0's with a patch of its own
+(``b1/rtl.patch``) that changes ``stream_output`` alone, applied to a copy by
+``make b1-sources``, and the B1 netlist must be proved equivalent to it.
+Every target of this specification holds for B1 with A0's limits. What the
+ports show is given in the interface specification (Renderer interface,
+Respin B1).
+
+Function
+~~~~~~~~
+
+A margin beat counts when at least one of its four pixels clipped (see
+Upsampling and margin), so a beat with several clipped lanes counts once.
+The count covers the margin beats that the output carries between the
+previous status beat and this one, and it stops at 255. In
+``stream_output``, beside B0's flag and with B0's ``any_clip`` and ``clear``
+(see Respin B0, Function)::
+
+    count_step <= ~reset & any_clip & advance
+    clip_count <= reset ? 0 : clear ? {7'd0, count_step}
+                : (count_step & clip_count != 255) ? clip_count + 1 : clip_count
+
+Both registers load in every cycle, whatever the stall, and ``reset``
+(the replica ``reset_output``) clears them at the same edge as the flag. A
+status beat takes ``clip_count`` into bits [29:22] through the shared write
+port, so the count goes into the buffer with its beat, and a later clear
+never changes a beat already queued. Bit 30 stays on its A0 register, which
+loads 0, and bit 31 stays B0's flag with B0's rule.
+
+``lane_clip[j]`` belongs to the beat in the saturation stage, one enabled
+cycle ahead of that beat's ``margin_push``, and it stays high while the beat
+is stalled. The step therefore takes ``advance``, and a beat counts once, in
+the enabled cycle in which it moves on. Counted in every cycle instead, one
+clipped beat held behind a long stall would count to 255 by itself. The
+flag needs no such care, because setting it twice changes nothing.
+
+The step is a register because ``any_clip`` arrives too late in the cycle
+for an 8-bit increment behind it (see Timing below). The count therefore
+lags its beat by one cycle. A beat whose clip is taken in enabled cycle
+``t`` raises ``count_step`` in cycle ``t + 1``, and the count holds it from
+cycle ``t + 2``. In cycle ``t + 1`` the beat itself stands in the margin
+register, and it enters the buffer in the first enabled cycle from there. A
+status beat never enters the buffer in the same cycle as a margin beat and
+always follows the last margin beat of its swath, so it comes in cycle
+``t + 2`` at the earliest, and in practice at least four cycles after that
+last beat (Renderer interface, Respin B0). No status beat can therefore see
+the lag.
+
+The example follows the last margin beat of a swath (beat 127 of its last
+line), which is the swath's only clipped beat, through a stall of three
+cycles while the output is held back. Beat 126 stands in the margin
+register ahead of it. Each row gives the registers' values in one cycle,
+and the count and the flag start at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``advance``
+     - Saturation stage
+     - ``any_clip``
+     - Margin register
+     - ``count_step``
+     - ``clip_count``
+     - Flag
+     - Written into the buffer
+   * - 0
+     - 0
+     - beat 127
+     - 1
+     - beat 126
+     - 0
+     - 0
+     - 0
+     -
+   * - 1
+     - 0
+     - beat 127
+     - 1
+     - beat 126
+     - 0
+     - 0
+     - 1
+     -
+   * - 2
+     - 0
+     - beat 127
+     - 1
+     - beat 126
+     - 0
+     - 0
+     - 1
+     -
+   * - 3
+     - 1
+     - beat 127
+     - 1
+     - beat 126
+     - 0
+     - 0
+     - 1
+     - beat 126
+   * - 4
+     - 1
+     - no valid beat
+     - 0
+     - beat 127
+     - 1
+     - 0
+     - 1
+     - beat 127
+   * - 5
+     - 1
+     - no valid beat
+     - 0
+     - none
+     - 0
+     - 1
+     - 1
+     -
+   * - 6 and 7
+     - 1
+     - no valid beat
+     - 0
+     - none
+     - 0
+     - 1
+     - 1
+     -
+   * - 8
+     - 1
+     - no valid beat
+     - 0
+     - none
+     - 0
+     - 1
+     - 1
+     - status beat, bits [29:22] = 1, bit 31 = 1
+   * - 9
+     - 1
+     - no valid beat
+     - 0
+     - none
+     - 0
+     - 0
+     - 0
+     -
+
+The flag is set at the end of cycle 0, the first cycle of the clip, while
+the count waits for the enabled cycle 3, in which the beat moves on. A
+count that took ``any_clip`` without ``advance`` would step in cycles 1 to
+4 and reach 4 in cycle 5. Cycles 1 to 4 are the only ones in which the
+flag is 1 with the count at 0, and no status beat can enter the buffer in
+them. The status beat of cycle 8 is the earliest that the interface allows
+after the swath's last margin beat.
+
+The flag is set in the first cycle of a clip, and the count takes the same
+beat in the enabled cycle in which it moves on, before any status beat can
+follow it. Reset and the clear act on both at the same edges. On every
+status beat that the ports can produce, bit 31 is therefore 1 exactly when
+bits [29:22] are not 0, and the testbench asserts this on every B1 run.
+
+A step in the cycle of a clear counts toward the next status beat, as a
+clip in that cycle does for the flag. The ports cannot reach this
+case, for the reason that the interface gives for the flag, but the
+equivalence check leaves the registers free and does reach it, so the
+gates keep the rule to the bit. Were it reachable, the beat clipped in the
+cycle before the clear would go into this status beat's bit 31 and into
+the next one's count.
+
+Write port
+~~~~~~~~~~
+
+In A0 the status word reaches the output buffer through the write port that
+the margin beats use. For each of status bits [22] to [29], the port's mux
+gate (an OA21x2 beside the status register in ``stream_input``) takes on one
+input the QN of that register (``u_stream_input.status_word[i]``, which
+loads 0 at every packet end), and on the others ``margin_push`` and the
+margin bit. Its output, the write-data net, carries the inverse of the bit
+through repeaters to the eight entries, where an OAI22 forms each entry's D.
+On bit 23's path no net carries the true value at all. A new gate that
+drove the true count onto these nets would invert every bit it touched:
+a margin beat with lane 2 at +1 and lane 3 at 0 would read 0xC1 and 0x3F at
+the port, and a status beat with a count of 0 would read 255.
+
+B1 therefore moves one pin connection per bit and adds no mux. The mux
+input that took the QN of ``status_word[22 + k]`` takes the QN of the flop
+of ``clip_count[k]``, which has the same polarity. The margin side of each
+mux, the write-data nets and their repeaters stay as they are. The old
+status registers keep their places, their hold logic and their scan
+connections, and drive the write port no more, as B0 left A0's driver of
+``credit_low`` in place with its output open.
+
+The B1 RTL says the same. ``stream_output`` reads bits [29:22] of the
+status word into a kept net without a load (``status_replaced``), so that a
+synthesis of the B1 RTL keeps the eight registers, as the layout does. The
+sign-off proves the layout against that synthesis register by register, and
+found the eight registers undecided when the synthesis had dropped them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status bit
+     - Mux input in A0 and B0
+     - Mux input in B1
+   * - [22 + k], k = 0 to 7
+     - QN of ``u_stream_input.status_word[22 + k]``
+     - QN of the spare flop of ``clip_count[k]``
+   * - [30]
+     - QN of ``u_stream_input.status_word[30]``
+     - the same
+   * - [31]
+     - B0's INVx1 after the flag
+     - the same
+
+The ECO script finds each mux input by query, as the load of the status
+register's QN net that lies on the path to the entries, and it checks the
+polarity by tracing each write-data net through its repeaters to the
+entries' D, as B0's script checks its nets. It stops when a trace does not
+end at all eight entries or gives the other polarity.
+
+Gates and spares
+~~~~~~~~~~~~~~~~
+
+The count takes eight spare flops and ``count_step`` a ninth, with about 40
+gates in all: a prefix AND of the count bits, one XOR2 a bit for the sum,
+and the clear and reset terms. With ``c`` for ``clip_count``::
+
+    all_ones[i] = c[0] & c[1] & ... & c[i-1]        i = 1 to 8
+    keep        = ~(reset | clear)
+    c[0] next   = ~reset & ((keep & c[0]) ^ (count_step & (clear | ~all_ones[8])))
+    c[i] next   = keep & (c[i] ^ (count_step & all_ones[i] & ~all_ones[8]))   i = 1 to 7
+
+``all_ones[8]`` is the saturation at 255. Bit 0 has a form of its own so
+that it keeps the step in a cycle of a clear. With ``keep`` on every bit,
+bit 0 would give 0 there, and the equivalence check would fail on bit 0
+although the ports cannot reach the case. The form costs about two gates.
+Every register output in the netlist is the QN pin of an SDFHx1, so the
+inverted operands come free, as in B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - D
+     - Output feeds
+   * - ``count_step``
+     - ``~reset_output & any_clip & ~stall_output``
+     - the low terms of every count bit
+   * - ``clip_count[0]``
+     - bit 0's form above
+     - the prefix, its XOR2, the mux of status bit 22
+   * - ``clip_count[k]``, k = 1 to 7
+     - bit ``k``'s form above
+     - the prefix from ``all_ones[k + 1]`` on, its XOR2, the mux of status
+       bit ``22 + k``
+
+The step's D takes B0's ``any_clip`` net, and the count's ``clear`` is
+B0's clear net ``b0_flag_clear`` (``status_push & ~stall_output``).
+The spare flops have no reset pin, so reset and clear go into their D logic
+as for the flag. Each of the nine must hang on an ungated leaf of
+``core_clk``, because a flop behind a clock gate would miss the steps of the
+cycles in which its gate is off. Each keeps its leaf, its SE and its SI. Its
+D moves from the tie to the new logic, and its QN drives that logic beside
+the next scan input, so the chains keep their order and length, and scan
+shift and the four-state reset simulation run on B1 as on B0.
+
+The step's flop sits in a group beside B0's ``any_clip`` gate
+(``spare_81_nand2`` at 143.4, 70.6 um in ``eco-01``), so the late net stays
+short. The count takes the most compact cluster of free groups, with its
+cells ordered along the prefix, so that the AND runs from one bit's cells to
+the next with little wire. It does not take the group nearest each bit's
+mux. Chosen that way, the groups lie 72 to 132 um from ``any_clip`` and
+54 x 35 um apart, and the prefix rippled in bit order runs through 272 um of
+wire. Where a ripple inside the cluster still does not close, a prefix tree
+takes its place. A group is free when the cells needed are unused, that is,
+when all their inputs are still on the group's tie, as in B0.
+
+The ECO script stops when no free flop on an ungated leaf is left where it
+looks, and when a chosen group lies outside the box that it states for the
+cluster. It writes the map of the spares that B1 uses beside B0's, the
+hand-off's spare-cell map marks the cells of both, and the ECO record
+states how many groups stay whole and the largest distance from any flop to
+a group that still has a free flop. Hold and slew are fixed with spare
+inverter pairs where needed.
+
+Timing
+~~~~~~
+
+In B0 the flag's path has +361.8 ps of setup slack at SS (``eco-01``), which
+puts ``any_clip`` at about 519 ps into the cycle. That is not early. Behind
+it, an increment in the same cycle must still pass the step's AND with the
+prefix, the XOR2, the clear term and the wire to the count. By our estimate
+from B0's figures, with the groups nearest each bit's mux, this path arrives
+at about 1,049 ps against the 970 ps that the period less the setup
+uncertainty allows, about 80 ps late even with the step entering only at the
+last gates. The prefix rippled in bit order over those groups arrives at
+about 1,156 ps (about -186 ps), whatever the step does, and ``all_ones[8]``
+alone settles about 513 ps after the clock with no wire at all.
+
+With ``count_step`` registered, every count path starts at a register at
+the clock edge, and ``any_clip`` only has to reach the step's flop beside it.
+The paths that change are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - B0
+     - B1
+   * - ``any_clip`` to the step
+     - ``any_clip`` to the flag's AO22 only
+     - also the step's AND, a few um to its flop
+   * - The step to the count
+     - None
+     - the low terms, the XOR2 and ``keep``, and the wire from the step's
+       flop to the cluster
+   * - The count loop
+     - None
+     - the prefix inside the cluster, its fan-out to the eight bits, the
+       XOR2, the clear term and the setup
+   * - ``reset_output``, ``status_push`` and ``stall_output`` to the count
+     - None
+     - ``keep`` and bit 0's reset term
+   * - The count to the buffer entries
+     - QN of the status register to the mux beside it, then A0's
+       write-data net
+     - QN of the count flop, new wire to the mux, then A0's write-data net
+   * - Hold at FF
+     - the flag's AO22 from ``reset_output``
+     - also each count bit's loop within the cluster, and the count into
+       the entries
+
+Before it edits, the ECO script makes a trial timing of its mapping on the
+B0 database: the count loop, the step to the count and the count through the
+write port to the entries at SS, and hold at FF into the count flops and
+the entries. It stops on negative slack. The B1 database is then checked by
+the sign-off like B0's, with setup at SS and hold at FF at the flow's
+margins, and slew, capacitance and fanout with A0's limits.
+
+The mapping that the script chose (``eco-b1-01``) puts the step's flop
+3.8 um from B0's ``any_clip`` gate and the count in eight whole groups
+inside a box of 18.5 x 35.3 um, from (157.7, 50.0) to (176.2, 85.3) um.
+Three faults were found by the trial and fixed before the edit: the
+saturation term rippled through all eight groups left the count loop at
++1.8 ps, so ``all_ones[8]`` is a tree of depth three; one gate that drove
+``~keep`` to twelve pins broke its slew limit, so it is made once for each
+half of the count; and six new loads on the QN of ``reset_output`` took its
+slew to 418.9 ps against the 320 ps limit, so a pair of spare inverters
+copies the reset for the count. The routed figures, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - B0
+     - B1
+   * - Write-data nets of bits [22] to [29], setup at SS (worst)
+     - +203.5
+     - +201.8
+   * - ``any_clip`` to ``count_step``, setup at SS / hold at FF
+     - None
+     - +364.9 / +98.6
+   * - ``count_step`` to the count, setup / hold
+     - None
+     - +400.0 / +81.0
+   * - The count loop, setup / hold
+     - None
+     - +189.3 / +59.0
+   * - The count to the entries, setup / hold
+     - None
+     - +344.2 / +119.3
+   * - Whole design, setup at SS / hold at FF
+     - +66.6 / +10.7
+     - +66.6 / +10.7
+
+The figures come from the router's extraction (``make eco-b1-timing``).
+The sign-off of ``renderer_b1`` gives +72.8 ps and +10.1 ps, B0's.
+
+Checks
+~~~~~~
+
+The frozen table starts from B0's final DEF and keeps the ports, pins, pin
+order, outline, placement, the layers below M1, the clock tree and the
+power-grid layers, and the goals hold the cells added, removed, resized and
+moved at 0. A layer-by-layer XOR shows no change below M1 against B0 and
+against A0. The B1 netlist is proved equivalent to the B1 RTL. B0's
+netlist is shown to differ from it at the ports, by the count run of the B1
+bench on B0's final netlist, which fails on the count of a status beat
+while the same run passes on B1's netlist. The equivalence tool gave no
+answer on that pair, because the first difference needs more than 6,000
+cycles from reset.
+
+The B1 bench is the locked bench with the locked B0 patch and B1's own
+patch on a copy. Its expected beats come from the reference model with its
+B1 switch (``Renderer(respin='B1')``, or ``--respin B1`` on the command
+line). It runs B0's twelve runs, whose status beats now carry counts, and
+the cases of the interface specification (Renderer interface, Respin B1),
+and on every status beat of every run it asserts the rule between bit 31
+and bits [29:22]. A copy of the B1 RTL whose step leaves out ``advance`` is
+shown failing on the stall case.
