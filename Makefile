@@ -73,18 +73,20 @@ power-sources: $(LAYOUT)/6_final.def
 	POWER_DEF=$< POWER_CONFIG=signoff/renderer.toml openroad -exit scripts/power_sources.tcl
 
 # Sign-off: the whole build from a clean checkout, A0, respin B0 by its ECO
-# on A0's routed layout, the speed grade, the compact, the low-power and the
-# wide-memory derivative, the sign-off command on each level, then our own
-# checks of all six, the stops of the flow (a stage in a foreign work area,
-# detailed routing after overflow), and the GDS of the five released parts
-# against their release's per-layer digests. Every step runs to the end, and the
-# target fails if any failed.
+# on A0's routed layout, respin B1 by its ECO on B0's, the speed grade, the
+# compact, the low-power and the wide-memory derivative, the sign-off
+# command on each level, then our own checks of all seven, the stops of the
+# flow (a stage in a foreign work area, detailed routing after overflow),
+# and the GDS of the six released parts against their release's per-layer
+# digests. Every step runs to the end, and the target fails if any failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_A0 = signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D synth=$(SYNTH_DIR) -D views=$(VIEWS_DIR)
 SIGNOFF_B0 = signoff run signoff/renderer_b0.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D b0_synth=$(B0_DIR)/synth -D b0_layout=$(B0_LAYOUT) -D a0_layout=$(LAYOUT)
+SIGNOFF_B1 = signoff run signoff/renderer_b1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+  -D b1_synth=$(B1_DIR)/synth -D b1_layout=$(B1_LAYOUT) -D b0_layout=$(B0_LAYOUT)
 SIGNOFF_1G1 = signoff run signoff/renderer_1g1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D g1_synth=$(G1_SYNTH) -D g1_layout=$(G1_LAYOUT)
 SIGNOFF_COMPACT = signoff run signoff/renderer_compact.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
@@ -94,16 +96,18 @@ SIGNOFF_LP = signoff run signoff/renderer_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOF
 SIGNOFF_WIDE = signoff run signoff/renderer_wide.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D wide_synth=$(WIDE_SYNTH) -D wide_layout=$(WIDE_LAYOUT)
 .PHONY: signoff checks-b0 checks-1g1
-signoff: views eco-b0 b0-synth gds-1g1 gds-compact gds-lp gds-wide
+signoff: views eco-b0 b0-synth eco-b1 b1-synth gds-1g1 gds-compact gds-lp gds-wide
 	@status=0; \
 	$(SIGNOFF_A0) || status=1; \
 	$(SIGNOFF_B0) || status=1; \
+	$(SIGNOFF_B1) || status=1; \
 	$(SIGNOFF_1G1) || status=1; \
 	$(SIGNOFF_COMPACT) || status=1; \
 	$(SIGNOFF_LP) || status=1; \
 	$(SIGNOFF_WIDE) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-b0 || status=1; \
+	$(MAKE) --no-print-directory -k checks-b1 || status=1; \
 	$(MAKE) --no-print-directory -k checks-1g1 || status=1; \
 	$(MAKE) --no-print-directory -k checks-compact || status=1; \
 	$(MAKE) --no-print-directory -k checks-lp || status=1; \
@@ -401,26 +405,28 @@ checks-compact: b0-sources gds-compact
 
 # Release equality: the GDS of every released part against the per-layer
 # digests of the release that last changed it, layer by layer. Releases
-# 1.2 and 1.3 kept the GDS of A0, B0 and the speed grade from release 1.1,
-# and each added a derivative, so the first three are held to release/1.1,
-# the compact derivative to release/1.2 and the low-power derivative to
-# release/1.3. The layouts are built first. To compare GDS built elsewhere,
-# give RELEASE_GDS_BUILD= with LAYOUT, B0_LAYOUT, G1_LAYOUT, COMPACT_LAYOUT
-# and LP_LAYOUT.
+# 1.2, 1.3 and 1.4 kept the GDS of A0, B0 and the speed grade from release
+# 1.1, and each added a derivative, so the first three are held to
+# release/1.1, the compact derivative to release/1.2, the low-power
+# derivative to release/1.3 and the wide-memory derivative to release/1.4.
+# The layouts are built first. To compare GDS built elsewhere, give
+# RELEASE_GDS_BUILD= with LAYOUT, B0_LAYOUT, G1_LAYOUT, COMPACT_LAYOUT,
+# LP_LAYOUT and WIDE_LAYOUT.
 #
-#   make check-release-gds        the five GDS against their digests
+#   make check-release-gds        the six GDS against their digests
 #   make check-release-gds-fails  the check must fail on A0's GDS with one M3 shape moved by 1 nm,
 #                                 and name M3 alone
 #   make release-digests          the digests of the parts that RELEASE added, from their GDS
 #                                 (1.1: RELEASE_A0_GDS, RELEASE_B0_GDS, RELEASE_1G1_GDS; 1.2: RELEASE_COMPACT_GDS;
-#                                 1.3: RELEASE_LP_GDS)
+#                                 1.3: RELEASE_LP_GDS; 1.4: RELEASE_WIDE_GDS)
 A0_RELEASE = 1.1
 B0_RELEASE = 1.1
 G1_RELEASE = 1.1
 COMPACT_RELEASE = 1.2
 LP_RELEASE = 1.3
+WIDE_RELEASE = 1.4
 RELEASE_CHECK_DIR ?= build/release_gds
-RELEASE_GDS_BUILD ?= gds eco-b0 gds-1g1 gds-compact gds-lp
+RELEASE_GDS_BUILD ?= gds eco-b0 gds-1g1 gds-compact gds-lp gds-wide
 RELEASE_THREADS ?= 2
 GDS_DIGESTS = $(KLAYOUT_PYTHON) scripts/gds_digests.py
 
@@ -439,6 +445,7 @@ check-release-gds: $(RELEASE_GDS_BUILD)
 	$(call release_compare,grade,$(G1_RELEASE),renderer_1g1,$(G1_LAYOUT)/6_final.gds) || status=1; \
 	$(call release_compare,compact,$(COMPACT_RELEASE),renderer_compact,$(COMPACT_LAYOUT)/6_final.gds) || status=1; \
 	$(call release_compare,low-power,$(LP_RELEASE),renderer_lp,$(LP_LAYOUT)/6_final.gds) || status=1; \
+	$(call release_compare,wide-memory,$(WIDE_RELEASE),renderer_wide,$(WIDE_LAYOUT)/6_final.gds) || status=1; \
 	exit $$status
 
 # The bad GDS is written in the recipe, not by a rule of its own, so that a
@@ -458,19 +465,22 @@ check-release-gds-fails: $(filter gds,$(RELEASE_GDS_BUILD))
 # Digests of the parts that a release added, each the final GDS of its part
 # from that release's clean build. Each release writes only its own files,
 # so the digests of 1.2's derivative leave 1.1's files as they are.
-RELEASE ?= 1.3
+RELEASE ?= 1.4
 RELEASE_DIGESTS = release/$(RELEASE)
 RELEASE_A0_GDS ?=
 RELEASE_B0_GDS ?=
 RELEASE_1G1_GDS ?=
 RELEASE_COMPACT_GDS ?=
 RELEASE_LP_GDS ?=
+RELEASE_WIDE_GDS ?=
 RELEASE_AGAIN_1.1 = make release-digests RELEASE=1.1 with RELEASE_A0_GDS, RELEASE_B0_GDS and \
   RELEASE_1G1_GDS set to the final GDS of the three parts from the release's clean build
 RELEASE_AGAIN_1.2 = make release-digests RELEASE=1.2 with RELEASE_COMPACT_GDS set to the final GDS of \
   the compact derivative's hold variant from the release's clean build
 RELEASE_AGAIN_1.3 = make release-digests RELEASE=1.3 with RELEASE_LP_GDS set to the final GDS of \
   the low-power derivative's hold variant from the release's clean build
+RELEASE_AGAIN_1.4 = make release-digests RELEASE=1.4 with RELEASE_WIDE_GDS set to the final GDS of \
+  the wide-memory derivative's hold variant from the release's clean build
 release_digests = $(GDS_DIGESTS) write --threads $(RELEASE_THREADS) --source "$(2) of release $(RELEASE)" \
   --command "$(RELEASE_AGAIN_$(RELEASE))" $(1) $(RELEASE_DIGESTS)/$(3).gds.digests
 
@@ -490,15 +500,28 @@ else ifeq ($(RELEASE),1.3)
 	@test -n "$(RELEASE_LP_GDS)" || { echo "release-digests: give RELEASE_LP_GDS"; exit 2; }
 	@mkdir -p $(RELEASE_DIGESTS)
 	$(call release_digests,$(RELEASE_LP_GDS),the final GDS of the low-power derivative (level renderer_lp),renderer_lp)
+else ifeq ($(RELEASE),1.4)
+	@test -n "$(RELEASE_WIDE_GDS)" || { echo "release-digests: give RELEASE_WIDE_GDS"; exit 2; }
+	@mkdir -p $(RELEASE_DIGESTS)
+	$(call release_digests,$(RELEASE_WIDE_GDS),the final GDS of the wide-memory derivative (level renderer_wide),renderer_wide)
 else
-	@echo "release-digests: release $(RELEASE) added no part with digests here (1.1, 1.2 or 1.3)"; exit 2
+	@echo "release-digests: release $(RELEASE) added no part with digests here (1.1, 1.2, 1.3 or 1.4)"; exit 2
 endif
 
-# Work-area guard. Both cases must stop before the flow runs: a stage of an
-# A0 work area whose netlist is the grade's, and A0's settings on a work
-# area that the grade owns. The work areas are scratch copies.
-GUARD_WORK = $(CURDIR)/build/guard
+# Work-area guard. Every case must stop before the flow runs and leave every
+# key, stamp and level record of the work area as it was: a stage of an A0
+# work area whose netlist is the grade's, the grade's settings on that A0
+# work area, and A0's settings on a work area that the grade owns. The work
+# areas are scratch copies.
+GUARD_WORK ?= $(CURDIR)/build/guard
 GUARD_LAYOUT = results/asap7/renderer/base
+guard_keys = (cd $(1) && find . \( -name '*.key' -o -name '*.done' -o -path ./level \) -type f -exec sha256sum {} + | sort -k 2)
+
+# $(call guard_keys_kept,work area)
+guard_keys_kept = $(call guard_keys,$(GUARD_WORK)/$(1)) > $(GUARD_WORK)/$(1).after; \
+  diff $(GUARD_WORK)/$(1).before $(GUARD_WORK)/$(1).after \
+    || { echo "FAIL work-area guard: the refused run changed the keys of $(GUARD_WORK)/$(1)"; exit 1; }
+
 .PHONY: check-work-area-fails
 check-work-area-fails: $(FLOW_STAMPS)/import.done synth-1g1
 	@rm -rf $(GUARD_WORK)
@@ -507,14 +530,25 @@ check-work-area-fails: $(FLOW_STAMPS)/import.done synth-1g1
 	@echo "renderer $(FLOW_NETLIST)" > $(GUARD_WORK)/a0/level
 	@cp $(G1_SYNTH)/renderer.v $(GUARD_WORK)/a0/$(GUARD_LAYOUT)/1_2_yosys.v
 	@echo "renderer_1g1 $(CURDIR)/$(G1_SYNTH)/renderer.v" > $(GUARD_WORK)/grade/level
+	@$(call guard_keys,$(GUARD_WORK)/a0) > $(GUARD_WORK)/a0.before
+	@$(call guard_keys,$(GUARD_WORK)/grade) > $(GUARD_WORK)/grade.before
 	@$(MAKE) --no-print-directory floorplan FLOW_WORK=$(GUARD_WORK)/a0 > $(GUARD_WORK)/a0.log 2>&1; status=$$?; \
 	  grep '^Error: ' $(GUARD_WORK)/a0.log; \
 	  test $$status -ne 0 && grep -q '^Error: the netlist in work area .* is not the one of renderer' $(GUARD_WORK)/a0.log \
 	    && ! grep -q 'do-floorplan' $(GUARD_WORK)/a0.log
+	@$(call guard_keys_kept,a0)
+	@$(MAKE) --no-print-directory floorplan FLOW_WORK=$(GUARD_WORK)/a0 FLOW_LEVEL=renderer_1g1 \
+	  FLOW_NETLIST=$(CURDIR)/$(G1_SYNTH)/renderer.v > $(GUARD_WORK)/a0_grade.log 2>&1; status=$$?; \
+	  grep '^Error: ' $(GUARD_WORK)/a0_grade.log; \
+	  test $$status -ne 0 && grep -q '^Error: work area .* belongs to renderer .*, not to renderer_1g1' $(GUARD_WORK)/a0_grade.log \
+	    && ! grep -q 'do-1_synth' $(GUARD_WORK)/a0_grade.log
+	@$(call guard_keys_kept,a0)
 	@$(MAKE) --no-print-directory floorplan FLOW_WORK=$(GUARD_WORK)/grade > $(GUARD_WORK)/grade.log 2>&1; status=$$?; \
 	  grep '^Error: ' $(GUARD_WORK)/grade.log; \
 	  test $$status -ne 0 && grep -q '^Error: work area .* belongs to renderer_1g1' $(GUARD_WORK)/grade.log \
 	    && ! grep -q 'do-1_synth' $(GUARD_WORK)/grade.log
+	@$(call guard_keys_kept,grade)
+	@echo "PASS work-area guard: three runs refused, keys, stamps and level records unchanged"
 
 # Low-power derivative: the B0 RTL with the power patch of lp/ (clock gates
 # on the delay-store and pyramid banks and on register groups), synthesized
@@ -874,6 +908,7 @@ checks-wide: wide-sources gds-wide
 	$(MAKE) --no-print-directory check-store-wide || status=1; \
 	$(MAKE) --no-print-directory check-store-wide-fails || status=1; \
 	$(MAKE) --no-print-directory check-store-mutants-wide || status=1; \
+	$(MAKE) --no-print-directory check-store-survivors-wide || status=1; \
 	$(MAKE) --no-print-directory equiv-wide || status=1; \
 	exit $$status
 
@@ -905,3 +940,74 @@ $(B1_DIR)/sources.done: $(B1_DIR)/sources.key $(B0_DIR)/sources.done
 # B1 synthesis, for the sign-off's equivalence of the B1 layout with its RTL
 b1-synth: b1-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(B1_DIR)/synth RTL_FILES="$(B1_RTL)"
+
+# B1: the nets that the ECO rewired and the spares that it used
+.PHONY: picture-eco-b1
+picture-eco-b1: $(FLOW_WORK)/eco_b1.png
+
+$(FLOW_WORK)/eco_b1.png: $(B1_LAYOUT)/6_final.def $(B1_LAYOUT)/eco_b1_spares.csv flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  PICTURE_NETS="$$(tail -n +2 $(B1_MAPPING) | grep -o '=[^ "]*' | cut -c2- | sort -u | tr '\n' ' ')" \
+	  PICTURE_CELLS="$$(tail -n +2 $(B1_LAYOUT)/eco_b1_spares.csv | cut -d, -f1 | tr '\n' ' ')" \
+	  openroad -exit flow/picture.tcl
+
+# Own checks of B1: the A0 set on B1's layout, netlist and RTL (A0's
+# floorplan and scan chains, which both ECOs keep), with the spares of B0
+# and B1 counted as used and the nine flops of the count found on the
+# chains; the XOR against B0 and A0 and its bad case; the equivalence of
+# B1's netlist with the B1 RTL; the count run passing on B1's netlist and
+# failing on B0's at a status beat; and the B1 bench from random registers.
+#
+#   make checks-b1 | xor-b1 | xor-b1-fails | check-chains-b1 | check-random-start-b1
+XOR_B1_REVISION ?= $(B1_LAYOUT)/6_final.gds
+XOR_B1_REFERENCES ?= b0=$(B0_LAYOUT)/6_final.gds a0=$(LAYOUT)/6_final.gds
+XOR_B1_MOVED_CELL = $(B1_CHECKS_DIR)/bad/b1_cell_moved.gds
+
+.PHONY: checks-b1 xor-b1 xor-b1-fails check-chains-b1 check-random-start-b1
+checks-b1: b1-sources
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks CHECKS_RESULTS=$(B1_LAYOUT) CHECKS_DIR=$(B1_CHECKS_DIR) \
+	  CHECKS_FLOORPLAN=$(LAYOUT)/2_floorplan.odb CHECKS_CHAINS=$(LAYOUT)/scan_chains.txt \
+	  CHECKS_LABEL=B1 SPARE_USED_MAPS="$(abspath $(B1_USED_MAPS))" RTL_FILES="$(B1_RTL)" || status=1; \
+	$(MAKE) --no-print-directory check-chains-b1 || status=1; \
+	$(MAKE) --no-print-directory xor-b1 || status=1; \
+	$(MAKE) --no-print-directory xor-b1-fails || status=1; \
+	$(MAKE) --no-print-directory equiv-b1 || status=1; \
+	$(MAKE) --no-print-directory check-b1-b0-differs || status=1; \
+	$(MAKE) --no-print-directory check-random-start-b1 || status=1; \
+	exit $$status
+
+# Each reference in turn, with its name in the report's file name
+xor-b1: $(XOR_B1_REVISION) $(foreach reference,$(XOR_B1_REFERENCES),$(lastword $(subst =, ,$(reference))))
+	@mkdir -p $(B1_CHECKS_DIR)
+	@status=0; \
+	$(foreach reference,$(XOR_B1_REFERENCES),$(XOR) --report $(B1_CHECKS_DIR)/xor_$(firstword $(subst =, ,$(reference))).rpt \
+	  $(lastword $(subst =, ,$(reference))) $(XOR_B1_REVISION) > /dev/null || status=1; \
+	  echo "against $(firstword $(subst =, ,$(reference))): $$(grep -E '^(PASS|FAIL) ' $(B1_CHECKS_DIR)/xor_$(firstword $(subst =, ,$(reference))).rpt)";) \
+	exit $$status
+
+# B1's GDS with one NAND2x1 moved by 1 um must fail against B0's, on
+# layers under M1.
+$(XOR_B1_MOVED_CELL): $(XOR_B1_REVISION) tests/cases/gds_cell_moved.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) tests/cases/gds_cell_moved.py $< $@
+
+xor-b1-fails: $(XOR_B1_MOVED_CELL)
+	@$(XOR) --report $(B1_CHECKS_DIR)/xor_moved_cell.rpt $(lastword $(subst =, ,$(firstword $(XOR_B1_REFERENCES)))) $< \
+	  > /dev/null; status=$$?; grep -E '^(PASS|FAIL) ' $(B1_CHECKS_DIR)/xor_moved_cell.rpt; \
+	  test $$status -eq 1 && grep -qE '^FAIL xor: .*under M1 or unnamed: .*(fin|Gate) drawing' $(B1_CHECKS_DIR)/xor_moved_cell.rpt
+
+# The nine flops of the count (by their functions in B1's map) must hold
+# places on A0's chains, which the scan shift then runs through at their
+# lengths.
+check-chains-b1: $(B1_ECO_MAP) $(LAYOUT)/scan_chains.txt
+	@flops=$$(awk -F, 'NR > 1 && $$2 ~ /^SDF/ && /,"?(count_step|clip_count\[[0-7]\])"?(,|$$)/ { print $$1 }' $(B1_ECO_MAP)); \
+	  missing=$$(for flop in $$flops; do awk -v flop="$$flop" '$$3 == flop { found = 1 } END { exit !found }' \
+	    $(LAYOUT)/scan_chains.txt || printf ' %s' "$$flop"; done); \
+	  count=$$(echo $$flops | wc -w); \
+	  if [ $$count -ne 9 ] || [ -n "$$missing" ]; then \
+	    echo "FAIL scan chains: $$count flops in $(notdir $(B1_ECO_MAP)), off the chains:$${missing:- none}"; exit 1; fi; \
+	  echo "PASS scan chains: the $$count flops of $(notdir $(B1_ECO_MAP)) are on A0's chains ($$(echo $$flops | tr ' ' ','))"
+
+check-random-start-b1: b1-sources
+	sh scripts/random_start_bench.sh b1/design.json $(RANDOM_START_DIR)/b1 $(RANDOM_START_SEEDS)
