@@ -1,14 +1,16 @@
 # Hand-off of every level, the check of its constraints, and the XOR of the GDS
 #
-#   make handoff                 A0, B0, the speed grade, the compact and the low-power
-#                                derivative (HANDOFF_REVISIONS), each into its own folder with
-#                                its constraint and Liberty checks, then the XOR
-#   make handoff-a0 | handoff-b0 | handoff-1g1 | handoff-compact | handoff-lp | handoff-wide
+#   make handoff                 A0, B0, B1, the speed grade and the compact, low-power and
+#                                wide-memory derivatives (HANDOFF_REVISIONS), each into its own
+#                                folder with its constraint and Liberty checks, then the XOR
+#   make handoff-a0 | handoff-b0 | handoff-b1 | handoff-1g1 | handoff-compact | handoff-lp | handoff-wide
 #                                one of them; handoff-1g1, handoff-compact, handoff-lp and handoff-wide first
-#                                bring that part's layout up to date
+#                                bring that part's layout up to date, and handoff-b1 writes A0's LEF and
+#                                spare map first and compares B1's LEF with A0's
 #   make handoff-revision        one revision: HANDOFF_LAYOUT (its results folder) into HANDOFF_DIR,
 #                                with its constraints HANDOFF_FUNC_SDC and HANDOFF_SHIFT_SDC;
-#                                for B0 also HANDOFF_ECO_MAP (the ECO's map of the spares it used)
+#                                for B0 also HANDOFF_ECO_MAP (the ECO's map of the spares it used),
+#                                for B1 also HANDOFF_EARLIER_ECO_MAP (B0's map)
 #   make handoff-sdc-check       that revision's SDC of each mode and corner, timed with its
 #                                netlist and SPEF, against HANDOFF_SIGNOFF (a sign-off run's folder)
 #   make handoff-sdc-check-fails the check must fail on an SDC with one port delay 5 ps off
@@ -25,15 +27,18 @@
 
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_REVISIONS ?= a0 b0 1g1 compact lp wide
+HANDOFF_REVISIONS ?= a0 b0 b1 1g1 compact lp wide
 
 # Each revision's layout, constraints and sign-off run
 HANDOFF_A0_LAYOUT ?= $(LAYOUT)
 HANDOFF_B0_LAYOUT ?= $(B0_LAYOUT)
 HANDOFF_B0_ECO_MAP ?= $(HANDOFF_B0_LAYOUT)/eco_b0_spares.csv
+HANDOFF_B1_LAYOUT ?= $(B1_LAYOUT)
+HANDOFF_B1_ECO_MAP ?= $(HANDOFF_B1_LAYOUT)/eco_b1_spares.csv
 HANDOFF_1G1_LAYOUT ?= $(G1_LAYOUT)
 HANDOFF_A0_SIGNOFF ?= build/signoff/renderer
 HANDOFF_B0_SIGNOFF ?= build/signoff/renderer_b0
+HANDOFF_B1_SIGNOFF ?= build/signoff/renderer_b1
 HANDOFF_1G1_SIGNOFF ?= build/signoff/renderer_1g1
 HANDOFF_COMPACT_LAYOUT ?= $(COMPACT_LAYOUT)
 HANDOFF_COMPACT_SIGNOFF ?= build/signoff/renderer_compact
@@ -45,6 +50,10 @@ HANDOFF_WIDE_SIGNOFF ?= build/signoff/renderer_wide
 HANDOFF_A0 = HANDOFF_LAYOUT=$(HANDOFF_A0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/a0 HANDOFF_SIGNOFF=$(HANDOFF_A0_SIGNOFF)
 HANDOFF_B0 = HANDOFF_LAYOUT=$(HANDOFF_B0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/b0 HANDOFF_SIGNOFF=$(HANDOFF_B0_SIGNOFF) \
   HANDOFF_ECO_MAP=$(HANDOFF_B0_ECO_MAP)
+# B1 runs on A0's constraints as B0 does, and its spare map shows the
+# spares of both ECOs.
+HANDOFF_B1 = HANDOFF_LAYOUT=$(HANDOFF_B1_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/b1 HANDOFF_SIGNOFF=$(HANDOFF_B1_SIGNOFF) \
+  HANDOFF_ECO_MAP=$(HANDOFF_B1_ECO_MAP) HANDOFF_EARLIER_ECO_MAP=$(HANDOFF_B0_ECO_MAP)
 # The grade has none of A0's clip nets, so its spare map holds the spares'
 # reach only to the one kept net it has.
 HANDOFF_1G1 = HANDOFF_LAYOUT=$(HANDOFF_1G1_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/1g1 HANDOFF_SIGNOFF=$(HANDOFF_1G1_SIGNOFF) \
@@ -70,6 +79,7 @@ HANDOFF_SIGNOFF ?= $(HANDOFF_A0_SIGNOFF)
 HANDOFF_FUNC_SDC ?= constraints/renderer_func.sdc
 HANDOFF_SHIFT_SDC ?= constraints/renderer_shift.sdc
 HANDOFF_ECO_MAP ?=
+HANDOFF_EARLIER_ECO_MAP ?=
 HANDOFF_REFERENCE_MAP ?= $(HANDOFF_ROOT)/a0/renderer_spares.csv
 HANDOFF_NAME = $(notdir $(HANDOFF_DIR))
 HANDOFF_MODES = func shift
@@ -88,7 +98,7 @@ HANDOFF_LIBERTY_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAND
 handoff_mode_sdc = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),$(HANDOFF_SHIFT_SDC))
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1g1 handoff-compact handoff-lp handoff-wide handoff-revision handoff-sdc-check handoff-liberty-check
+.PHONY: handoff handoff-a0 handoff-b0 handoff-b1 handoff-1g1 handoff-compact handoff-lp handoff-wide handoff-revision handoff-sdc-check handoff-liberty-check
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	$(MAKE) --no-print-directory xor
 
@@ -97,6 +107,14 @@ handoff-a0:
 
 handoff-b0:
 	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_B0)
+
+# B1's spare map is held to A0's and its LEF must equal A0's, so A0's two
+# files are written first.
+handoff-b1:
+	@test -n "$(HANDOFF_B1_LAYOUT)" || { echo "handoff-b1: no layout of B1 (give HANDOFF_B1_LAYOUT)"; exit 2; }
+	$(MAKE) --no-print-directory $(HANDOFF_ROOT)/a0/renderer.lef $(HANDOFF_REFERENCE_MAP) $(HANDOFF_A0)
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_B1)
+	@$(COMPARE_LEF) --name B1 $(LEF_REFERENCE) $(HANDOFF_ROOT)/b1/renderer.lef
 
 # The grade's and the derivative's stages run in a make with their own
 # settings, so their layouts are brought up to date there first.
@@ -296,7 +314,7 @@ handoff-liberty-check-fails: $(HANDOFF_ROOT)/a0/renderer_func_slow.lib $(HANDOFF
 # Spare-cell map
 # A0's and the grade's list every group and cell with its place. B0's adds
 # the function that the ECO gave each spare it used, and must hold A0's
-# spares unmoved.
+# spares unmoved. B1's adds the spares of both ECOs, each with its respin.
 $(HANDOFF_DIR)/spares_layout.csv: $(HANDOFF_LAYOUT)/6_final.odb scripts/check_spares.tcl
 	@mkdir -p $(@D)
 	@$(call check_layout,check_spares,handoff_$(HANDOFF_NAME)_spares,CHECK_LAYOUT=$(abspath $<) SPARE_MAP=$(abspath $@))
@@ -304,10 +322,14 @@ $(HANDOFF_DIR)/spares_layout.csv: $(HANDOFF_LAYOUT)/6_final.odb scripts/check_sp
 ifeq ($(HANDOFF_ECO_MAP),)
 $(HANDOFF_DIR)/renderer_spares.csv: $(HANDOFF_DIR)/spares_layout.csv
 	cp $< $@
-else
+else ifeq ($(HANDOFF_EARLIER_ECO_MAP),)
 $(HANDOFF_DIR)/renderer_spares.csv: $(HANDOFF_DIR)/spares_layout.csv $(HANDOFF_ECO_MAP) $(HANDOFF_REFERENCE_MAP) \
   scripts/spare_map_b0.py
 	python3 scripts/spare_map_b0.py $< $(HANDOFF_ECO_MAP) $@ --reference $(HANDOFF_REFERENCE_MAP)
+else
+$(HANDOFF_DIR)/renderer_spares.csv: $(HANDOFF_DIR)/spares_layout.csv $(HANDOFF_EARLIER_ECO_MAP) $(HANDOFF_ECO_MAP) \
+  $(HANDOFF_REFERENCE_MAP) scripts/spare_map_b0.py scripts/spare_map_b1.py
+	python3 scripts/spare_map_b1.py $< $(HANDOFF_EARLIER_ECO_MAP) $(HANDOFF_ECO_MAP) $@ --reference $(HANDOFF_REFERENCE_MAP)
 endif
 
 # XOR of the two revisions' GDS
