@@ -170,6 +170,9 @@ the sign-off's (``make handoff``, which checks it for every file).
    * - B0, ``core_clk`` / ``scan_clk``
      - 304.7, 256.7 / 303.8, 255.6
      - 191.6, 165.6 / 190.9, 164.9
+   * - B1, ``core_clk`` / ``scan_clk``
+     - 301.8, 259.7 / 300.9, 258.6
+     - 191.3, 166.1 / 190.6, 165.4
    * - Speed grade, ``core_clk`` / ``scan_clk``
      - 304.9, 254.8 / 303.9, 253.7
      - 188.8, 162.2 / 188.1, 161.5
@@ -183,11 +186,12 @@ the sign-off's (``make handoff``, which checks it for every file).
      - 303.2, 258.9 / 302.0, 257.6
      - 194.7, 166.5 / 193.9, 165.6
 
-A0 and B0 have the same clock tree, but the sign-off picks the reference
-register afresh for each layout, so their files differ by up to 3 ps. Each
-file is exact for its own layout (``release-1.4``, the same as in
-``release-1.1``, ``release-1.2`` and ``release-1.3`` for the five released
-parts).
+A0, B0 and B1 have the same clock tree, but the sign-off picks the
+reference register afresh for each layout, so their files differ by up to
+3 ps. Each file is exact for its own layout (``release-1.4``, the same as in
+``release-1.1``, ``release-1.2`` and ``release-1.3`` for the five parts
+released then; B1's from ``make handoff-b1`` on the layout of
+``eco-b1-01``).
 
 The Liberty views are written for each mode and corner too
 (``renderer_MODE_CORNER.lib``, such as ``renderer_shift_fast.lib``), so the
@@ -972,7 +976,12 @@ driver must be told which revision it serves.
 B1's views are written into ``build/handoff/b1``, with the same views and
 file names as the other parts' (see Hand-off views), and ``make handoff``
 checks its SDC and Liberty views against the sign-off's port slacks as for
-the others.
+the others. Its LEF equals A0's (outline, 127 pins with 225 shapes, and
+obstructions on 15 layers), its constraints are A0's, and the mean clock
+arrival at the registers is 280.7 ps at the slow corner and 178.7 ps at the
+fast one, B0's. On the layout of ``eco-b1-01`` its four SDC files gave
+every port's slack within 0.10 ps of the sign-off's and its four Liberty
+views within 0.10 ps (func slow, ``out_data[12]`` hold).
 
 .. list-table::
    :header-rows: 1
@@ -995,7 +1004,8 @@ the others.
        clock arrival in every port delay
    * - Spare-cell map
      - A0's spare groups and places, with the function and nets of every
-       spare that B0 and B1 use, marked by revision
+       spare that B0 and B1 use and the column ``respin`` (B0 or B1): 1,206
+       spares, 10 used by B0 and 61 by B1
    * - Scan chain order
      - A0's, from its global placement
 

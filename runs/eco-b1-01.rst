@@ -252,12 +252,36 @@ Checks
   flop to a free spare flop is 16.6 um, the same as in A0 and B0, within the
   specification's 30 um.
 
+Checks of this layout
+---------------------
+
+``make checks-b1`` on this layout passed: utilization 53.93%, spares (134
+groups, 118 whole, 71 cells used, B0 10 and B1 61, every flop within
+17.1 um of a group with a free flop; this check measures to the group,
+where ``spare_reach_b1.tcl`` above measures to the flop), SLVT 9.08%, the
+clock tree (311.3 ps and 51.9 ps at SS, 200.6 ps and 38.7 ps at FF in func,
+as B0), scan shift of 1,037 bits through the 16 chains with the nine flops
+on A0's chains, the four-state reset of the B1 RTL and netlist, the XOR
+against B0 and against A0 (none of the 17 layers under M1 changed) and its
+bad case, ``make equiv-b1`` (EQUIVALENT in 42 s), ``make
+check-b1-b0-differs`` (B1's netlist passes the count run in 33 s, B0's
+fails on status beat 1,536 at cycle 6,055 with a count of 0 for 255) and
+the B1 bench from random registers (48 runs). The whole sign-off of
+``renderer_b1`` with ``--record`` on this layout gave::
+
+    SIGNOFF PASS renderer_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +72.8 ps at SS and +5.63 ns in shift, hold +10.1 ps at FF,
+port skew 8.6 ps, IR drop 1.11%, 133.06 mW on the workload (an estimate),
+0 cells added, removed, resized or moved, and 88 nets rerouted. Its first
+run had failed ``equiv`` on the eight old status registers, which the
+synthesis of the B1 RTL had dropped; the B1 RTL keeps them on a kept net
+since (design review B1-4).
+
 Not checked
 -----------
 
-Equivalence of the B1 netlist with the B1 RTL, the XOR against B0 and A0,
-scan shift through the nine flops' chains and the four-state reset were not
-run here. The repair with spare inverter pairs and the retry after an
+The repair with spare inverter pairs and the retry after an
 unreachable pin were not needed and have still never run on a real edit.
 The first edit's slew failure showed that the pairs, placed halfway, do not
 help a net whose load is spread over the cluster, so that case is caught
