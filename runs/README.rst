@@ -280,3 +280,23 @@ beside this file.
      - 0
      - 62,141 placed
      - 9,489
+   * - ``eco-b1-01``
+     - e84b01e with eco/rtl.patch and b1/rtl.patch (B1)
+     - ECO to GDS on B0's routed layout, own checks, whole sign-off
+     - +72.8
+     - 0
+     - +10.1
+     - 0 (incremental, 85 nets)
+     - 0
+     - 61,437 placed, 0 added
+     - 9,352
+   * - ``release-1.5`` (B1)
+     - the same
+     - whole sign-off and release bars, SIGNOFF PASS
+     - +72.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 61,437 placed
+     - 9,352
