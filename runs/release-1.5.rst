@@ -111,10 +111,57 @@ Figures of respin B1
      - 0, 0
      - 0, 0
 
-B1's synthesis has fewer cells than B0's because the synthesis of its RTL
-has no A0 structure to keep; the layout is B0's, so its placed count is
-B0's. The count's paths, from ``make eco-b1-timing`` in this build (the
-router's extraction, ps):
+B1's synthesis has 144 fewer cells than B0's, although its RTL adds the
+count. The RTL differs only in ``stream_output``, which gains 54 cells with
+the count's nine registers, and the other 198 fewer cells lie in units
+whose RTL and registers are the same in both, so they come from the
+synthesis mapping unchanged logic differently, not from the change itself.
+Cells by unit in this build's two syntheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - B0
+     - B1
+     - B1 - B0
+   * - ``u_stream_output`` (the count)
+     - 1,016
+     - 1,070
+     - +54
+   * - ``u_diffusion_across``
+     - 7,862
+     - 7,757
+     - -105
+   * - Lane evaluators (``g_lane[0]`` to ``g_lane[3]``)
+     - 10,549
+     - 10,506
+     - -43
+   * - Top level
+     - 1,415
+     - 1,372
+     - -43
+   * - ``u_diffusion_along``
+     - 8,675
+     - 8,661
+     - -14
+   * - Other units
+     - 25,429
+     - 25,436
+     - +7
+   * - Whole design
+     - 54,946
+     - 54,802
+     - -144
+
+Both keep the same 10,648 registers with the same polarity and remove the
+same 136, and B1 adds only the count's nine. In the unchanged units B1 has
+155 fewer INVx1 and 125 fewer NOR2x1 cells among others, and 262 fewer LVT
+cells against 51 more SLVT. The same RTL has given the same count in every
+recorded build (B0's 54,946 since ``release-1.0``), but no run shows why
+the mapping of the unchanged units moves. The layout is B0's, so B1's
+placed count is B0's. The count's paths, from ``make eco-b1-timing`` in
+this build (the router's extraction, ps):
 
 .. list-table::
    :header-rows: 1

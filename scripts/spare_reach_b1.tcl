@@ -1,5 +1,6 @@
 # Spare groups left whole and the reach from every flop to a free spare flop
-# Usage: CHECK_LAYOUT=LAYOUT.odb|.def [SPARE_REACH_MAX=30] laypnr -exit scripts/spare_reach_b1.tcl
+# Usage: CHECK_LAYOUT=LAYOUT.odb|.def [SPARE_REACH_MAX=30], sourced in the layout
+# tool's shell, such as the flow's run target with RUN_SCRIPT set to this file
 # A spare is free while its logic inputs are all on its group's tie net (a
 # flop's D alone, since its clock and scan pins stay). A used spare flop is
 # a flop of the design, and so must reach a free one too.
