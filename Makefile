@@ -73,12 +73,13 @@ power-sources: $(LAYOUT)/6_final.def
 	POWER_DEF=$< POWER_CONFIG=signoff/renderer.toml openroad -exit scripts/power_sources.tcl
 
 # Sign-off: the whole build from a clean checkout, A0, respin B0 by its ECO
-# on A0's routed layout, respin B1 by its ECO on B0's, the speed grade, the
+# on A0's routed layout, respin B1 by its ECO on B0's, both speed grades, the
 # compact, the low-power and the wide-memory derivative, the sign-off
-# command on each level, then our own checks of all seven, the stops of the
-# flow (a stage in a foreign work area, detailed routing after overflow),
-# and the GDS of the six released parts against their release's per-layer
-# digests. Every step runs to the end, and the target fails if any failed.
+# command on each of the eight levels, then our own checks of all eight, the
+# stops of the flow (a stage in a foreign work area, detailed routing after
+# overflow), and the GDS of the seven released parts against their release's
+# per-layer digests. Every step runs to the end, and the target fails if any
+# failed.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_A0 = signoff run signoff/renderer.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
@@ -89,6 +90,8 @@ SIGNOFF_B1 = signoff run signoff/renderer_b1.toml -j $(SIGNOFF_THREADS) $(SIGNOF
   -D b1_synth=$(B1_DIR)/synth -D b1_layout=$(B1_LAYOUT) -D b0_layout=$(B0_LAYOUT)
 SIGNOFF_1G1 = signoff run signoff/renderer_1g1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D g1_synth=$(G1_SYNTH) -D g1_layout=$(G1_LAYOUT)
+SIGNOFF_1G2 = signoff run signoff/renderer_1g2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+  -D g2_synth=$(G2_SYNTH) -D g2_layout=$(G2_LAYOUT)
 SIGNOFF_COMPACT = signoff run signoff/renderer_compact.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D compact_synth=$(COMPACT_SYNTH) -D compact_layout=$(COMPACT_LAYOUT)
 SIGNOFF_LP = signoff run signoff/renderer_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
@@ -96,12 +99,13 @@ SIGNOFF_LP = signoff run signoff/renderer_lp.toml -j $(SIGNOFF_THREADS) $(SIGNOF
 SIGNOFF_WIDE = signoff run signoff/renderer_wide.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
   -D wide_synth=$(WIDE_SYNTH) -D wide_layout=$(WIDE_LAYOUT)
 .PHONY: signoff checks-b0 checks-1g1
-signoff: views eco-b0 b0-synth eco-b1 b1-synth gds-1g1 gds-compact gds-lp gds-wide
+signoff: views eco-b0 b0-synth eco-b1 b1-synth gds-1g1 1g2-sources synth-1g2 gds-1g2 gds-compact gds-lp gds-wide
 	@status=0; \
 	$(SIGNOFF_A0) || status=1; \
 	$(SIGNOFF_B0) || status=1; \
 	$(SIGNOFF_B1) || status=1; \
 	$(SIGNOFF_1G1) || status=1; \
+	$(SIGNOFF_1G2) || status=1; \
 	$(SIGNOFF_COMPACT) || status=1; \
 	$(SIGNOFF_LP) || status=1; \
 	$(SIGNOFF_WIDE) || status=1; \
@@ -109,6 +113,7 @@ signoff: views eco-b0 b0-synth eco-b1 b1-synth gds-1g1 gds-compact gds-lp gds-wi
 	$(MAKE) --no-print-directory -k checks-b0 || status=1; \
 	$(MAKE) --no-print-directory -k checks-b1 || status=1; \
 	$(MAKE) --no-print-directory -k checks-1g1 || status=1; \
+	$(MAKE) --no-print-directory -k checks-1g2 || status=1; \
 	$(MAKE) --no-print-directory -k checks-compact || status=1; \
 	$(MAKE) --no-print-directory -k checks-lp || status=1; \
 	$(MAKE) --no-print-directory -k checks-wide || status=1; \
@@ -405,28 +410,29 @@ checks-compact: b0-sources gds-compact
 
 # Release equality: the GDS of every released part against the per-layer
 # digests of the release that last changed it, layer by layer. Releases
-# 1.2, 1.3 and 1.4 kept the GDS of A0, B0 and the speed grade from release
-# 1.1, and each added a derivative, so the first three are held to
-# release/1.1, the compact derivative to release/1.2, the low-power
-# derivative to release/1.3 and the wide-memory derivative to release/1.4.
-# The layouts are built first. To compare GDS built elsewhere, give
-# RELEASE_GDS_BUILD= with LAYOUT, B0_LAYOUT, G1_LAYOUT, COMPACT_LAYOUT,
-# LP_LAYOUT and WIDE_LAYOUT.
+# 1.2 to 1.5 kept the GDS of A0, B0 and the speed grade from release 1.1,
+# and each added a part, so the first three are held to release/1.1, the
+# compact derivative to release/1.2, the low-power derivative to
+# release/1.3, the wide-memory derivative to release/1.4 and respin B1 to
+# release/1.5. The layouts are built first. To compare GDS built elsewhere,
+# give RELEASE_GDS_BUILD= with LAYOUT, B0_LAYOUT, B1_LAYOUT, G1_LAYOUT,
+# COMPACT_LAYOUT, LP_LAYOUT and WIDE_LAYOUT.
 #
-#   make check-release-gds        the six GDS against their digests
+#   make check-release-gds        the seven GDS against their digests
 #   make check-release-gds-fails  the check must fail on A0's GDS with one M3 shape moved by 1 nm,
 #                                 and name M3 alone
 #   make release-digests          the digests of the parts that RELEASE added, from their GDS
 #                                 (1.1: RELEASE_A0_GDS, RELEASE_B0_GDS, RELEASE_1G1_GDS; 1.2: RELEASE_COMPACT_GDS;
-#                                 1.3: RELEASE_LP_GDS; 1.4: RELEASE_WIDE_GDS)
+#                                 1.3: RELEASE_LP_GDS; 1.4: RELEASE_WIDE_GDS; 1.5: RELEASE_B1_GDS)
 A0_RELEASE = 1.1
 B0_RELEASE = 1.1
+B1_RELEASE = 1.5
 G1_RELEASE = 1.1
 COMPACT_RELEASE = 1.2
 LP_RELEASE = 1.3
 WIDE_RELEASE = 1.4
 RELEASE_CHECK_DIR ?= build/release_gds
-RELEASE_GDS_BUILD ?= gds eco-b0 gds-1g1 gds-compact gds-lp gds-wide
+RELEASE_GDS_BUILD ?= gds eco-b0 eco-b1 gds-1g1 gds-compact gds-lp gds-wide
 RELEASE_THREADS ?= 2
 GDS_DIGESTS = $(KLAYOUT_PYTHON) scripts/gds_digests.py
 
@@ -442,6 +448,7 @@ check-release-gds: $(RELEASE_GDS_BUILD)
 	@status=0; \
 	$(call release_compare,A0,$(A0_RELEASE),renderer,$(LAYOUT)/6_final.gds) || status=1; \
 	$(call release_compare,B0,$(B0_RELEASE),renderer_b0,$(B0_LAYOUT)/6_final.gds) || status=1; \
+	$(call release_compare,B1,$(B1_RELEASE),renderer_b1,$(B1_LAYOUT)/6_final.gds) || status=1; \
 	$(call release_compare,grade,$(G1_RELEASE),renderer_1g1,$(G1_LAYOUT)/6_final.gds) || status=1; \
 	$(call release_compare,compact,$(COMPACT_RELEASE),renderer_compact,$(COMPACT_LAYOUT)/6_final.gds) || status=1; \
 	$(call release_compare,low-power,$(LP_RELEASE),renderer_lp,$(LP_LAYOUT)/6_final.gds) || status=1; \
@@ -465,7 +472,7 @@ check-release-gds-fails: $(filter gds,$(RELEASE_GDS_BUILD))
 # Digests of the parts that a release added, each the final GDS of its part
 # from that release's clean build. Each release writes only its own files,
 # so the digests of 1.2's derivative leave 1.1's files as they are.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 RELEASE_DIGESTS = release/$(RELEASE)
 RELEASE_A0_GDS ?=
 RELEASE_B0_GDS ?=
@@ -473,6 +480,7 @@ RELEASE_1G1_GDS ?=
 RELEASE_COMPACT_GDS ?=
 RELEASE_LP_GDS ?=
 RELEASE_WIDE_GDS ?=
+RELEASE_B1_GDS ?=
 RELEASE_AGAIN_1.1 = make release-digests RELEASE=1.1 with RELEASE_A0_GDS, RELEASE_B0_GDS and \
   RELEASE_1G1_GDS set to the final GDS of the three parts from the release's clean build
 RELEASE_AGAIN_1.2 = make release-digests RELEASE=1.2 with RELEASE_COMPACT_GDS set to the final GDS of \
@@ -481,6 +489,8 @@ RELEASE_AGAIN_1.3 = make release-digests RELEASE=1.3 with RELEASE_LP_GDS set to 
   the low-power derivative's hold variant from the release's clean build
 RELEASE_AGAIN_1.4 = make release-digests RELEASE=1.4 with RELEASE_WIDE_GDS set to the final GDS of \
   the wide-memory derivative's hold variant from the release's clean build
+RELEASE_AGAIN_1.5 = make release-digests RELEASE=1.5 with RELEASE_B1_GDS set to the final GDS of \
+  respin B1 from the release's clean build
 release_digests = $(GDS_DIGESTS) write --threads $(RELEASE_THREADS) --source "$(2) of release $(RELEASE)" \
   --command "$(RELEASE_AGAIN_$(RELEASE))" $(1) $(RELEASE_DIGESTS)/$(3).gds.digests
 
@@ -504,8 +514,12 @@ else ifeq ($(RELEASE),1.4)
 	@test -n "$(RELEASE_WIDE_GDS)" || { echo "release-digests: give RELEASE_WIDE_GDS"; exit 2; }
 	@mkdir -p $(RELEASE_DIGESTS)
 	$(call release_digests,$(RELEASE_WIDE_GDS),the final GDS of the wide-memory derivative (level renderer_wide),renderer_wide)
+else ifeq ($(RELEASE),1.5)
+	@test -n "$(RELEASE_B1_GDS)" || { echo "release-digests: give RELEASE_B1_GDS"; exit 2; }
+	@mkdir -p $(RELEASE_DIGESTS)
+	$(call release_digests,$(RELEASE_B1_GDS),the final GDS of respin B1 (level renderer_b1),renderer_b1)
 else
-	@echo "release-digests: release $(RELEASE) added no part with digests here (1.1, 1.2, 1.3 or 1.4)"; exit 2
+	@echo "release-digests: release $(RELEASE) added no part with digests here (1.1 to 1.5)"; exit 2
 endif
 
 # Work-area guard. Every case must stop before the flow runs and leave every
@@ -812,7 +826,7 @@ WIDE_SETTINGS = FLOW_LEVEL=renderer_wide SYNTH_DIR=$(WIDE_SYNTH) FLOW_NETLIST=$(
   SYNTH_SDC=constraints/renderer_wide_func.sdc RTL_FILES="$(WIDE_RTL)" SYNTH_MACRO_LIBS="$(WIDE_MACRO_LIBS)" \
   FLOW_WORK=$(WIDE_FLOW_WORK) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_GRADE_FILES="$(WIDE_FLOW_FILES)" \
   FLOW_SDC=$(CURDIR)/constraints/renderer_wide_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_wide_func.sdc \
-  FLOW_CTS_FILES=flow/clock_tree_post_wide.tcl A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
+  FLOW_CTS_FILES="flow/clock_tree_post_wide.tcl flow/clock_tree_west_root.tcl" A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
 WIDE_STAGES = synth floorplan global-place place cts route final eco-hold
 
 # gds-wide is the hold variant's GDS, after the last stage.
@@ -1011,3 +1025,120 @@ check-chains-b1: $(B1_ECO_MAP) $(LAYOUT)/scan_chains.txt
 
 check-random-start-b1: b1-sources
 	sh scripts/random_start_bench.sh b1/design.json $(RANDOM_START_DIR)/b1 $(RANDOM_START_SEEDS)
+
+# Speed grade at 1.2 GHz: the B1 RTL with the grade's own patch, applied by
+# make to a copy, synthesized at 833 ps and laid out by A0's flow and hooks
+# in A0's outline, with its own settings and work area.
+#
+#   make 1g2-sources | synth-1g2 | floorplan-1g2 | global-place-1g2 | place-1g2
+#        | cts-1g2 | route-1g2 | final-1g2 | eco-hold-1g2 (gds-1g2)
+G2_DIR ?= build/1g2
+G2_PATCHES = $(sort $(wildcard grade_1g2/*.patch))
+G2_RTL = $(patsubst rtl/%,$(G2_DIR)/rtl/%,$(sort $(wildcard rtl/*.v)))
+G2_SYNTH = $(G2_DIR)/synth
+G2_FLOW_WORK = $(CURDIR)/$(G2_DIR)/flow
+G2_BASE = $(G2_FLOW_WORK)/results/asap7/renderer/base
+# The final layout is the hold variant's, after the ECO on the routed layout.
+G2_LAYOUT = $(G2_FLOW_WORK)/results/asap7/renderer/hold
+G2_A0_PINS = $(G2_DIR)/a0_pin_shapes.tsv
+G2_FLOW_FILES = flow/config_1g2.mk flow/pre_floorplan_1g1.tcl flow/pins_1g1.tcl flow/global_place_post_1g2.tcl \
+  $(G2_A0_PINS)
+G2_SETTINGS = FLOW_LEVEL=renderer_1g2 SYNTH_DIR=$(G2_SYNTH) FLOW_NETLIST=$(CURDIR)/$(G2_SYNTH)/renderer.v \
+  SYNTH_SDC=constraints/renderer_1g2_func.sdc RTL_FILES="$(G2_RTL)" \
+  FLOW_WORK=$(G2_FLOW_WORK) FLOW_CONFIG=flow/config_1g2.mk FLOW_GRADE_FILES="$(G2_FLOW_FILES)" \
+  FLOW_SDC=$(CURDIR)/constraints/renderer_1g2_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_1g2_func.sdc \
+  FLOW_CTS_FILES="flow/clock_tree_post_1g2.tcl flow/clock_tree_west_root.tcl" A0_PIN_SHAPES=$(abspath $(G2_A0_PINS))
+G2_STAGES = synth floorplan global-place place cts route final eco-hold
+
+.PHONY: 1g2-sources $(addsuffix -1g2,$(G2_STAGES)) gds-1g2
+1g2-sources: $(G2_DIR)/sources.done
+
+$(G2_DIR)/sources.key: $(G2_PATCHES) $(B1_DIR)/sources.key FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(G2_PATCHES) $(B1_DIR)/sources.key > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(G2_DIR)/sources.done: $(G2_DIR)/sources.key $(B1_DIR)/sources.done
+	rm -rf $(G2_DIR)/rtl $(G2_DIR)/tb
+	mkdir -p $(G2_DIR)
+	cp -r $(B1_DIR)/rtl $(B1_DIR)/tb $(G2_DIR)/
+	for patch in $(G2_PATCHES); do patch -s -p1 -d $(G2_DIR) < $$patch || exit 1; done
+	touch $@
+
+synth-1g2: 1g2-sources
+	$(MAKE) --no-print-directory synth $(G2_SETTINGS)
+
+$(addsuffix -1g2,$(filter-out synth,$(G2_STAGES))): 1g2-sources $(G2_A0_PINS)
+	$(MAKE) --no-print-directory $(@:-1g2=) $(G2_SETTINGS)
+
+gds-1g2: eco-hold-1g2
+
+# Respin A0's pin shapes, as the first grade takes them, in the top make alone
+ifeq ($(FLOW_CONFIG),flow/config.mk)
+$(G2_A0_PINS): $(G1_A0_PINS)
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
+# Pictures of the grade's layout: placed, the congestion map after the
+# clock tree, and routed
+.PHONY: pictures-1g2
+pictures-1g2: 1g2-sources
+	$(MAKE) --no-print-directory $(G2_FLOW_WORK)/placed.png $(G2_FLOW_WORK)/congestion.png $(G2_FLOW_WORK)/routed.png $(G2_SETTINGS)
+
+include tools/grade_1g2.mk
+
+# Own checks of the 1.2 GHz grade: A0's set on the grade's final layout (the
+# hold variant) with the floorplan and scan chains of its base variant, its
+# netlist and its RTL, with the spares' reach held to credit_low, the one
+# kept net that its layout has; the clock tree against A0's measured in the
+# same run; the abstract against A0's and its bad cases; the equivalence of
+# its final netlist with its RTL and of its RTL with the B1 RTL, with that
+# proof's bad case; and the grade's bench from random registers. The checks
+# read the layout as it stands and never start the flow, which make signoff
+# runs first, so a missing file fails the check that needs it.
+G2_CHECKS_DIR ?= build/checks_1g2
+G2_CHECKS = CHECKS_RESULTS=$(G2_LAYOUT) CHECKS_DIR=$(G2_CHECKS_DIR) FLOW_CONFIG=flow/config_1g2.mk FLOW_WORK=$(G2_FLOW_WORK) \
+  CHECKS_FLOORPLAN=$(G2_BASE)/2_floorplan.odb CHECKS_CHAINS=$(G2_BASE)/scan_chains.txt CHECKS_LABEL=1g2 \
+  CHECKS_SDC_func=constraints/renderer_1g2_func.sdc RTL_FILES="$(G2_RTL)"
+G2_CHECKS_A0 = CHECKS_RESULTS=$(LAYOUT) CHECKS_DIR=$(G2_CHECKS_DIR)/a0 FLOW_WORK=$(G2_FLOW_WORK)
+HANDOFF_1G2_LEF = $(HANDOFF_ROOT)/1g2/renderer.lef
+
+.PHONY: checks-1g2 check-clock-tree-1g2 check-lef-1g2 equiv-1g2 check-random-start-1g2 power-sources-1g2
+checks-1g2: 1g2-sources
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-utilization check-spares check-slvt check-scan check-reset \
+	  $(G2_CHECKS) SPARE_KEPT_NETS='*credit_low' || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree-1g2 || status=1; \
+	$(MAKE) --no-print-directory check-lef-1g2 || status=1; \
+	$(MAKE) --no-print-directory check-lef-fails || status=1; \
+	$(MAKE) --no-print-directory equiv-1g2 || status=1; \
+	$(MAKE) --no-print-directory equiv-1g2-b1 || status=1; \
+	$(MAKE) --no-print-directory equiv-1g2-b1-fails || status=1; \
+	$(MAKE) --no-print-directory check-random-start-1g2 || status=1; \
+	exit $$status
+
+check-clock-tree-1g2:
+	@status=0; \
+	$(MAKE) --no-print-directory check-clock-tree $(G2_CHECKS_A0) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree $(G2_CHECKS) CHECKS_ARRIVAL_REFERENCE=$(G2_CHECKS_DIR)/a0 || status=1; \
+	$(MAKE) --no-print-directory check-clock-arrival-fails $(G2_CHECKS_A0) || status=1; \
+	exit $$status
+
+# The hand-off's abstracts of A0 and the grade, shape for shape
+check-lef-1g2:
+	$(MAKE) --no-print-directory $(HANDOFF_ROOT)/a0/renderer.lef $(HANDOFF_A0)
+	$(MAKE) --no-print-directory $(HANDOFF_1G2_LEF) $(HANDOFF_1G2)
+	@$(COMPARE_LEF) --name "1.2 GHz grade" $(LEF_REFERENCE) $(HANDOFF_1G2_LEF)
+
+# Equivalence of the grade's final netlist with its RTL, with the grade's
+# own synthesis stages as hints
+equiv-1g2: 1g2-sources
+	$(MAKE) --no-print-directory equiv $(G2_SETTINGS) EQ_NETLIST=$(G2_LAYOUT)/6_final.v EQ_DIR=$(G2_DIR)/equiv_final
+
+check-random-start-1g2: 1g2-sources
+	sh scripts/random_start_bench.sh grade_1g2/design.json $(RANDOM_START_DIR)/1g2 $(RANDOM_START_SEEDS)
+
+# IR drop sources of the grade, from its final layout
+power-sources-1g2: $(G2_LAYOUT)/6_final.def
+	POWER_DEF=$< POWER_CONFIG=signoff/renderer_1g2.toml openroad -exit scripts/power_sources.tcl

@@ -21,11 +21,11 @@ Checks of every landing
 -----------------------
 
 ``make ci`` first checks that the tools are installed, runs the reference
-model's self-check, makes the B0, B1, low-power and wide-memory sources
-from their patches, synthesizes A0 and builds its floorplan, and writes
-A0's pin shapes for the drop-in parts. Three groups then run side by side,
-four threads each, so that no drop-in part reads A0's pin shapes before
-they exist:
+model's self-check, makes the B0, B1, low-power, wide-memory and 1.2 GHz
+grade sources from their patches, synthesizes A0 and builds its floorplan,
+and writes A0's pin shapes for the drop-in parts. Three groups then run
+side by side, four threads each, so that no drop-in part reads A0's pin
+shapes before they exist:
 
 .. list-table::
    :header-rows: 1
@@ -37,12 +37,14 @@ they exist:
        checks on A0, B0, the speed grade (with its bench at 909 ps) and the
        compact derivative. The bench runs from random register states, and
        the occupancy assertion on a broken buffer.
-   * - Layouts of A0, the grade and the wide-memory derivative
+   * - Layouts of A0, both grades and the wide-memory derivative
      - The parse of every document, which must also fail on a broken
-       record. For each of the three parts, synthesis, the flow through
+       record. For each of the four parts, synthesis, the flow through
        global placement with the floorplan checks, the bad floorplans, the
        equivalence of the placed netlist with its RTL and the early
-       sign-off on the placed layout.
+       sign-off on the placed layout. The 1.2 GHz grade's lock, design and
+       bench checks with its bench at 833 ps, and the proof of its RTL
+       against the B1 RTL.
    * - Layouts of the compact and low-power derivatives, remaining checks
      - The stop of detailed routing after a global route with overflow and
        B0's bench runs from random register states. The same layout steps
@@ -59,14 +61,15 @@ The whole build and sign-off
 ----------------------------
 
 ``make signoff`` rebuilds everything from a clean checkout: A0 to GDS, B0
-by its ECO on A0's routed layout, B1 by its ECO on B0's, the speed grade to
-GDS, and the compact, low-power and wide-memory derivatives to GDS through
-their hold ECO stages. It then runs the sign-off command on ``renderer``,
-``renderer_b0``, ``renderer_b1``, ``renderer_1g1``, ``renderer_compact``,
-``renderer_lp`` and ``renderer_wide``, with ``SIGNOFF_THREADS`` threads
-and the flags in ``SIGNOFF_FLAGS`` (``--record`` for a release).
+by its ECO on A0's routed layout, B1 by its ECO on B0's, the 1.1 GHz grade
+to GDS, and the 1.2 GHz grade and the compact, low-power and wide-memory
+derivatives to GDS through their hold ECO stages. It then runs the
+sign-off command on ``renderer``, ``renderer_b0``, ``renderer_b1``,
+``renderer_1g1``, ``renderer_1g2``, ``renderer_compact``, ``renderer_lp``
+and ``renderer_wide``, with ``SIGNOFF_THREADS`` threads and the flags in
+``SIGNOFF_FLAGS`` (``--record`` for a release).
 
-Our own checks follow for all seven levels. Each level gets the common set
+Our own checks follow for all eight levels. Each level gets the common set
 (clock tree, spares, utilization, SLVT, scan shift and four-state reset),
 and the checks of its own below:
 
@@ -86,6 +89,11 @@ and the checks of its own below:
    * - ``renderer_1g1``
      - The clock arrival against A0's from the same run, the LEF against
        A0's and its bad cases, and the equivalence with the B0 RTL.
+   * - ``renderer_1g2``
+     - The clock arrival against A0's from the same run, the LEF against
+       A0's and its bad cases, the equivalence of its netlist with its RTL
+       and of its RTL with the B1 RTL, which must fail on a copy whose clip
+       count saturates at 254, and its bench from random registers.
    * - ``renderer_compact``
      - Its floorplan targets and their bad case, and the equivalence with
        the B0 RTL.
@@ -102,13 +110,14 @@ and the checks of its own below:
 
 Then the flow's two stops are shown acting: a stage in a work area of
 another level, and detailed routing after a global route with overflow.
-Last, the GDS of the six parts released before B1 are compared layer by
-layer with the digests of their release (``make check-release-gds``):
-A0, B0 and the grade with ``release/1.1``, the compact derivative with
-``release/1.2``, the low-power derivative with ``release/1.3`` and the
-wide-memory derivative with ``release/1.4``. That comparison must fail on
-A0's GDS with one M3 shape moved by 1 nm, and name M3 alone. Every step
-runs to the end, and the target fails if any step failed.
+Last, the GDS of the seven released parts are compared layer by layer
+with the digests of their release (``make check-release-gds``): A0, B0
+and the 1.1 GHz grade with ``release/1.1``, the compact derivative with
+``release/1.2``, the low-power derivative with ``release/1.3``, the
+wide-memory derivative with ``release/1.4`` and B1 with ``release/1.5``,
+whose digests were written from release 1.5's clean build. That comparison
+must fail on A0's GDS with one M3 shape moved by 1 nm, and name M3 alone.
+Every step runs to the end, and the target fails if any step failed.
 
 Hand-off views
 --------------
@@ -135,9 +144,10 @@ Beside ``make ci``, ``make signoff`` and ``make handoff``, the targets are
 grouped by part. A range such as ``make synth-1g1`` to ``make gds-1g1``
 covers the flow's stages of that part (``synth``, ``floorplan``,
 ``global-place``, ``place``, ``cts``, ``route``, ``final`` and ``gds``),
-and each stage target makes the stages before it. The compact, low-power
-and wide-memory derivatives add a hold ECO stage (``eco-hold-compact`` and
-so on) before their ``gds`` target.
+and each stage target makes the stages before it. The 1.2 GHz grade and
+the compact, low-power and wide-memory derivatives add a hold ECO stage
+(``eco-hold-1g2``, ``eco-hold-compact`` and so on) before their ``gds``
+target.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +169,11 @@ so on) before their ``gds`` target.
    * - Speed grade at 1.1 GHz
      - ``make synth-1g1`` to ``make gds-1g1``, ``make checks-1g1``, ``make
        equiv-1g1``
+   * - Speed grade at 1.2 GHz
+     - ``make 1g2-sources``, ``make synth-1g2`` to ``make gds-1g2``,
+       ``make checks-1g2``, ``make equiv-1g2``, ``make equiv-1g2-b1``,
+       ``make equiv-1g2-b1-fails``, ``make check-random-start-1g2``,
+       ``make power-sources-1g2``, ``make pictures-1g2``
    * - Compact derivative
      - ``make synth-compact`` to ``make gds-compact``, ``make
        checks-compact``, ``make equiv-compact``, ``make pictures-compact``

@@ -199,9 +199,14 @@ The Liberty views are written for each mode and corner too
 chip also has a timing model of scan shift. Each view is written by the
 sign-off's timer (OpenROAD) from the delivered netlist, SPEF and SDC of its
 mode and corner, with the sign-off's libraries of that corner, one corner a
-session. The port drivers are taken out of the constraints, since the model
-would count them into every arc, and the slew that each driver gives its
-port is measured first and set on the port instead. The model alone was
+session, and each session's log names the libraries it read. With both
+corners loaded in one session, the timer's fast functional model of A0 got
+nearly the slow clock-to-output (537 ps at ``out_valid`` against 304 ps
+with the fast libraries alone, and 540 ps in the slow model), which would
+hide hold misses at the chip. The
+port drivers are taken out of the constraints, since the model would count
+them into every arc, and the slew that each driver gives its port is
+measured first and set on the port instead. The model alone was
 11 to 30 ps optimistic on input setup and hold at SS, since it drops the
 derates, and up to 39 ps on output hold, since one table cannot give both
 the late and the early delay of an output. Each arc is therefore moved by
@@ -1014,9 +1019,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each part's views into a folder of its own
-(``build/handoff/a0``, ``b0``, ``b1``, ``1g1``, ``compact``, ``lp`` and ``wide``), checks
-each SDC and each Liberty view against the sign-off's port slacks, and then
-runs the XOR between A0's and B0's GDS.
+(``build/handoff/a0``, ``b0``, ``b1``, ``1g1``, ``compact``, ``lp``, ``wide``
+and ``1g2``), checks each SDC and each Liberty view against the sign-off's
+port slacks, and then runs the XOR between A0's and B0's GDS. The LEF of B1
+and of the 1.2 GHz grade is compared with A0's there as well.
 
 .. list-table::
    :header-rows: 1

@@ -80,6 +80,7 @@ proc read_signed_liberty { folder } {
       fail "$folder/sta.tcl names $library, which is not there"
     }
     read_liberty $library
+    puts "handoff_liberty: read $library"
   }
 }
 

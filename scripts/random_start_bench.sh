@@ -22,6 +22,7 @@ for file in $(python3 -c "import json, sys; print(' '.join(json.load(open(sys.ar
     files="$files $use"
 done
 bench=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" "$design")
+period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" "$design")
 
 # Registers start at random values, as in gate simulation
 verilator --binary -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -39,7 +40,7 @@ for seed in $seeds; do
         runs=$((runs + 1))
         log="$out/run_$runs.log"
         # shellcheck disable=SC2086
-        timeout 120 "$out/obj/bench" +verilator+seed+$seed +verilator+rand+reset+2 $arguments +period_ns=1 > "$log" 2>&1
+        timeout 120 "$out/obj/bench" +verilator+seed+$seed +verilator+rand+reset+2 $arguments +period_ns=$period > "$log" 2>&1
         status=$?
         # The simulator's own report follows the bench's last line, each line led by '- '
         last=$(grep -v -e '^- ' -e '^$' "$log" | tail -1)
