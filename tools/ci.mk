@@ -37,6 +37,14 @@ CI_SIGNOFF_WIDE = signoff run signoff/renderer_wide.toml -j $(CI_THREADS)
 # Respin B1
 CI_SIGNOFF_B1 = signoff run signoff/renderer_b1.toml -j $(CI_THREADS)
 
+# Speed grade at 1.2 GHz
+# Its sources stay in G2_DIR, where its design file names them, and only its
+# synthesis, work area and copy of respin A0's pin shapes go under CI's folder.
+CI_G2 = G2_SYNTH=$(CI_RELATIVE)/1g2/synth G2_FLOW_WORK=$(CURDIR)/$(CI_RELATIVE)/1g2/flow \
+  G2_A0_PINS=$(CI_RELATIVE)/1g2/a0_pin_shapes.tsv
+CI_G2_LAYOUT = $(CURDIR)/$(CI_RELATIVE)/1g2/flow/results/asap7/renderer/base
+CI_SIGNOFF_G2 = signoff run signoff/renderer_1g2.toml -j $(CI_THREADS)
+
 # The layout steps of the drop-in parts take respin A0's pin shapes, which
 # the first group writes from CI's A0 floorplan. Their makes get the part's
 # own flow settings file, which hides the rule of the pin shapes, so the
@@ -45,16 +53,18 @@ CI_SIGNOFF_B1 = signoff run signoff/renderer_b1.toml -j $(CI_THREADS)
 CI_G1_DROP_IN = $(CI_G1) FLOW_CONFIG=flow/config_1g1.mk
 CI_LP_DROP_IN = $(CI_G1) $(CI_LP) FLOW_CONFIG=flow/config_lp.mk
 CI_WIDE_DROP_IN = $(CI_G1) $(CI_WIDE) FLOW_CONFIG=flow/config_wide.mk
+CI_G2_DROP_IN = $(CI_G1) $(CI_G2) FLOW_CONFIG=flow/config_1g2.mk
 
-# The first group makes the sources of B0, B1 and the two patched derivatives,
-# then A0's floorplan and A0's pin shapes from it. Three groups then run
-# side by side, each with CI_THREADS threads: the function checks; the
-# layouts of A0, the grade and the wide-memory derivative; and the layouts
-# of the compact and low-power derivatives, with the remaining function
-# checks of B0, B1 and the wide-memory derivative. No later step remakes the
+# The first group makes the sources of B0, B1, the two patched derivatives
+# and the 1.2 GHz grade, then A0's floorplan and A0's pin shapes from it.
+# Three groups then run side by side, each with CI_THREADS threads: the
+# function checks; the layouts of A0, both grades and the wide-memory
+# derivative, with the 1.2 GHz grade's function checks; and the layouts of
+# the compact and low-power derivatives, with the remaining function checks
+# of B0, B1 and the wide-memory derivative. No later step remakes the
 # sources or the pin shapes, so that no two calls write them at once.
-.PHONY: ci ci-placed-netlist ci-floorplan ci-a0-pins ci-flow-1g1 ci-equiv-1g1 ci-flow-compact ci-equiv-compact \
-  ci-flow-lp ci-equiv-lp ci-flow-wide ci-equiv-wide
+.PHONY: ci ci-placed-netlist ci-floorplan ci-a0-pins ci-flow-1g1 ci-equiv-1g1 ci-flow-1g2 ci-equiv-1g2 \
+  ci-flow-compact ci-equiv-compact ci-flow-lp ci-equiv-lp ci-flow-wide ci-equiv-wide
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
@@ -65,8 +75,9 @@ ci:
 	  "low-power derivative sources from the patches" "$(MAKE) --no-print-directory lp-sources B0_DIR=build/b0" \
 	  "wide-memory derivative sources from the patches" "$(MAKE) --no-print-directory wide-sources B0_DIR=build/b0" \
 	  "respin B1 sources from the patches" "$(MAKE) --no-print-directory b1-sources B0_DIR=build/b0" \
+	  "1.2 GHz grade sources from the patches" "$(MAKE) --no-print-directory 1g2-sources B0_DIR=build/b0" \
 	  "synthesis and floorplan of A0" "$(MAKE) --no-print-directory ci-floorplan $(CI_FLOW) $(CI_THREAD_SETTINGS)" \
-	  "respin A0's pin shapes for the drop-in parts" "$(MAKE) --no-print-directory ci-a0-pins $(CI_FLOW) $(CI_G1) $(CI_THREAD_SETTINGS)" \
+	  "respin A0's pin shapes for the drop-in parts" "$(MAKE) --no-print-directory ci-a0-pins $(CI_FLOW) $(CI_G1) $(CI_G2) $(CI_THREAD_SETTINGS)" \
 	  -- \
 	  "sign-off: lock, design, bench, coverage, mutants" "$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff" \
 	  "bench runs from random register states" "$(MAKE) --no-print-directory check-random-start RANDOM_START_DIR=$(CI_DIR)/random_start" \
@@ -85,6 +96,12 @@ ci:
 	  "grade flow through global placement with its checks" "$(MAKE) --no-print-directory ci-flow-1g1 $(CI_G1_DROP_IN) $(CI_THREAD_SETTINGS)" \
 	  "grade equivalence of the placed netlist with the B0 RTL" "$(MAKE) --no-print-directory ci-equiv-1g1 $(CI_G1) $(CI_THREAD_SETTINGS) EQ_DIR=$(CI_DIR)/eqcheck_1g1" \
 	  "grade early sign-off on the placed layout" "$(CI_SIGNOFF_G1) --early $(CI_G1_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_1g1" \
+	  "1.2 GHz grade synthesis at 833 ps" "$(MAKE) --no-print-directory synth-1g2 $(CI_G2) $(CI_THREAD_SETTINGS)" \
+	  "1.2 GHz grade flow through global placement with A0's floorplan check" "$(MAKE) --no-print-directory ci-flow-1g2 $(CI_G2_DROP_IN) $(CI_THREAD_SETTINGS)" \
+	  "1.2 GHz grade equivalence of the placed netlist with its RTL" "$(MAKE) --no-print-directory ci-equiv-1g2 $(CI_G2) $(CI_THREAD_SETTINGS) EQ_DIR=$(CI_DIR)/eqcheck_1g2" \
+	  "1.2 GHz grade early sign-off on the placed layout" "$(CI_SIGNOFF_G2) --early $(CI_G2_LAYOUT)/3_3_place_gp.def --out $(CI_DIR)/early_1g2" \
+	  "1.2 GHz grade sign-off: lock, design, bench at 833 ps" "$(CI_SIGNOFF_G2) --only lock,design,bench --out $(CI_DIR)/signoff_1g2" \
+	  "1.2 GHz grade RTL equal to the B1 RTL" "$(MAKE) --no-print-directory equiv-1g2-b1 G2_EQ_DIR=$(CI_RELATIVE)/g2equiv G2_EQ_THREADS=$(CI_THREADS)" \
 	  "wide-memory derivative synthesis" "$(MAKE) --no-print-directory synth-wide $(CI_WIDE) $(CI_THREAD_SETTINGS)" \
 	  "wide-memory derivative flow through global placement with its floorplan check" "$(MAKE) --no-print-directory ci-flow-wide $(CI_WIDE_DROP_IN) $(CI_THREAD_SETTINGS)" \
 	  "wide-memory derivative floorplan check fails on a bad floorplan" "$(MAKE) --no-print-directory check-floorplan-wide-fails $(CI_WIDE_DROP_IN) $(CI_THREAD_SETTINGS)" \
@@ -119,10 +136,11 @@ ci-floorplan:
 	$(MAKE) --no-print-directory floorplan
 
 # The pin shapes' rule reads the floorplan of the A0 work area that
-# FLOW_WORK names, so this make needs CI's A0 settings as well as G1_DIR.
+# FLOW_WORK names, so this make needs CI's A0 settings as well as G1_DIR,
+# and the 1.2 GHz grade's CI settings for its copy of the shapes.
 ci-a0-pins:
-	$(MAKE) --no-print-directory $(G1_A0_PINS)
-	@test -s $(G1_A0_PINS)
+	$(MAKE) --no-print-directory $(G1_A0_PINS) $(G2_A0_PINS)
+	@test -s $(G1_A0_PINS) && test -s $(G2_A0_PINS)
 
 ci-flow-1g1:
 	$(MAKE) --no-print-directory global-place-1g1
@@ -130,6 +148,13 @@ ci-flow-1g1:
 
 ci-equiv-1g1:
 	$(MAKE) --no-print-directory ci-placed-netlist equiv $(G1_SETTINGS) EQ_NETLIST=$(G1_LAYOUT)/3_3_place_gp.v
+
+ci-flow-1g2:
+	$(MAKE) --no-print-directory global-place-1g2
+	$(MAKE) --no-print-directory flow-checks check-floorplan-global $(G2_SETTINGS)
+
+ci-equiv-1g2:
+	$(MAKE) --no-print-directory ci-placed-netlist equiv $(G2_SETTINGS) EQ_NETLIST=$(G2_BASE)/3_3_place_gp.v
 
 ci-flow-compact:
 	$(MAKE) --no-print-directory flow-checks $(COMPACT_SETTINGS)

@@ -1,12 +1,14 @@
 # Hand-off of every level, the check of its constraints, and the XOR of the GDS
 #
-#   make handoff                 A0, B0, B1, the speed grade and the compact, low-power and
+#   make handoff                 A0, B0, B1, the two speed grades and the compact, low-power and
 #                                wide-memory derivatives (HANDOFF_REVISIONS), each into its own
 #                                folder with its constraint and Liberty checks, then the XOR
 #   make handoff-a0 | handoff-b0 | handoff-b1 | handoff-1g1 | handoff-compact | handoff-lp | handoff-wide
-#                                one of them; handoff-1g1, handoff-compact, handoff-lp and handoff-wide first
-#                                bring that part's layout up to date, and handoff-b1 writes A0's LEF and
-#                                spare map first and compares B1's LEF with A0's
+#        | handoff-1g2
+#                                one of them; handoff-1g1, handoff-compact, handoff-lp, handoff-wide and
+#                                handoff-1g2 first bring that part's layout up to date, handoff-b1 writes
+#                                A0's LEF and spare map first and compares B1's LEF with A0's, and
+#                                handoff-1g2 writes A0's LEF first and compares the grade's with it
 #   make handoff-revision        one revision: HANDOFF_LAYOUT (its results folder) into HANDOFF_DIR,
 #                                with its constraints HANDOFF_FUNC_SDC and HANDOFF_SHIFT_SDC;
 #                                for B0 also HANDOFF_ECO_MAP (the ECO's map of the spares it used),
@@ -27,7 +29,7 @@
 
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_THREADS ?= 2
-HANDOFF_REVISIONS ?= a0 b0 b1 1g1 compact lp wide
+HANDOFF_REVISIONS ?= a0 b0 b1 1g1 compact lp wide 1g2
 
 # Each revision's layout, constraints and sign-off run
 HANDOFF_A0_LAYOUT ?= $(LAYOUT)
@@ -46,6 +48,8 @@ HANDOFF_LP_LAYOUT ?= $(LP_LAYOUT)
 HANDOFF_LP_SIGNOFF ?= build/signoff/renderer_lp
 HANDOFF_WIDE_LAYOUT ?= $(WIDE_LAYOUT)
 HANDOFF_WIDE_SIGNOFF ?= build/signoff/renderer_wide
+HANDOFF_1G2_LAYOUT ?= $(G2_LAYOUT)
+HANDOFF_1G2_SIGNOFF ?= build/signoff/renderer_1g2
 
 HANDOFF_A0 = HANDOFF_LAYOUT=$(HANDOFF_A0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/a0 HANDOFF_SIGNOFF=$(HANDOFF_A0_SIGNOFF)
 HANDOFF_B0 = HANDOFF_LAYOUT=$(HANDOFF_B0_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/b0 HANDOFF_SIGNOFF=$(HANDOFF_B0_SIGNOFF) \
@@ -71,6 +75,10 @@ HANDOFF_WIDE = HANDOFF_LAYOUT=$(HANDOFF_WIDE_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)
   HANDOFF_SIGNOFF=$(HANDOFF_WIDE_SIGNOFF) SPARE_KEPT_NETS='*credit_low' \
   HANDOFF_FUNC_SDC=constraints/renderer_wide_func.sdc HANDOFF_SHIFT_SDC=constraints/renderer_wide_shift.sdc \
   FLOW_CONFIG=$(WIDE_CONFIG)
+# The second grade is built from the B1 RTL without its kept status net, and
+# synthesis keeps none of A0's clip nets, so credit_low is its one kept net.
+HANDOFF_1G2 = HANDOFF_LAYOUT=$(HANDOFF_1G2_LAYOUT) HANDOFF_DIR=$(HANDOFF_ROOT)/1g2 HANDOFF_SIGNOFF=$(HANDOFF_1G2_SIGNOFF) \
+  HANDOFF_FUNC_SDC=constraints/renderer_1g2_func.sdc SPARE_KEPT_NETS='*credit_low'
 
 # One revision
 HANDOFF_LAYOUT ?= $(HANDOFF_A0_LAYOUT)
@@ -98,7 +106,8 @@ HANDOFF_LIBERTY_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAND
 handoff_mode_sdc = $(if $(filter func,$(1)),$(HANDOFF_FUNC_SDC),$(HANDOFF_SHIFT_SDC))
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-b1 handoff-1g1 handoff-compact handoff-lp handoff-wide handoff-revision handoff-sdc-check handoff-liberty-check
+.PHONY: handoff handoff-a0 handoff-b0 handoff-b1 handoff-1g1 handoff-compact handoff-lp handoff-wide handoff-1g2
+.PHONY: handoff-revision handoff-sdc-check handoff-liberty-check
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 	$(MAKE) --no-print-directory xor
 
@@ -134,6 +143,13 @@ handoff-wide:
 	$(MAKE) --no-print-directory gds-wide
 	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_WIDE)
 
+# The second grade's LEF must equal A0's, so A0's is written first.
+handoff-1g2:
+	$(MAKE) --no-print-directory gds-1g2
+	$(MAKE) --no-print-directory $(HANDOFF_ROOT)/a0/renderer.lef $(HANDOFF_A0)
+	$(MAKE) --no-print-directory handoff-revision handoff-sdc-check handoff-liberty-check $(HANDOFF_1G2)
+	@$(COMPARE_LEF) --name '1.2 GHz grade' $(LEF_REFERENCE) $(HANDOFF_ROOT)/1g2/renderer.lef
+
 handoff-revision: $(HANDOFF_FILES)
 
 handoff-sdc-check: $(HANDOFF_CHECKS)
@@ -156,6 +172,13 @@ HANDOFF_OPENROAD = OPENROAD_EXE=$(shell command -v openroad)
 $(HANDOFF_DIR)/renderer.lef: $(HANDOFF_LAYOUT)/6_final.odb scripts/handoff_lef.tcl
 	@mkdir -p $(@D)
 	HANDOFF_LEF=$(abspath $@) $(call flow_run,scripts/handoff_lef.tcl,lef) $(HANDOFF_RUN)
+
+# The second grade's abstract, from a make of any other revision, in a make
+# with the grade's settings
+ifneq ($(HANDOFF_DIR),$(HANDOFF_ROOT)/1g2)
+$(HANDOFF_ROOT)/1g2/renderer.lef: FORCE
+	$(MAKE) --no-print-directory $@ $(HANDOFF_1G2)
+endif
 
 # SPEF, extracted from the final DEF as the sign-off extracts it, in
 # OpenROAD. The kit has one set of extraction rules, so the fast corner's
