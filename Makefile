@@ -826,7 +826,7 @@ WIDE_SETTINGS = FLOW_LEVEL=renderer_wide SYNTH_DIR=$(WIDE_SYNTH) FLOW_NETLIST=$(
   SYNTH_SDC=constraints/renderer_wide_func.sdc RTL_FILES="$(WIDE_RTL)" SYNTH_MACRO_LIBS="$(WIDE_MACRO_LIBS)" \
   FLOW_WORK=$(WIDE_FLOW_WORK) FLOW_CONFIG=$(WIDE_CONFIG) FLOW_GRADE_FILES="$(WIDE_FLOW_FILES)" \
   FLOW_SDC=$(CURDIR)/constraints/renderer_wide_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_wide_func.sdc \
-  FLOW_CTS_FILES="flow/clock_tree_post_wide.tcl flow/clock_tree_west_root.tcl" A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
+  FLOW_CTS_FILES="flow/clock_tree_post_wide.tcl flow/clock_tree_west_root.tcl flow/clock_tree_west_root_procs.tcl" A0_PIN_SHAPES=$(abspath $(G1_A0_PINS))
 WIDE_STAGES = synth floorplan global-place place cts route final eco-hold
 
 # gds-wide is the hold variant's GDS, after the last stage.
@@ -1047,7 +1047,7 @@ G2_SETTINGS = FLOW_LEVEL=renderer_1g2 SYNTH_DIR=$(G2_SYNTH) FLOW_NETLIST=$(CURDI
   SYNTH_SDC=constraints/renderer_1g2_func.sdc RTL_FILES="$(G2_RTL)" \
   FLOW_WORK=$(G2_FLOW_WORK) FLOW_CONFIG=flow/config_1g2.mk FLOW_GRADE_FILES="$(G2_FLOW_FILES)" \
   FLOW_SDC=$(CURDIR)/constraints/renderer_1g2_flow.sdc TIMING_SDC=$(CURDIR)/constraints/renderer_1g2_func.sdc \
-  FLOW_CTS_FILES="flow/clock_tree_post_1g2.tcl flow/clock_tree_west_root.tcl" A0_PIN_SHAPES=$(abspath $(G2_A0_PINS))
+  FLOW_CTS_FILES="flow/clock_tree_post_1g2.tcl flow/clock_tree_west_root_procs.tcl" A0_PIN_SHAPES=$(abspath $(G2_A0_PINS))
 G2_STAGES = synth floorplan global-place place cts route final eco-hold
 
 .PHONY: 1g2-sources $(addsuffix -1g2,$(G2_STAGES)) gds-1g2

@@ -33,10 +33,16 @@ set scan_edge [at_mean_arrival scan_clk]
 # replaces each clock's budget and keeps the other's.
 set data_inputs [get_ports {in_valid in_data[*] in_tag[*] out_ready rst_n scan_in[*]}]
 set data_outputs [get_ports {in_ready out_valid out_data[*] out_tag[*] scan_out[*]}]
+# The sign-off times every port against the register clock pin whose arrival
+# lies nearest the mean, and the early arrival of such pins at FF spreads
+# over about 17 ps (153.0 and 170.1 ps for two of them in one layout). The
+# flow repairs input hold against an edge 20 ps earlier than the budget, so
+# that any such pin leaves the 10 ps margin at sign-off.
+set input_hold_margin 20
 set_input_delay {*}$core_edge -max 450 -add_delay $data_inputs
-set_input_delay {*}$core_edge -min 0 -add_delay $data_inputs
+set_input_delay {*}$core_edge -min [expr {-$input_hold_margin}] -add_delay $data_inputs
 set_input_delay {*}$scan_edge -max 4000 -add_delay $data_inputs
-set_input_delay {*}$scan_edge -min 0 -add_delay $data_inputs
+set_input_delay {*}$scan_edge -min [expr {-$input_hold_margin}] -add_delay $data_inputs
 set_output_delay {*}$core_edge -max 500 -add_delay $data_outputs
 set_output_delay {*}$core_edge -min 0 -add_delay $data_outputs
 set_output_delay {*}$scan_edge -max 4000 -add_delay $data_outputs

@@ -15,10 +15,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/pins_1g1.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post_1g2.tcl
 
 # Clock tree
-# Respin A0's hooks, with the builder's buffer in front of the west root
-# taken out first, so that the registers' mean clock arrival stays within
-# 5 ps of A0's.
+# Respin A0's hooks, then the builder's buffer in front of the west root
+# sized or taken out, so that the registers' mean clock arrival stays within
+# 5 ps of A0's. The target is A0's mean arrival after its own tree stage,
+# estimated from placement in the same way, at each corner (ps).
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post_1g2.tcl
+export CLOCK_ARRIVAL_TARGET = slow 296.73 fast 189.82
 
 # Hold
 # On the grade's first layout the sign-off's extraction read 9.4 ps of hold
