@@ -263,7 +263,7 @@ clock tree (311.3 ps and 51.9 ps at SS, 200.6 ps and 38.7 ps at FF in func,
 as B0), scan shift of 1,037 bits through the 16 chains with the nine flops
 on A0's chains, the four-state reset of the B1 RTL and netlist, the XOR
 against B0 and against A0 (none of the 17 layers under M1 changed) and its
-bad case, ``make equiv-b1`` (EQUIVALENT in 42 s), ``make
+bad case, ``make equiv-b1`` (proved equivalent in 42 s), ``make
 check-b1-b0-differs`` (B1's netlist passes the count run in 33 s, B0's
 fails on status beat 1,536 at cycle 6,055 with a count of 0 for 255) and
 the B1 bench from random registers (48 runs). The whole sign-off of

@@ -328,7 +328,7 @@ with the mean arrival +0.29 ps and +1.10 ps from A0's. A0's floorplan check
 passed on the derivative's floorplan and placement, the clock-arrival check
 failed on a reference 6 ps off as it must, and the final netlist is proved
 equal to the derivative's RTL. The proof of the derivative's RTL against the
-B0 RTL ended NOT-EQUIVALENT at the 14 gated macro clock pins, as listed in
+B0 RTL ended not equivalent at the 14 gated macro clock pins, as listed in
 ``signoff/pending``, so it is open (design review LP-9). The work-area stops
 and the route stop acted::
 

@@ -328,8 +328,8 @@ The ``FAIL`` line is the floorplan check's bad case, bank 0 moved 4.05 um
 west, which must fail. The clock-arrival check failed on a reference 6 ps
 off as it must, the store's 22 mutants were each caught, and the final
 netlist is proved equal to the derivative's RTL. The low-power derivative's
-proof against the B0 RTL ran in its three parts and all four proofs ended
-EQUIVALENT. The work-area stops and the route stop acted::
+proof against the B0 RTL ran in its three parts, and all four were proved
+equivalent. The work-area stops and the route stop acted::
 
     Error: the netlist in work area .../build/guard/a0 is not the one of renderer (.../build/synth/renderer.v)
     Error: work area .../build/guard/grade belongs to renderer_1g1 .../build/1g1/synth/renderer.v, not to renderer .../build/synth/renderer.v

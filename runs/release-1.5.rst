@@ -332,13 +332,13 @@ from ``make checks-b1``::
     PASS scan chains: the 9 flops of eco_b1_spares.csv are on A0's chains
     against b0: PASS xor: 25 layers from M1 up, 17 under M1; changed from M1 up: M2 ... (nothing under M1)
     against a0: PASS xor: 25 layers from M1 up, 17 under M1; changed from M1 up: M2 ... (nothing under M1)
-    Verdict: EQUIVALENT (exit 0)   (make equiv-b1)
     PASS B1 netlist on the count run: 112844 cycles in 25 s
     PASS B0 netlist differs from the B1 RTL: status beat 1536 at cycle 6055 has count 0, not 255
       (data 80000001, not bfc00001), in 2 s
     PASS random start: 48 runs from random registers (seeds 1 2 3 4)
 
-Shift mode gives the same insertion and skew within 1 ps. The XOR's bad
+In the same run ``make equiv-b1`` proved B1's netlist equivalent to the B1
+RTL. Shift mode gives the same insertion and skew within 1 ps. The XOR's bad
 case (B1's GDS with one NAND2x1 moved by 1 um) failed on the layers under
 M1, as it must. The wide-memory derivative's checks now include the proofs
 of its store's survivors::
