@@ -4,10 +4,11 @@ route-1g2-01: the 1.2 GHz grade from floorplan to GDS
 The netlist of synth-1g2-01 laid out by respin A0's flow and hooks in A0's
 outline, with the pins written from A0's floorplan as the first grade's
 are, and the grade's constraints at 833 ps. ``make gds-1g2`` on 8 threads
-takes about 5 minutes, the hold ECO on the routed layout included. Five
+takes about 5 minutes, the hold ECO on the routed layout included. Nine
 runs decided the grade's own settings (``flow/config_1g2.mk``). Every run
-met setup at each stage after the tree, and ended global routing with no
-gcell edge over capacity and detailed routing with no violation.
+met setup at each stage after the tree but one at placement, and ended
+global routing with no gcell edge over capacity and detailed routing with
+no violation.
 
 .. image:: route-1g2-01.png
    :width: 640
@@ -73,23 +74,63 @@ own clock-tree check, against A0's final layout measured in the same run
      - +45.9
      - +50.1 / +10.3 (ECO: +11.1)
      - -3.58 / -0.01
+   * - 6
+     - run 5, lost port buffers put back
+     - +31.1
+     - +14.4
+     - +46.0
+     - +50.2 / -6.4 (ECO: +11.0 by the flow's constraints)
+     - not measured
+   * - 7
+     - run 6, input hold repaired 20 ps inside the budget
+     - +30.7
+     - +13.9
+     - +48.5
+     - +53.5 / +10.2 (ECO: +11.5)
+     - -6.80 / -3.12
+   * - 8
+     - run 7, the west pad sized or taken out for the arrival nearest A0's
+     - +30.7
+     - +12.9
+     - +35.3
+     - +40.3 / +10.2 (ECO: +11.1)
+     - +1.32 / +2.16
 
-Run 5 is the grade's layout. Run 4 repeats run 2 with the same inputs on
-the same 8 threads and gave the same figures to the last digit.
+Run 8 is the grade's layout. Run 4 repeats run 2 with the same inputs on
+the same 8 threads and gave the same figures to the last digit. Hold in
+the table is read under the sign-off's functional constraints, and the
+ECO's figure under the flow's.
 
 Clock arrival
 -------------
 
 With A0's hooks alone (run 0) the registers' mean arrival came out 9.1 ps
 later than A0's, over the 5 ps that a drop-in part may differ. The tree
-builder had put a buffer (BUFx12f) in front of the west root alone, to
-balance the west branch against the east trunk, as it did in the wide
-derivative. The grade's hook after the tree takes that buffer out and
-feeds the west root from its input, which the wide derivative's hook also
-does (``flow/clock_tree_west_root.tcl``, now shared by both). The west
-branch then arrives earlier, the mean arrival moves by about 6 ps, and the
-skew at SS grows from 50.5 ps to 60.4 ps (run 1) and 76.4 ps (run 5),
-within the 80 ps limit.
+builder had put a buffer in front of the west root alone, to balance the
+west branch against the east trunk, as it did in the wide derivative.
+Taking that buffer out and feeding the west root from its input, as the
+wide derivative's hook does, moved the mean arrival by about 6 ps in run 1
+(+2.67 ps) and raised the skew at SS from 50.5 ps to 60.4 ps. But the same
+step gave -3.58 ps in run 5, -7.28 ps in run 2 and -6.80 ps in run 7, with
+up to 76.4 ps of skew: the tree that the builder draws moves with every
+small change of the placement, and a fixed step cannot hold it within 5 ps.
+
+From run 8 the grade's hook after the tree (``flow/clock_tree_post_1g2.tcl``)
+measures the choice instead. After respin A0's own hook it estimates the
+mean arrival at both corners from placement, with the west pad sized as
+each of six buffers and with the west root one stage up, and keeps the
+choice whose larger difference from A0's is the smaller. A0's target is
+its own mean arrival after its tree stage, estimated in the same way
+(296.73 ps at SS and 189.82 ps at FF). In run 8 the hook logged::
+
+    Clock tree: west pad BUFx8_ASAP7_75t_SL, mean arrival against A0's slow -0.84 ps, fast +1.27 ps
+    Clock tree: west pad BUFx24_ASAP7_75t_SL, mean arrival against A0's slow +0.42 ps, fast +2.34 ps
+    Clock tree: west root one stage up, mean arrival against A0's slow -9.06 ps, fast -4.10 ps
+    Clock tree: west pad BUFx8_ASAP7_75t_SL kept (slow -0.84 ps, fast +1.27 ps, built as BUFx8_ASAP7_75t_SL)
+
+The final layout then came out +1.32 ps at SS and +2.16 ps at FF, with
+55.7 ps of skew. In runs 2 and 7 the final difference was 0.75 to 0.8
+times the estimated one.
 
 Hold and port buffers
 ---------------------
@@ -101,15 +142,26 @@ respin A0's hold ECO on the routed database (``make eco-hold-1g2``, the
 step that the compact, low-power and wide parts also end with). On run 1
 the sign-off read 9.4 ps of hold where the ECO's own extraction read
 10.2 ps, so the grade repairs to 11 ps, as the low-power and wide parts
-do. The same sign-off run failed its port-buffer check on ``in_tag[0]``
-and ``in_tag[1]``::
+do. The same sign-off run failed its port-buffer check::
 
     fail port_buffers: 2 ports meet logic with no buffer or pad between: in_tag[0], in_tag[1]
 
-The repair during placement had taken the port buffers out of those two
-input paths at 833 ps. The grade's hook after global placement marks the
-flow's port buffers (88 of them in run 5) as not to be touched, so the repair
-works on the cells behind them (``flow/global_place_post_1g2.tcl``).
+Timing-driven global placement had taken the buffers of those two inputs
+out at 833 ps, and in run 5 the sign-off failed on them again, so from
+run 6 the grade's hook after global placement puts a buffer back on every
+data input that has lost it and keeps all 90 port buffers from the later
+repair (``flow/global_place_post_1g2.tcl``).
+
+Run 6 then read -6.4 ps of hold under the sign-off's functional
+constraints on ``in_data[16]`` into ``input_data[16]``, where the flow's
+own constraints read +13.7 ps on the same path. Each set times the ports
+against the register clock pin whose arrival lies nearest the mean, found
+when the constraints are read, and the two pins differed in their early
+arrival at FF by 17 ps (153.0 ps against 170.1 ps). The sign-off picks its
+own pin again on the final layout. From run 7 the flow's constraints for
+the grade repair input hold against an edge 20 ps before the budget
+(``constraints/renderer_1g2_flow.sdc``), and the sign-off's constraints
+keep the budget of 0.
 
 The east port registers (G2-5)
 ------------------------------
@@ -155,11 +207,16 @@ The region also changed the tree, so that the mean arrival came out
      - 64 um
      - +166.1 ps, 3 cells
      - +103.3 ps, 5 cells
+     - not read
+   * - 8 (no region, input hold 20 ps inside)
+     - not measured
+     - +154.0 ps, 3 cells
+     - +67.0 ps, 6 cells
      - see signoff-1g2-01
 
 The region gave nothing to the output ports and cost the ready path, so
 the grade keeps the registers where the placer puts them. ``out_ready``
-keeps +166.1 ps at placement in run 5, against the +14 ps that the plan
+keeps +154.0 ps at placement in run 8, against the +14 ps that the plan
 feared from A0's shift-mode report: the RTL forms both next states from
 registers, and ``out_ready`` only selects one, so its path is the port
 buffer, one buffer and the input gate.
@@ -167,7 +224,7 @@ buffer, one buffer and the input gate.
 Paths named in the plan
 -----------------------
 
-Run 5 at placement (ideal clocks) and at the final stage, at 833 ps (ps,
+Run 8 at placement (ideal clocks) and at the final stage, at 833 ps (ps,
 with the number of cell outputs on the path):
 
 .. list-table::
@@ -178,38 +235,45 @@ with the number of cell outputs on the path):
      - Final
      - First grade's layout at 833 ps (synth-1g2-01)
    * - Line-bank read through the tap gather and pre-add to ``pair_side*``
-     - +38.6 (17)
-     - +58.3 (14)
+     - +37.4 (17)
+     - +42.3 (17)
      - -15.2 (19)
    * - Stall compare (``credits`` through ``credit_low`` to ``in_ready``)
-     - +359.4 (8)
-     - +355.8 (8)
+     - +355.5 (8)
+     - +348.2 (9)
      - +300.8 (7)
    * - B0's clip path (``margin_wide`` to ``saturation_flag``)
-     - +255.9 (6)
-     - +237.7 (6)
+     - +256.3 (6)
+     - +235.0 (6)
      - +297.9 (7)
    * - B1's clip path (``margin_wide`` to ``count_step``)
-     - +274.5 (6)
-     - +255.6 (6)
+     - +274.8 (6)
+     - +253.6 (6)
      - no such path
    * - ``out_ready`` to the east port registers
-     - +166.1 (3)
-     - +103.3 (5)
+     - +154.0 (3)
+     - +67.0 (6)
      - +15.5 (6)
    * - Worst of the design
-     - +32.5 (level-3 vertical interpolation, 17)
-     - +50.1 (lane 3's ``weights[10]`` to ``level2_term[15]``, 22)
+     - +30.7 (across-line ``window_side2[26]`` to ``side2_high[16]``, 24)
+     - +40.3 (lane 2's ``weights[2]`` to ``level1_term[15]``, 21)
      - -25.8 (``taps[10]`` to ``side1_low[15]``, 27)
 
-Global routing used 18.6% of the routing resource with no overflow on any
+The input hold buffers of run 7 take about 36 ps from ``out_ready``'s
+setup at the final stage (+103.3 ps in run 5), and the pad chosen in run 8
+moves the west branch after the flow's repair after the tree, which the
+repair at global routing then meets (+35.3 ps there, +40.3 ps at the final
+stage).
+
+Global routing used 18.2% of the routing resource with no overflow on any
 layer. The congestion map after the tree (the flow's layers and
 adjustment, routed again globally):
 
 .. image:: route-1g2-01-congestion.png
    :width: 640
 
-Not checked here: the sign-off of run 5 is in signoff-1g2-01; the region's
-runs were judged by the flow's timing and the own clock check only, apart
-from one whole sign-off of run 4 (28 checks passed, the record not yet
-written).
+Not checked here: the sign-off of run 8 is in signoff-1g2-01. The other
+runs were judged by the flow's timing and the own clock check, apart from
+whole sign-off runs of run 4 (28 checks passed, no record yet) and run 5
+(failed on the two port buffers), and the sign-off's slack and
+electrical checks on run 1.

@@ -29,6 +29,21 @@ renderer_1g1,setup_slack_ns,0.055286
 renderer_1g1,synth_cells,56126
 renderer_1g1,timed_endpoints,47284
 renderer_1g1,wire_length_um,553068
+renderer_1g2,bench_cycles,43216
+renderer_1g2,bench_latency_line_times,35.1953
+renderer_1g2,bench_pixels_per_lane_cycle,1
+renderer_1g2,cell_area_um2,9579.85
+renderer_1g2,core_area_um2,46000.9
+renderer_1g2,die_area_um2,47924.1
+renderer_1g2,excepted_endpoints,0
+renderer_1g2,exceptions,4
+renderer_1g2,hold_slack_ns,0.010757
+renderer_1g2,period_ns,0.833
+renderer_1g2,power_mw,159.559
+renderer_1g2,setup_slack_ns,0.044158
+renderer_1g2,synth_cells,56650
+renderer_1g2,timed_endpoints,47288
+renderer_1g2,wire_length_um,551875
 renderer_b0,bench_cycles,43216
 renderer_b0,bench_latency_line_times,35.1953
 renderer_b0,bench_pixels_per_lane_cycle,1
