@@ -624,8 +624,9 @@ reviewer recomputed the power budget and found it sound. Cases LP-6 to LP-10 wer
        registers behind it, but not two in series, and it compares a boxed
        macro's clock at its pin, where a gated clock differs from B0's in
        every cycle without an access. A single proof of the derivative's
-       RTL against B0's gave NOT-EQUIVALENT at the 14 gated macro clock
-       pins, and no answer within 900 s with the macro models as logic.
+       RTL against B0's came out not equivalent at the 14 gated macro
+       clock pins, and gave no answer within 900 s with the macro models as
+       logic.
      - medium
      - None in the design. The proof is split into three parts that close:
        the whole design with the bank wrappers and the pyramid engine as
@@ -634,9 +635,9 @@ reviewer recomputed the power budget and found it sound. Cases LP-6 to LP-10 wer
        gated 128x64 wrapper's two clocks are taken as one, and B0's idle
        macro output as the held word, both read from the RTL.
      - ``make equiv-lp-b0`` (``equiv-lp-b0-boxed``, ``-wrappers``,
-       ``-gates``): four proofs EQUIVALENT on 13,424, 16,712, 66,192 and
-       6,523 compare points, each failing on a mutant of a gate's enable;
-       the twelve B0 bench runs on the derivative's RTL and netlist.
+       ``-gates``): four proofs, each proved equivalent, on 13,424, 16,712,
+       66,192 and 6,523 compare points, each failing on a mutant of a gate's
+       enable; the twelve B0 bench runs on the derivative's RTL and netlist.
    * - LP-10
      - Each of the three buffer copies that feed the macro gates drives
        four or five gates, some up to 151 um away, so the clock pins of the
@@ -848,3 +849,107 @@ a bit, and the ECO script's trial timing settles the mapping.
        B1 bench on B0's final netlist at gate level fails on a status beat's
        count, and the same run passes on B1's final netlist.
      - ``make check-b1-b0-differs`` in ``make signoff``.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The plan of the second speed grade ``renderer_1g2`` (Renderer specification,
+Speed grade at 1.2 GHz) was worked through in the same way before its work
+began. In the event the grade's synthesis and layout met 833 ps with no
+RTL change of timing, so the carry-save products and the two-cycle path of
+G2-1 and G2-2 are not in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G2-1
+     - A signed product kept in carry-save form at its own 20-bit width
+       gives wrong sums once each vector is sign-extended. With weight -100
+       and value 2047, ``level1_term`` is -204,700, but both vectors of a
+       3:2 tree kept to 20 bits have bit 19 clear, so the 28-bit
+       ``margin_sum`` sees the product plus 2^20. A true margin of -10 then
+       reads +246, saturates and sets the clip. About 4.7% of weight and
+       value pairs fail, every one with a negative weight.
+     - medium
+     - A product kept in carry-save form is built at the width of the sum
+       that resolves it (in the lanes ``margin_sum``, 28 bits, four terms),
+       with its partial products sign-extended inside the tree. The grade
+       needed no such product and keeps B1's, whose carry-propagate add
+       stays in the product stage.
+     - ``synth-1g2-01`` and ``route-1g2-01``: the grade meets 833 ps with
+       B1's products (+40.3 ps at the final stage, worst path lane 2's
+       ``weights[2]`` to ``level1_term[15]``; +44.2 ps in the sign-off); ``make equiv-1g2-b1``,
+       which pairs every product register with B1's; B1's twelve bench runs
+       at 833 ps in the grade's sign-off.
+   * - G2-2
+     - The plan's first example summed the paired taps into the product's
+       tree. The worst path (``taps[10]`` to ``side1_low[15]``) holds no
+       pre-add, since the taps are paired one register earlier. Folding the
+       pair in turns 4 partial-product rows of 17 bits into 8 rows of 16,
+       two more carry-save levels (about 70 ps), which take the endpoint
+       from about -21 ps to about -90 ps at 833 ps and add about 310 flops.
+     - medium
+     - Only a change that takes the carry-propagate add out of the product
+       stage shortens these paths, and a two-cycle path from the kernel
+       copies needs its reason, an assertion or proof and a failing copy.
+       Neither was needed. The first grade's layout misses 833 ps by
+       25.8 ps on these paths, but the grade's own synthesis at 833 ps
+       meets them, so the design has no such change and its constraints no
+       timing exception.
+     - ``synth-1g2-01`` (the first grade's layout at 833 ps by path shape,
+       and the grade's synthesis), ``route-1g2-01`` (the worst paths at
+       every stage: +30.7 ps at placement, +40.3 ps at the final stage);
+       ``make equiv-1g2-b1`` and the bench at 833 ps.
+   * - G2-3
+     - A module compare of every output in every cycle from a random start
+       fails at cycle 0, because the data registers (all of
+       ``diffusion_lane``) have no reset. With ``advance`` low, B1's
+       ``result`` holds one random value and the grade's another. A bounded
+       proof from reset fails at depth 0 for the same reason.
+     - medium
+     - A module testbench compares data outputs only in cycles with their
+       valid bit set and control outputs in every cycle, and a bounded
+       proof starts after as many enabled cycles as the pipeline is deep.
+       The grade changes no module's registers, so it needs no module
+       testbench.
+     - ``make equiv-1g2-b1``, which pairs all 10,660 registers of the
+       grade's RTL one to one with B1's.
+   * - G2-4
+     - The proof of the grade's RTL against the B1 RTL meets B1's eight
+       kept status registers (``status_word[29:22]``), which the grade
+       drops. B1's first sign-off left exactly these registers undecided
+       when its synthesis had dropped them (B1-4).
+     - low
+     - They are listed as registers of B1 alone with no observable output,
+       and the runs at the ports cover them.
+     - ``make equiv-1g2-b1``: proved equivalent with
+       ``u_stream_input.status_word[29:22]`` on B1's side alone and no port
+       reading them. ``make equiv-1g2-b1-fails``: a clip count that
+       saturates at 254 is not equivalent. B1's twelve bench runs at
+       833 ps, which check bits [29:22] of every status beat.
+   * - G2-5
+     - The plan called every port registered next to its pin and the SRAM
+       read safe. ``out_ready`` also holds the 35 output registers, and
+       A0's shift-mode report puts its path at about 340 ps over 8 levels,
+       which at 833 ps with 450 ps in and 30 ps of uncertainty leaves about
+       +14 ps. The line banks' ``rd_out`` also runs through the tap gather
+       and a 17-bit pre-add before ``pair_side*``, so the 240 ps access is
+       not the whole path.
+     - medium
+     - The SRAM, stall, clip and ``out_ready`` paths were read on the first
+       grade's layout at 833 ps, and again at placement and at the final
+       stage of the grade. A placement region that held the output
+       registers beside the east pins made the repair build the ready
+       fan-out as chains of inverters and cost the ready path, so the
+       registers stay where the placer puts them. The ready path is then
+       the port buffer, one buffer and the input gate.
+     - ``route-1g2-01``: line-bank read +37.4 ps at placement and +42.3 ps
+       at the final stage, ``out_ready`` +154.0 ps and +67.0 ps, and the
+       region's runs; the grade's sign-off (``signoff-1g2-01``: line-bank
+       read +45.4 ps, the second worst path).

@@ -1015,6 +1015,180 @@ views within 0.10 ps (func slow, ``out_data[12]`` hold).
    * - Scan chain order
      - A0's, from its global placement
 
+Speed grade at 1.2 GHz
+----------------------
+
+The second speed grade ``renderer_1g2`` is a drop-in part for a chip that
+runs its renderers at 1.2 GHz. It carries B1's function in a full-layer
+layout of its own, synthesized at 833 ps from the B1 RTL with the grade's
+patch, and takes A0's place on the chip with nothing else changed. Its
+design is in the specification (Renderer specification, Speed grade at
+1.2 GHz), and its ports are B1's (Renderer interface, Respin B1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 GHz grade
+   * - Outline
+     - A0's, die 275.616 x 173.88 um
+   * - Pins
+     - A0's positions, layers, shapes and bus order, with both clocks at the
+       southwest corner
+   * - Layers
+     - signals on M1 to M7, A0's power grid with its M9 supply pins
+   * - LEF
+     - A0's outline, pins and obstructions, compared shape for shape with
+       A0's LEF by the own check
+   * - Clock arrival
+     - mean arrival at the registers within 5 ps of A0's at both corners
+   * - Ports, cycle for cycle
+     - B1's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
+       after a swath end, B0's credit window, B1's status word
+   * - Core clock
+     - 833 ps (1.2 GHz), ``scan_clk`` at 100 MHz
+   * - Port budgets
+     - 450 ps in and 500 ps out from the mean clock arrival at the
+       registers, with A0's driver and load
+   * - Scan
+     - 16 chains on A0's ports, in an order of its own
+
+The chip can therefore place the grade at the site of A0, B0 or B1, and only
+its clock changes. The comparator keeps its offset of 4,505 cycles, which is
+3.753 us at 833 ps. The status word is B1's (see Respin B1 above), so a
+comparator driver written for B1 reads the grade unchanged. As with the
+other parts, the block reports no revision at its ports. The grade is
+signed off in release 1.6.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The chip balances the renderers' neighbours against A0's clock arrival, so
+the grade's mean arrival at the registers is held within 5 ps of A0's at
+both corners. With A0's hooks alone it came out 9.1 ps late at SS, so the
+grade's hook after the tree sizes the buffer in front of the west root, or
+takes it out, for the arrival nearest A0's at both corners. The grade's own clock-tree check measures
+A0's final layout again in the same run and compares the two, and takes the
+insertion and skew over every register and macro clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - A0
+     - 1.2 GHz grade
+   * - Mean arrival at the registers, SS (own check, same run)
+     - A0's within 5 ps
+     - 279.95 ps
+     - 281.27 ps (+1.32 ps)
+   * - Mean arrival at the registers, FF (own check, same run)
+     - A0's within 5 ps
+     - 177.81 ps
+     - 179.97 ps (+2.16 ps)
+   * - Mean arrival at the registers, SS and FF (sign-off)
+     - A0's within 5 ps
+     - 280.6 ps, 178.7 ps
+     - 282.6 ps, 181.5 ps (+2.0 ps, +2.8 ps)
+   * - Insertion delay and skew, SS
+     - 350 ps, 80 ps
+     - 311.3 ps, 51.9 ps
+     - 315.3 ps, 55.7 ps
+   * - Insertion delay and skew, FF
+     - 350 ps, 80 ps
+     - 200.6 ps, 38.7 ps
+     - 202.2 ps, 41.7 ps
+
+The own check's differences are taken before rounding. A0's insertion,
+skew and sign-off arrival are those of ``release-1.5``. The grade's
+figures are those of ``signoff-1g2-01`` and of the own check on the same
+layout.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are A0's, 450 ps in and 500 ps out, counted from the mean
+clock arrival at the registers, and at 833 ps they leave the block less of
+the cycle than at 1.0 GHz. After the 30 ps setup uncertainty, an input has
+353 ps inside the block from its pin to the first register, and an output
+303 ps from its register to its pin. In the grade's sign-off the port
+registers sit within 8.9 ps of the mean clock arrival at SS and 7.6 ps at
+FF, and every port path meets its budget at both corners. The least input
+setup slack is +44.2 ps at SS, on ``in_data[38]``.
+
+Power
+~~~~~
+
+The sign-off measures the power on the workload run at the typical corner,
+with the cells at the workload's activity and the specification's macro
+powers, scaled with the clock to 3.6 mW and 1.8 mW (52.2 mW for the 21
+macros), added. For the ASIC's eight renderers that gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - First grade
+     - 1.2 GHz grade
+   * - One renderer
+     - 133.06 mW
+     - 146.15 mW
+     - 159.56 mW
+   * - Eight renderers
+     - 1,064.5 mW
+     - 1,169.2 mW
+     - 1,276.5 mW
+
+These are estimates on the SRAM model, which has a typical view only. The
+grade takes 13.4 mW more than the first grade, close to A0's 133.06 mW times
+the clock ratio of 1.2, since the cells, the macro models and the added
+macro powers all scale with the clock.
+
+IR drop
+~~~~~~~
+
+The grade has A0's grid and A0's supply pins, and the chip's bumps land on
+its M9 as on A0's, so the whole 2% static-drop budget per rail is again the
+block's. The analysis scales the macro powers with the clock, to 3.6 mW and
+1.8 mW, with the cells at the activity of the workload run at 833 ps. With
+A0's bump model the drop is 1.16% on VDD, at line bank 5, and 1.32% on VSS,
+at the pyramid's ``density23_even`` bank, against the first grade's 1.06%
+and 1.22%. This is an estimate for the same reason as the power.
+
+Views
+~~~~~
+
+The grade's views are written into a folder of their own
+(``build/handoff/1g2``), with the same views and file names as the other
+parts' (see Hand-off views), and ``make handoff`` checks its SDC and
+Liberty views against the sign-off's port slacks as for the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 1.2 GHz grade
+   * - GDS
+     - its own layout in every layer, with the SRAM macros as empty cells,
+       as in A0
+   * - LEF
+     - A0's outline, pins and obstructions, compared shape for shape with
+       A0's LEF by the hand-off
+   * - Liberty
+     - its own, for each mode and corner, as A0's
+   * - Netlist
+     - its own final, scanned netlist, after the hold ECO
+   * - SPEF
+     - its own, slow and fast
+   * - SDC
+     - its own for each mode and corner, the functional mode at 833 ps,
+       with the grade's measured clock arrival in every port delay
+   * - Spare-cell map
+     - its own spare groups and places
+   * - Scan chain order
+     - its own, from its global placement
+
 Hand-off views
 --------------
 

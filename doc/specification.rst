@@ -2043,11 +2043,11 @@ access. So the proof is split where those two limits fall:
 - The pyramid engine alone, with its banks as boxes, where each register
   gate is the only gate on its clock.
 
-All four proofs end EQUIVALENT, and each fails on a mutant of the
-derivative's RTL that changes a gate's enable. Two assumptions above (the
-one clock of the gated 128x64 wrapper, and the idle x taken as the held
-word) are read from the RTL and are not proved by the tool. Glitches on
-clocks are not looked for.
+In all four proofs the two sides are proved equivalent, and each proof
+fails on a mutant of the derivative's RTL that changes a gate's enable. Two
+assumptions above (the one clock of the gated 128x64 wrapper, and the idle x
+taken as the held word) are read from the RTL and are not proved by the
+tool. Glitches on clocks are not looked for.
 
 .. list-table:: Figures of the derivative
    :header-rows: 1
@@ -2833,3 +2833,407 @@ the cases of the interface specification (Renderer interface, Respin B1),
 and on every status beat of every run it asserts the rule between bit 31
 and bits [29:22]. A copy of the B1 RTL whose step leaves out ``advance`` is
 shown failing on the stall case.
+
+Speed grade at 1.2 GHz
+----------------------
+
+The second speed grade ``renderer_1g2`` is the renderer for an inspector that
+scans faster again. It carries the function of respin B1 (B0's two changes
+and the clip count in status bits [29:22]) with the core clock at 1.2 GHz.
+Its netlist is synthesized at 833 ps from the B1 RTL with a patch of the
+grade's own, and A0's flow and hooks lay it out as a full-layer design of
+its own in A0's outline, so no ECO is involved. Like the first grade it
+takes A0's place on the chip unchanged: at its ports it behaves as B1 does,
+and at its pins it is A0. A0, B0, B1, the first grade and the three
+derivatives rebuild exactly as released.
+
+Clock and targets
+~~~~~~~~~~~~~~~~~
+
+Every target of this specification holds for the grade with the core clock
+at 833 ps, and none is relaxed. Against the first grade only the period and
+the macro powers change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 GHz grade
+     - First grade
+   * - ``core_clk``
+     - 833 ps (1.2 GHz)
+     - 909 ps
+   * - ``scan_clk``, uncertainty, on-chip variation
+     - 10 ns, 30 ps setup and 8 ps hold, 5% (10% on the SRAM macros)
+     - the same
+   * - Input and output delay, from the mean clock arrival at the registers
+     - 450 ps, 500 ps
+     - the same
+   * - Insertion delay and skew, registers and macro clock pins
+     - at most 350 ps and 80 ps
+     - the same
+   * - Mean clock arrival at the registers, SS and FF
+     - A0's within 5 ps, measured in the same run
+     - the same
+   * - Starting utilization, SLVT share
+     - 54% within the own check's 1%, at most 25% of cells
+     - the same
+   * - Macro power for the IR drop, 256x128 and 128x64
+     - 3.6 mW and 1.8 mW
+     - 3.3 mW and 1.65 mW
+
+The macro powers are the specification's, scaled by 1.2 with the clock. The
+clock arrival is held to A0's for the reason given for the first grade
+(Speed grade at 1.1 GHz, Clock and targets). The own clock-tree check
+measures A0's final layout again in the same run, which gives 279.95 ps at
+SS and 177.81 ps at FF.
+
+Same as B1 at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port behaves cycle for cycle as B1's does (Renderer interface, Respin
+B1). The latency is exactly 4,505 cycles (3.753 us at 833 ps), ``in_ready``
+rises 4,505 edges after the edge that takes a swath's tag-2 beat, the credit
+window is B0's, and the status word is B1's, with B0's flag in bit 31 and
+the clip count in bits [29:22]. No pipeline stage is added anywhere, since a
+stage in one unit would shift the delay store's and the pyramid's schedules
+against each other and move the margin image against the comparator's
+offset.
+
+Same as A0 at the pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps A0's physical plan as the first grade does (Speed grade at
+1.1 GHz, Same as A0 at the pins), and uses the first grade's two floorplan
+hooks. The hook before the floorplan keeps only the clock mux, and after the
+power grid ``flow/pins_1g1.tcl`` gives every signal pin the layer and shape
+that it has in A0's floorplan. The chain order and the spare cells are the
+grade's own.
+
+Where the period was lost
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any work on the grade, the first grade's final layout (its netlist
+synthesized at 909 ps) was timed with the grade's functional constraints at
+833 ps (``synth-1g2-01``). It misses setup by 25.8 ps, with a TNS of
+-2,492.7 ps on 262 endpoints, while hold at FF stays at +11.0 ps. The
+failing endpoints by path shape:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path shape (endpoint registers)
+     - Worst slack (ps)
+     - Endpoints
+   * - Along-scan half products (``side*_low``, ``side*_high``, ``center_*``)
+     - -25.8
+     - 75
+   * - Lanes' weight products (``level1_term`` to ``level3_term``)
+     - -24.8
+     - 59
+   * - Across-line half products
+     - -24.0
+     - 45
+   * - Pyramid blur sums, row bases and offsets
+     - -19.6
+     - 15
+   * - Lanes' margin sum (``margin_wide``)
+     - -19.0
+     - 16
+   * - Filter half sums (``low_sum``, ``high_sum``, ``g_join.joined``)
+     - -16.7
+     - 19
+   * - Lanes' vertical interpolation
+     - -16.0
+     - 16
+   * - Line-bank read through the tap gather and pre-add (``pair_side*``)
+     - -15.2
+     - 15
+   * - Across-line result and window
+     - -1.4
+     - 2
+
+The worst path runs from the kernel copy ``taps[10]`` of along-scan lane 0
+to ``side1_low[15]`` through 27 cell outputs. The paths that we counted as
+risks for the grade read as follows there and in the grade's own layout
+(``route-1g2-01``), in ps with the number of cell outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - First grade's layout at 833 ps
+     - Grade, placement
+     - Grade, final
+   * - Line-bank read (``rd_out`` through the tap gather and pre-add to
+       ``pair_side*``)
+     - -15.2 (19)
+     - +37.4 (17)
+     - +42.3 (17)
+   * - Stall compare (``credits`` through ``credit_low`` to ``in_ready``)
+     - +300.8 (7)
+     - +355.5 (8)
+     - +348.2 (9)
+   * - B0's clip path (``margin_wide`` to ``saturation_flag``)
+     - +297.9 (7)
+     - +256.3 (6)
+     - +235.0 (6)
+   * - B1's clip path (``margin_wide`` to ``count_step``)
+     - no such path
+     - +274.8 (6)
+     - +253.6 (6)
+   * - ``out_ready`` to the east port registers
+     - +15.5 (6)
+     - +154.0 (3)
+     - +67.0 (6)
+   * - Worst of the design
+     - -25.8 (27)
+     - +30.7 (24)
+     - +40.3 (21)
+
+The first grade's cells are sized for 909 ps. Synthesized for 833 ps, the
+grade's netlist meets the period by synthesis's own estimate (+1 ps), with
+56,671 cells, 10,649 registers and 7,642.5 um2 of standard cells. That is
+172.5 um2 over A0's, within the 460 um2 (1% of the core) that keeps the
+starting utilization at 54% within 1%, and 5.2% of the cells are SLVT. Its
+layout meets setup at every stage, with +30.7 ps at placement, +12.9 ps
+after the tree, +35.3 ps at global routing and +40.3 ps at the final stage
+by the router's extraction. The worst path at the final stage runs from
+lane 2's ``weights[2]`` to ``level1_term[15]``.
+
+The grade's RTL therefore changes no timing, and its patch holds only its
+first part. The candidates for the product paths, a signed product
+kept in carry-save form across its register and a two-cycle path from the
+kernel copies and the lanes' weight registers, are not in the design. The
+grade's functional constraints are A0's with the period at 833 ps, and add
+no timing exception.
+
+Changes and their reasons
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Record
+   * - The patch (``grade_1g2/rtl.patch``) takes out B1's kept net
+       ``status_replaced`` in ``stream_output``, so synthesis drops the
+       eight replaced status registers
+       (``u_stream_input.status_word[29:22]``).
+     - The net exists only so that B1's metal-only layout and its RTL agree
+       (Respin B1, Write port). In a netlist of its own the eight
+       registers serve no function, because the clip count takes their
+       place at the write port.
+     - ``synth-1g2-01``
+   * - After the tree and A0's own hook, the builder's buffer in front of
+       the west root is sized as one of six buffers, or taken out with the
+       west root fed from its input, whichever gives the mean clock arrival
+       nearest A0's at both corners, estimated from placement
+       (``flow/clock_tree_post_1g2.tcl``).
+     - With A0's hooks alone the registers' mean clock arrival came out
+       9.10 ps later than A0's at SS. Taking the buffer out, as the
+       wide-memory derivative does, gave +2.67 ps in one layout and
+       -6.80 ps to -7.28 ps in others, because the tree follows every small
+       change of the placement.
+     - ``route-1g2-01``, runs 0 to 8
+   * - After global placement every data input that has lost its port
+       buffer gets one again, and the port buffers are marked as not to be
+       touched, so that the repair works on the cells behind them
+       (``flow/global_place_post_1g2.tcl``).
+     - At 833 ps timing-driven global placement took the buffers of
+       ``in_tag[0]`` and ``in_tag[1]`` out of their input paths, and the
+       sign-off's port buffer check failed on both.
+     - ``route-1g2-01``, runs 1, 5 and 6
+   * - The flow's constraints repair input hold against an edge 20 ps
+       before the budget (``constraints/renderer_1g2_flow.sdc``); the
+       sign-off's keep the budget of 0.
+     - Ports are timed against the register clock pin whose arrival lies
+       nearest the mean, and two such pins differed by 17 ps in their early
+       arrival at FF, so a layout repaired against the flow's pin read
+       -6.4 ps of input hold against the sign-off's.
+     - ``route-1g2-01``, runs 6 and 7
+   * - The layout ends with A0's hold ECO on the routed database, which
+       repairs hold to 11 ps (``HOLD_SLACK_MARGIN`` in
+       ``flow/config_1g2.mk``).
+     - After detailed routing, hold at FF fell to -2.0 ps on a path from
+       ``scan_in[7]`` into a spare flop's scan input. The sign-off's
+       extraction then read 9.4 ps where the ECO's own read 10.2 ps, so the
+       ECO keeps a margin of 1 ps over the flow's 10 ps.
+     - ``route-1g2-01``, runs 1 and 5
+
+We also tried the output registers beside the east pins, with the
+``out_ready`` fan-out as a short tree. A placement region against the
+east edge held the 40 registers that ``out_ready`` selects about 11 um from
+their pins, but the repair then built the fan-out as chains of inverters,
+the ready path fell from +140.7 ps to +48.8 ps at placement, the output
+ports gained nothing, and the mean clock arrival came out 7.3 ps early at
+SS. The grade therefore keeps the registers where the placer puts them. The
+RTL forms both next states of these registers from registers, and
+``out_ready`` only selects one, so the ready path is the port buffer, one
+buffer and the registers' input gate.
+
+Proof of the function
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof or run
+     - What it shows
+   * - ``make equiv-1g2``
+     - The grade's final netlist is proved equivalent to the grade's RTL.
+   * - ``make equiv-1g2-b1``
+     - The grade's RTL is proved equivalent to the B1 RTL register by
+       register. Its 10,660 registers pair one to one with B1's, and B1's
+       ``u_stream_input.status_word[29:22]`` stand on B1's side alone, with
+       no port reading them.
+   * - ``make equiv-1g2-b1-fails``
+     - A copy of the grade's RTL whose clip count saturates at 254 is not
+       equivalent to the B1 RTL.
+   * - The sign-off's ``equiv``
+     - The final layout's netlist equals the grade's synthesized netlist
+       in all 36 outputs, in the next state, clock and reset of every
+       register, and in all 2,074 macro inputs, with ``scan_en`` at 0.
+   * - The sign-off's ``bench``
+     - B1's twelve runs of the locked testbench with the locked B0 and B1
+       patches pass with the core clock at 833 ps. The workload run gives
+       1.0 pixel per lane per cycle and 35.20 line times (4,505 cycles) of
+       latency.
+   * - The sign-off's ``mutants``
+     - On the grade's RTL 28 of 30 mutants are caught, and 20 of 20 in
+       control logic. The two survivors, in ``line_bank_ring`` (tap 0's
+       source after six bottom-boundary lines) and ``pyramid_engine`` (a
+       second reload of the fine-row base), survive on A0 as well, change
+       no port, and lie in modules that the grade does not change.
+
+No module's registers changed, since the proof pairs every register of the
+grade with one of B1's. A module testbench that runs B1's module beside the
+grade's is needed only where the registers no longer correspond (a
+carry-save pair or a moved boundary), so the grade has none. The eight
+registers on B1's side alone reach no port in B1 either, and the bench
+checks bits [29:22] of every status beat against the reference model.
+
+Estimates
+~~~~~~~~~
+
+The sign-off measures the power on the workload run at the typical corner,
+with the cells at the workload's activity and the specification's macro
+powers scaled to 833 ps (52.2 mW for the 21 macros) added. Both figures rest
+on the SRAM models, which have a typical view only, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Expected
+     - First grade (``release-1.5``)
+     - 1.2 GHz grade
+   * - Power on the workload
+     - about 160 mW
+     - 146.15 mW
+     - 159.56 mW
+   * - of which macros, with the added macro powers
+     -
+     - 113.15 mW
+     - 123.18 mW
+   * - of which registers
+     -
+     - 16.85 mW
+     - 18.42 mW
+   * - of which combinational cells
+     -
+     - 9.28 mW
+     - 10.43 mW
+   * - of which the clock tree
+     -
+     - 6.88 mW
+     - 7.53 mW
+   * - Static IR drop, VSS
+     - about 1.35%
+     - 1.22%
+     - 1.32%
+   * - Static IR drop, VDD
+     -
+     - 1.06%
+     - 1.16%
+
+The power is close to A0's 133.06 mW times the clock ratio of 1.2
+(159.7 mW), since the cells, the macro models and the added macro powers
+all scale with the clock. The worst drop lies where the first grade's
+does, at line bank 5 on VDD and at the pyramid's ``density23_even`` bank on
+VSS, well under the 2% per rail.
+
+Sign-off and bench
+~~~~~~~~~~~~~~~~~~
+
+The grade is signed off as a level of its own, ``renderer_1g2``
+(``signoff/renderer_1g2.toml``), with its locked limits: the clocks and
+port budgets above, the scaled macro powers, signals up to M7 and A0's die
+area of 47,924 um2 as a goal. The functional mode reads the grade's
+constraints at 833 ps, and the shift mode reads A0's. The design file
+(``grade_1g2/design.json``) names the sources that ``make 1g2-sources``
+builds from the B1 RTL and the grade's patch. The bench is the locked
+testbench with the locked B0 and B1 patches on a copy, as for B1, running
+B1's twelve runs with the core clock at 833 ps. It counts in cycles, so its
+checks of the drain, the credit windows and the latency hold unchanged.
+
+.. list-table:: Figures of the grade
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.2 GHz grade
+     - Run
+   * - Cells at synthesis
+     - estimate
+     - 56,650 (the sign-off's count of standard cells)
+     - ``signoff-1g2-01``
+   * - Setup slack at synthesis, SS
+     - no negative slack
+     - +1 ps (synthesis's own estimate)
+     - ``synth-1g2-01``
+   * - Standard-cell area at synthesis
+     - A0's plus about 460 um2
+     - 7,642.5 um2 (+172.5 um2)
+     - ``synth-1g2-01``
+   * - SLVT share
+     - 25%
+     - 5.2% at synthesis
+     - ``synth-1g2-01``
+   * - Cells placed
+     - estimate
+     - 63,505
+     - ``signoff-1g2-01``
+   * - Utilization of the final layout
+     - none (54% at the start)
+     - 55.66%, hold buffers included
+     - ``signoff-1g2-01``
+   * - Global-route overflow
+     - none
+     - 0
+     - ``route-1g2-01``
+   * - Setup slack, SS, func / shift
+     - no negative slack
+     - +44.2 ps / +5.66 ns
+     - ``signoff-1g2-01``
+   * - Hold slack, FF, func / shift
+     - no negative slack
+     - +10.8 ps / +10.8 ps
+     - ``signoff-1g2-01``
+   * - Mean clock arrival at the registers, SS and FF
+     - A0's (280.6 ps and 178.7 ps) within 5 ps
+     - 282.6 ps, 181.5 ps
+     - ``signoff-1g2-01``
+   * - Port registers from the mean arrival, SS
+     - 41.65 ps (5% of the period)
+     - 8.9 ps
+     - ``signoff-1g2-01``
+   * - Insertion delay and skew, SS and FF
+     - 350 ps, 80 ps
+     - 315.3 ps and 55.7 ps, 202.2 ps and 41.7 ps
+     - own check on the final layout
+
+The grade gives ``SIGNOFF PASS`` on its locked limits in its first whole
+sign-off (``signoff-1g2-01``, 28 checks), on the layout of run 8 of
+``route-1g2-01``.

@@ -3,8 +3,8 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, against the
-1,000 ps period, unless the record says otherwise; the speed grade's rows
-(``1g1``) are against its 909 ps period. Each run has a record
+1,000 ps period, unless the record says otherwise; the speed grades' rows
+(``1g1``, ``1g2``) are against their 909 ps and 833 ps periods. Each run has a record
 beside this file.
 
 .. list-table::
@@ -300,3 +300,33 @@ beside this file.
      - 0
      - 61,437 placed
      - 9,352
+   * - ``synth-1g2-01``
+     - B1 with grade_1g2/rtl.patch, at 833 ps
+     - synthesis; the first grade's layout timed at 833 ps
+     - +1 (synthesis's estimate); -25.8 on the first grade's layout
+     - -2,493 on the first grade's layout
+     - not run
+     - n/a
+     - n/a
+     - 56,671
+     - 7,643
+   * - ``route-1g2-01``
+     - the same, at 833 ps
+     - GDS after the hold ECO, nine runs of the grade's settings
+     - +40.3 (router's extraction)
+     - 0
+     - +10.2 (+11.1 after the ECO)
+     - 0
+     - 0
+     - 63,505 placed
+     - 9,580
+   * - ``signoff-1g2-01``
+     - the same, at 833 ps
+     - whole sign-off, SIGNOFF PASS
+     - +44.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 63,505 placed
+     - 9,580
