@@ -123,8 +123,8 @@ Hand-off views
 --------------
 
 ``make handoff``, run after ``make signoff``, writes the views of each
-part into ``build/handoff/a0``, ``b0``, ``b1``, ``1g1``, ``compact``,
-``lp`` and ``wide``:
+part into ``build/handoff/a0``, ``b0``, ``b1``, ``1g1``, ``1g2``,
+``compact``, ``lp`` and ``wide``:
 
 * GDS and LEF
 * Liberty for each mode and corner
@@ -135,7 +135,8 @@ part into ``build/handoff/a0``, ``b0``, ``b1``, ``1g1``, ``compact``,
 
 It checks each SDC and each Liberty view against the sign-off's port
 slacks, and runs the XOR. ``make handoff-a0`` to ``make handoff-wide``
-write one part alone.
+write one part alone, and ``make handoff-1g2`` also compares the grade's
+LEF with A0's.
 
 Make targets
 ------------
