@@ -10,7 +10,7 @@ and the clocks enter at the southwest corner, where the ASIC's clock spine
 ends. The function is described in the specification (Renderer specification)
 and the port protocol in the interface specification (Renderer interface).
 
-This is release 1.5 of the block. Seven parts are delivered. Respin A0 is
+This is release 1.6 of the block. Eight parts are delivered. Respin A0 is
 the design with its RTL frozen at commit e84b01e. Respin B0 is A0's routed
 layout with two functional changes made in metal through spare cells (see
 Respin B0 below). The speed grade ``renderer_1g1`` is a drop-in part for A0's
@@ -24,13 +24,16 @@ derivative ``renderer_wide`` is one with B0's function and the delay store
 in four 256x256 SRAMs. Each has a section of its own (Low-power derivative,
 Wide-memory derivative). Respin B1 ``renderer_b1``, the A0 die's next
 revision, is B0's layout with a count of clipped margin beats added to the
-status word in metal (see Respin B1). All seven parts passed the whole
-sign-off in ``release-1.5``, one clean build of commit 8242842, and each of
-the other six is held to its release: ``make signoff`` compares the GDS of
-A0, B0 and the grade layer by layer with the digests of release 1.1's GDS,
-the compact derivative's with release 1.2's, the low-power derivative's
-with release 1.3's and the wide-memory derivative's with release 1.4's, and
-all six were equal on every layer. The
+status word in metal (see Respin B1). The second speed grade
+``renderer_1g2`` is a drop-in part for A0's site at 1.2 GHz with B1's
+function (see Speed grade at 1.2 GHz). All eight parts passed the whole
+sign-off in ``release-1.6``, one clean build of commit ae2a91b, and each of
+the other seven is held to its release: ``make signoff`` compares the GDS of
+A0, B0 and the 1.1 GHz grade layer by layer with the digests of release
+1.1's GDS, the compact derivative's with release 1.2's, the low-power
+derivative's with release 1.3's, the wide-memory derivative's with release
+1.4's and B1's with release 1.5's, and all seven were equal on every
+layer. The
 figures below name the runs they come from (records in ``runs/``). The IR drop and power
 rest on SRAM models with a typical view only and are estimates. Unless a
 section says otherwise, everything here holds for A0 and B0.

@@ -330,3 +330,13 @@ beside this file.
      - 0
      - 63,505 placed
      - 9,580
+   * - ``release-1.6`` (1.2 GHz grade)
+     - B1 with grade_1g2/rtl.patch, at 833 ps
+     - whole sign-off and release bars, SIGNOFF PASS
+     - +44.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 63,505 placed
+     - 9,580
