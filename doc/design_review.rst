@@ -281,9 +281,10 @@ drains. Credit windows are opened by ``b0_credits`` alone.
    * - SG-1
      - The plan let the grade's RTL gain a register where synthesis could not
        close, bounded only by the 36 line times. With one more stage the
-       latency is 4,506 cycles, ``in_ready`` rises 4,506 edges after a swath
-       end where the locked bench expects 4,505, B0's credit window moves,
-       and the comparator's fixed offset puts the margin image one beat off.
+       latency is 4,506 cycles, the next beat is taken 4,506 edges after a
+       swath's tag-2 beat where the locked bench expects 4,505, B0's credit
+       window moves, and the comparator's fixed offset puts the margin image
+       one beat off.
      - medium
      - The grade is B0 cycle for cycle at its ports, with the latency exactly
        4,505 cycles and no stage added. A patch of the grade may only move

@@ -263,10 +263,11 @@ stay low for at least four edges of ``core_clk``.
 
 Reset starts at the first edge that samples ``rst_n`` low. A beat offered at
 that edge is taken from the handshake and discarded, and a beat that the
-output hands over at that edge is lost. ``in_ready`` and ``out_valid`` are low
-from that edge on. ``in_ready`` rises exactly at the third edge after the first
-edge that samples ``rst_n`` high, so no transfer is accepted while any logic is
-in reset. Reset returns the configuration registers to their defaults, clears
+output hands over at that edge is delivered. ``in_ready`` and ``out_valid``
+are low from that edge on. ``in_ready`` rises exactly at the third edge after
+the first edge that samples ``rst_n`` high, so the first beat can be taken at
+the fourth and no transfer is accepted while any logic is in reset. Reset
+returns the configuration registers to their defaults, clears
 the packet count and error bits, and drops the swath in progress with its
 buffered margins. ``scan_clk``, ``scan_en`` and ``test_mode`` take no part in
 reset.
@@ -375,7 +376,8 @@ lines thus takes ``128 L + 4,504`` cycles, which is 94% of full rate at 512
 lines and better than 99% above 4,000 lines.
 
 Every tag-2 beat, even one in mid-line, also holds ``in_ready`` low for one
-cycle, and back-pressure on the output stalls the whole block, input included.
+unstalled cycle, and back-pressure on the output stalls the whole block, input
+included.
 
 Respin B0
 ---------
@@ -440,8 +442,8 @@ GHz).
    * - LEF
      - equal to A0's (outline, pins and obstructions) by the own comparison
    * - Ports, cycle for cycle
-     - B0's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
-       after a swath end, B0's credit window and status bit 31
+     - B0's: latency exactly 4,505 cycles, next beat taken 4,505 edges
+       after a swath's tag-2 beat, B0's credit window and status bit 31
    * - Core clock
      - 909 ps (1.1 GHz), ``scan_clk`` at 100 MHz
    * - Port budgets
@@ -553,8 +555,8 @@ derivative).
      - signals on M1 to M7, A0's grid plan with its M9 straps as supply
        pins
    * - Ports, cycle for cycle
-     - B0's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
-       after a swath end, B0's credit window and status bit 31
+     - B0's: latency exactly 4,505 cycles, next beat taken 4,505 edges
+       after a swath's tag-2 beat, B0's credit window and status bit 31
    * - Core clock
      - 1,000 ps (1.0 GHz), ``scan_clk`` at 100 MHz
    * - Port budgets
@@ -688,8 +690,8 @@ chip with nothing else changed. Its design is in the specification
    * - Clock arrival
      - mean arrival at the registers within 5 ps of A0's at both corners
    * - Ports, cycle for cycle
-     - B0's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
-       after a swath end, B0's credit window and status bit 31
+     - B0's: latency exactly 4,505 cycles, next beat taken 4,505 edges
+       after a swath's tag-2 beat, B0's credit window and status bit 31
    * - Core clock
      - 1,000 ps (1.0 GHz), ``scan_clk`` at 100 MHz
    * - Port budgets
@@ -832,8 +834,8 @@ its ports are B0's (Renderer interface, Wide-memory derivative).
    * - Clock arrival
      - mean arrival at the registers within 5 ps of A0's at both corners
    * - Ports, cycle for cycle
-     - B0's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
-       after a swath end, B0's credit window and status bit 31
+     - B0's: latency exactly 4,505 cycles, next beat taken 4,505 edges
+       after a swath's tag-2 beat, B0's credit window and status bit 31
    * - Core clock
      - 1,000 ps (1.0 GHz), ``scan_clk`` at 100 MHz
    * - Port budgets
@@ -1046,8 +1048,8 @@ design is in the specification (Renderer specification, Speed grade at
    * - Clock arrival
      - mean arrival at the registers within 5 ps of A0's at both corners
    * - Ports, cycle for cycle
-     - B1's: latency exactly 4,505 cycles, ``in_ready`` rising 4,505 edges
-       after a swath end, B0's credit window, B1's status word
+     - B1's: latency exactly 4,505 cycles, next beat taken 4,505 edges
+       after a swath's tag-2 beat, B0's credit window, B1's status word
    * - Core clock
      - 833 ps (1.2 GHz), ``scan_clk`` at 100 MHz
    * - Port budgets

@@ -4,7 +4,8 @@ Renderer interface
 The renderer takes aerial-image pixels on a valid/ready input stream and gives
 edge margins and status beats on a valid/ready output stream. Both streams are
 timed by ``core_clk``. A transfer happens at a rising edge of ``core_clk`` where
-valid and ready are both high.
+valid and ready are both high. A beat that has not been taken may be withdrawn
+or changed.
 
 Ports
 -----
@@ -117,8 +118,9 @@ defined, but its drain still ends with a tag-2 margin beat, and the block is
 whole again after it.
 
 ``in_ready`` drops at the edge that takes any tag-2 beat, before the block has
-seen whether the beat ends the swath. If it does not, ``in_ready`` rises again
-at the next edge, so a tag-2 beat in mid-line costs one cycle.
+seen whether the beat ends the swath. If it does not, ``in_ready`` stays low
+for one more cycle in which the pipeline is not stalled, so a tag-2 beat in
+mid-line costs one cycle, also where a stall begins at the edge that takes it.
 
 A configuration packet is a run of tag-3 beats between swaths. Each beat writes
 one register as soon as it is accepted. The beat with bit 39 set ends the
@@ -281,7 +283,8 @@ Malformed input
      - The beat is taken as beat 0 of the next line. Bit 18 is set.
    * - Swath end in mid-line (tag 2 at a beat other than 127)
      - The beat is taken as a pixel beat and the swath goes on. Bit 19 is set,
-       and at beat 0 bit 18 too. ``in_ready`` is low for one cycle after it.
+       and at beat 0 bit 18 too. ``in_ready`` is low for one unstalled cycle
+       after it.
    * - Tag 1 or tag 0 on beat 127
      - The line ends there as counted. A tag-1 beat there sets bit 17.
    * - Tag 2 on beat 127 of a line that the sender meant as a middle line
@@ -305,13 +308,15 @@ Reset
 
 Reset starts at the first rising edge of ``core_clk`` that samples ``rst_n``
 low. A beat offered in that cycle is taken from the handshake and discarded,
-and a margin or status beat that the output transfers at that edge is gone.
+and a margin or status beat that the output transfers at that edge is
+delivered, and the beats queued behind it are dropped.
 The same edge clears ``in_ready`` and ``out_valid``. ``rst_n`` must stay low for
 at least four edges of ``core_clk``. ``in_ready`` rises again exactly at the
-third edge after the first edge that samples ``rst_n`` high, and ``out_valid``
-stays low until a new beat is ready. Reset clears the configuration registers
-to their reset values, the packet count and the error bits, and abandons any
-swath in progress, including its margins still in the output buffer.
+third edge after the first edge that samples ``rst_n`` high, so the first beat
+can be taken at the fourth, and ``out_valid`` stays low until a new beat is
+ready. Reset clears the configuration registers to their reset values, the
+packet count and the error bits, and abandons any swath in progress, including
+its margins still in the output buffer.
 
 ``scan_clk``, ``scan_en`` and ``test_mode`` take no part in reset. In
 functional use ``scan_en`` and ``test_mode`` are held low.
@@ -610,8 +615,9 @@ The low-power derivative ``renderer_lp`` has B0's ports, stream formats,
 configuration registers, reset, credits and status word, and everything
 above holds for it cycle for cycle. Its clock gates add no register and
 change no value that the ports show, so the latency is exactly 4,505 cycles,
-``in_ready`` rises 4,505 edges after the edge that takes a swath's tag-2
-beat with ``out_ready`` high, and ``in_ready`` follows B0's credit window.
+the next beat can be taken at the 4,505th edge after the one that takes a
+swath's tag-2 beat with ``out_ready`` high, and ``in_ready`` follows B0's
+credit window.
 Its core clock runs at 1,000 ps, so every figure in time is that of A0 and
 B0 in the speed grade's table above.
 
@@ -631,8 +637,9 @@ configuration registers, reset, credits and status word, and everything
 above holds for it cycle for cycle. Its delay store keeps four words of a
 line in one SRAM word instead of two, but it reads in the same cycles as
 B0's and adds no register stage, so the latency is exactly 4,505 cycles,
-``in_ready`` rises 4,505 edges after the edge that takes a swath's tag-2
-beat with ``out_ready`` high, and ``in_ready`` follows B0's credit window.
+the next beat can be taken at the 4,505th edge after the one that takes a
+swath's tag-2 beat with ``out_ready`` high, and ``in_ready`` follows B0's
+credit window.
 Its core clock runs at 1,000 ps, so every figure in time is that of A0 and
 B0 in the speed grade's table above.
 

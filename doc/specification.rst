@@ -745,7 +745,8 @@ With ``rst_n`` low for ``N`` edges, every replica is high for ``N`` cycles,
 starting one edge after the first low sample. The interface specification
 asks for at least four edges. After the release, ``ready_enable`` holds
 ``in_ready`` low for one cycle more than the replicas, so ``in_ready`` rises
-exactly at the third edge after the first edge that samples ``rst_n`` high.
+exactly at the third edge after the first edge that samples ``rst_n`` high,
+so the first beat can be taken at the fourth.
 
 .. list-table::
    :header-rows: 1
@@ -1249,8 +1250,8 @@ Every port behaves cycle for cycle as B0's does (Renderer interface, Respin
 B0), in particular:
 
 * the latency is exactly 4,505 cycles, the comparator's fixed offset
-* ``in_ready`` rises 4,505 edges after the edge that takes a swath's tag-2
-  beat, with ``out_ready`` high
+* the next beat can be taken at the 4,505th edge after the one that takes a
+  swath's tag-2 beat, with ``out_ready`` high
 * ``in_ready`` follows B0's credit window (stall at fewer than two credits)
 * bit 31 of each status beat is B0's saturation flag
 
@@ -1567,8 +1568,8 @@ Every port behaves cycle for cycle as B0's does (Renderer interface, Respin
 B0), in particular:
 
 * the latency is exactly 4,505 cycles, the comparator's fixed offset
-* ``in_ready`` rises 4,505 edges after the edge that takes a swath's tag-2
-  beat, with ``out_ready`` high
+* the next beat can be taken at the 4,505th edge after the one that takes a
+  swath's tag-2 beat, with ``out_ready`` high
 * ``in_ready`` follows B0's credit window (stall at fewer than two credits)
 * bit 31 of each status beat is B0's saturation flag
 
@@ -2011,14 +2012,14 @@ Same as B0 at the ports
 
 Every port behaves cycle for cycle as B0's does (Renderer interface, Respin
 B0). The gates add no register and change no value that a register takes,
-so the latency stays exactly 4,505 cycles, ``in_ready`` rises 4,505 edges
-after the edge that takes a swath's tag-2 beat with ``out_ready`` high,
-``in_ready`` follows B0's credit window, and bit 31 of each status beat is
-B0's saturation flag. The bench runs that show them are those of the speed
-grade: ``FIGURE latency_line_times`` of ``workload``, the drain check in
-``workload``, ``config``, ``malformed``, ``lengths``, ``resets``,
-``saturation``, ``b0_credits`` and ``b0_flag``, and the credit windows of
-``b0_credits``.
+so the latency stays exactly 4,505 cycles, the next beat can be taken at the
+4,505th edge after the one that takes a swath's tag-2 beat with
+``out_ready`` high, ``in_ready`` follows B0's credit window, and bit 31 of
+each status beat is B0's saturation flag. The bench runs that show them are
+those of the speed grade: ``FIGURE latency_line_times`` of ``workload``, the
+drain check in ``workload``, ``config``, ``malformed``, ``lengths``,
+``resets``, ``saturation``, ``b0_credits`` and ``b0_flag``, and the credit
+windows of ``b0_credits``.
 
 The derivative's final netlist is proved equal to its own RTL
 (``make equiv-lp``). Its RTL is shown equal to B0's by the locked
@@ -2407,12 +2408,12 @@ Same as B0 at the ports
 Every port behaves cycle for cycle as B0's does (Renderer interface, Respin
 B0). The store reads in the same cycles as B0's and adds no stage, so every
 ``eval_*`` output of ``delay_store`` is B0's in every cycle, the latency
-stays exactly 4,505 cycles, ``in_ready`` rises 4,505 edges after the edge
-that takes a swath's tag-2 beat with ``out_ready`` high, and ``in_ready``
-follows B0's credit window. The bench runs that show them are those of the
-speed grade, on the locked testbench with the locked B0 patch at 1,000 ps
-(``FIGURE latency_line_times 35.1953`` and ``FIGURE pixels_per_lane_cycle
-1.0000`` in ``workload``).
+stays exactly 4,505 cycles, the next beat can be taken at the 4,505th edge
+after the one that takes a swath's tag-2 beat with ``out_ready`` high, and
+``in_ready`` follows B0's credit window. The bench runs that show them are
+those of the speed grade, on the locked testbench with the locked B0 patch at
+1,000 ps (``FIGURE latency_line_times 35.1953`` and ``FIGURE
+pixels_per_lane_cycle 1.0000`` in ``workload``).
 
 Outside the store the derivative's RTL is B0's text, so a proof against the
 B0 RTL with the store boxed would compare that text with itself. The store
@@ -2892,13 +2893,13 @@ Same as B1 at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port behaves cycle for cycle as B1's does (Renderer interface, Respin
-B1). The latency is exactly 4,505 cycles (3.753 us at 833 ps), ``in_ready``
-rises 4,505 edges after the edge that takes a swath's tag-2 beat, the credit
-window is B0's, and the status word is B1's, with B0's flag in bit 31 and
-the clip count in bits [29:22]. No pipeline stage is added anywhere, since a
-stage in one unit would shift the delay store's and the pyramid's schedules
-against each other and move the margin image against the comparator's
-offset.
+B1). The latency is exactly 4,505 cycles (3.753 us at 833 ps), the next beat
+can be taken at the 4,505th edge after the one that takes a swath's tag-2
+beat, the credit window is B0's, and the status word is B1's, with B0's flag
+in bit 31 and the clip count in bits [29:22]. No pipeline stage is added
+anywhere, since a stage in one unit would shift the delay store's and the
+pyramid's schedules against each other and move the margin image against the
+comparator's offset.
 
 Same as A0 at the pins
 ~~~~~~~~~~~~~~~~~~~~~~
